@@ -2,7 +2,7 @@ THREADS ?= 8
 BUILD ?= build/isu
 SYNTH_NETLIST = $(BUILD)/synth.v
 NETLIST ?= $(SYNTH_NETLIST)
-SDC ?= constraints/func.sdc
+SDC ?= constraints/flow.sdc
 VIEWS ?= views
 
 OPENROAD ?= openroad
@@ -31,10 +31,10 @@ NETLIST_STAMP = $(BUILD)/synth.stamp
 endif
 
 # Every stage reads these, and the platform is named in the settings so that a new kit release reruns the flow
-SETUP = flow/setup.tcl $(SDC) $(wildcard $(VIEWS)/thermal_sensor*)
+SETUP = flow/setup.tcl $(SDC) constraints/func.sdc $(wildcard $(VIEWS)/thermal_sensor*)
 SETTINGS = platform=$(FLOW_HOME)/platforms/asap7 netlist=$(NETLIST) sdc=$(SDC) views=$(VIEWS)
 
-.PHONY: all ci synth floorplan pdn place cts route final gds eco views ci-place check-floorplan check-floorplan-fails \
+.PHONY: all ci synth floorplan pdn place cts groute route final gds eco views ci-place check-floorplan check-floorplan-fails \
 	signoff clean
 
 all: gds
@@ -49,7 +49,7 @@ synth:
 # PHYSICAL STAGES
 floorplan: $(NETLIST_STAGE)
 	$(STAMP) $(BUILD)/1_floorplan.stamp --outputs $(BUILD)/1_floorplan.odb --log $(LOGS)/1_floorplan.log \
-	  --inputs $(NETLIST) $(NETLIST_STAMP) $(SETUP) flow/floorplan.tcl --settings $(SETTINGS) \
+	  --inputs $(NETLIST) $(NETLIST_STAMP) $(SETUP) flow/floorplan.tcl flow/scan.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/floorplan.tcl $(STAGE_RUN)
 
 pdn: floorplan
@@ -58,8 +58,8 @@ pdn: floorplan
 	  -- env STAGE=flow/pdn.tcl $(STAGE_RUN)
 
 place: pdn
-	$(STAMP) $(BUILD)/2_place.stamp --outputs $(BUILD)/2_place.odb --log $(LOGS)/2_place.log \
-	  --inputs $(BUILD)/1_pdn.stamp $(SETUP) flow/place.tcl --settings $(SETTINGS) \
+	$(STAMP) $(BUILD)/2_place.stamp --outputs $(BUILD)/2_place.odb $(BUILD)/scan_chains.txt --log $(LOGS)/2_place.log \
+	  --inputs $(BUILD)/1_pdn.stamp $(SETUP) flow/place.tcl flow/scan.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/place.tcl $(STAGE_RUN)
 
 cts: place
@@ -67,9 +67,14 @@ cts: place
 	  --inputs $(BUILD)/2_place.stamp $(SETUP) flow/cts.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/cts.tcl $(STAGE_RUN)
 
-route: cts
+groute: cts
+	$(STAMP) $(BUILD)/4_1_groute.stamp --outputs $(BUILD)/4_1_groute.odb --log $(LOGS)/4_1_groute.log \
+	  --inputs $(BUILD)/3_cts.stamp $(SETUP) flow/groute.tcl --settings $(SETTINGS) \
+	  -- env STAGE=flow/groute.tcl $(STAGE_RUN)
+
+route: groute
 	$(STAMP) $(BUILD)/4_route.stamp --outputs $(BUILD)/4_route.odb --log $(LOGS)/4_route.log \
-	  --inputs $(BUILD)/3_cts.stamp $(SETUP) flow/route.tcl --settings $(SETTINGS) \
+	  --inputs $(BUILD)/4_1_groute.stamp $(SETUP) flow/route.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/route.tcl $(STAGE_RUN)
 
 final: route
@@ -88,26 +93,35 @@ eco: final
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own
+HANDOFF = $(BUILD)/views
+SENSOR_VIEWS = thermal_sensor.lef thermal_sensor_SS.lib thermal_sensor_TT.lib thermal_sensor_FF.lib thermal_sensor.v \
+  isu_sensor_pkg.sv
+
 views: final
-	$(STAMP) $(BUILD)/views_ss.stamp --outputs $(BUILD)/views/isu_ss.lib $(BUILD)/views/isu.lef $(BUILD)/views/isu.v \
-	  $(BUILD)/views/isu.spef $(BUILD)/views/isu.sdc --log $(LOGS)/views_ss.log \
+	$(STAMP) $(BUILD)/views_ss.stamp --outputs $(HANDOFF)/isu_ss.lib $(HANDOFF)/isu.lef $(HANDOFF)/isu.v \
+	  $(HANDOFF)/isu.spef $(HANDOFF)/isu.sdc $(HANDOFF)/isu.gds $(HANDOFF)/scan_chains.txt \
+	  $(SENSOR_VIEWS:%=$(HANDOFF)/%) --log $(LOGS)/views_ss.log \
+	  --inputs $(BUILD)/5_final.stamp $(BUILD)/scan_chains.txt $(SETUP) tb/isu_sensor_pkg.sv flow/views.tcl \
+	  --settings $(SETTINGS) \
+	  -- env CORNER=ss SDC_FILE=constraints/func.sdc STAGE=flow/views.tcl $(STAGE_RUN)
+	$(STAMP) $(BUILD)/views_ff.stamp --outputs $(HANDOFF)/isu_ff.lib --log $(LOGS)/views_ff.log \
 	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/views.tcl --settings $(SETTINGS) \
-	  -- env CORNER=ss STAGE=flow/views.tcl $(STAGE_RUN)
-	$(STAMP) $(BUILD)/views_ff.stamp --outputs $(BUILD)/views/isu_ff.lib --log $(LOGS)/views_ff.log \
-	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/views.tcl --settings $(SETTINGS) \
-	  -- env CORNER=ff STAGE=flow/views.tcl $(STAGE_RUN)
+	  -- env CORNER=ff SDC_FILE=constraints/func.sdc STAGE=flow/views.tcl $(STAGE_RUN)
 
 # CI
-ci: unit xcheck ci-place
-	signoff run signoff/isu.toml --only lock,design,bench,mutants --out build/signoff/ci
+ci: unit xcheck xcheck-fails check-sensor-drop-fails ci-place
+	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/isu.toml --early $(BUILD)/2_1_global.odb --out build/signoff/ci-early
 	env CHECK_DB=$(BUILD)/2_1_global.odb $(OR) scripts/check_floorplan.tcl
+	env CASE_DB=$(BUILD)/2_1_global.odb $(OR) tests/cases/cut_chain.tcl
+	! env CHECK_DB=$(BUILD)/cut_chain.odb $(OR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_chain_fails.log
+	grep '^FAIL scan chains' $(LOGS)/check_floorplan_chain_fails.log
 	env CHECK_DB=$(BUILD)/2_1_global.odb $(OR) scripts/check_slvt.tcl
 
 # FLOW THROUGH GLOBAL PLACEMENT
 ci-place: pdn
 	$(STAMP) $(BUILD)/2_1_global.stamp --outputs $(BUILD)/2_1_global.odb --log $(LOGS)/2_1_global.log \
-	  --inputs $(BUILD)/1_pdn.stamp $(SETUP) flow/place.tcl --settings $(SETTINGS) \
+	  --inputs $(BUILD)/1_pdn.stamp $(SETUP) flow/place.tcl flow/scan.tcl --settings $(SETTINGS) \
 	  -- env GLOBAL_ONLY=1 STAGE=flow/place.tcl $(STAGE_RUN)
 	$(OR) scripts/ci_place.tcl
 
@@ -115,11 +129,14 @@ ci-place: pdn
 check-floorplan: place
 	$(OR) scripts/check_floorplan.tcl
 
-# The same check must fail on a copy whose sensor has been moved
+# The same check must fail on a copy whose sensor has been moved, and on one with a chain cut open
 check-floorplan-fails: place
 	$(OR) tests/cases/move_sensor.tcl
 	! env CHECK_DB=$(BUILD)/moved_sensor.odb $(OR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fails.log
 	grep '^FAIL sensor east side' $(LOGS)/check_floorplan_fails.log
+	$(OR) tests/cases/cut_chain.tcl
+	! env CHECK_DB=$(BUILD)/cut_chain.odb $(OR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_chain_fails.log
+	grep '^FAIL scan chains' $(LOGS)/check_floorplan_chain_fails.log
 
 # SLVT SHARE ON THE PLACED DATABASE
 .PHONY: check-slvt check-slvt-fails
@@ -133,6 +150,22 @@ check-slvt-fails: place
 	$(OR) tests/cases/swap_slvt.tcl
 	! env CHECK_DB=$(BUILD)/slvt_heavy.odb $(OR) scripts/check_slvt.tcl > $(LOGS)/check_slvt_fails.log
 	grep '^FAIL slvt share' $(LOGS)/check_slvt_fails.log
+
+# SENSOR SUPPLY DROP FROM THE SIGN-OFF RUN
+.PHONY: check-sensor-drop check-sensor-drop-fails
+
+SIGNOFF_OUT ?= build/signoff/full
+
+check-sensor-drop:
+	$(PYTHON) scripts/check_sensor_drop.py $(SIGNOFF_OUT)
+
+# The same check must fail on generated results with 2.5% of drop at the sensor
+check-sensor-drop-fails:
+	mkdir -p $(LOGS)
+	rm -rf $(BUILD)/sensor_drop_case
+	$(PYTHON) tests/cases/sensor_drop.py $(BUILD)/sensor_drop_case
+	! $(PYTHON) scripts/check_sensor_drop.py $(BUILD)/sensor_drop_case > $(LOGS)/check_sensor_drop_fails.log
+	grep '^FAIL sensor supply drop' $(LOGS)/check_sensor_drop_fails.log
 
 # FOUR-STATE RESET CHECK
 # A netlist run replaces XCHECK_DESIGN with rtl/isu_pkg.sv and the netlist, and the
@@ -169,11 +202,20 @@ xcheck-fails:
 	grep '^FAIL cycle [0-9]*: axi_bvalid is unknown' $(XCHECK_BUILD)/xcheck_fails.log
 
 # SIGN-OFF FROM THE FINAL DATABASE
-signoff: final check-floorplan
-	signoff run signoff/isu.toml
+# Every check runs, and the target fails if any of them failed
+signoff: views
+	status=0; \
+	signoff run signoff/isu.toml --out $(SIGNOFF_OUT) || status=1; \
+	env CHECK_DB=$(BUILD)/final.odb $(OR) scripts/check_floorplan.tcl || status=1; \
+	env CHECK_DB=$(BUILD)/final.odb $(OR) scripts/check_slvt.tcl || status=1; \
+	$(PYTHON) scripts/check_sensor_drop.py $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 include tests/unit/unit.mk
+include tests/scan/scan.mk
 include model/murphi/model.mk

@@ -655,12 +655,75 @@ reset.
 
 In ``test_mode`` the reset synchronizers are bypassed, so scan shift never
 resets the chains. In shift, ``scan_en`` is 1 and every clock gate is forced
-on through its test enable. Full scan has 16 chains of about 560 flops,
-balanced and stitched by placement, on ``scan_in[15:0]`` and
-``scan_out[15:0]``. No chain ends on a synchronizer's first stage.
+on through its test enable.
 
 Clock gates are inferred in synthesis for wide enabled registers (coalescing
-masks, stash and write-back buffers).
+masks, stash and write-back buffers). Six registers in seven sit behind one
+of the 62 inferred gates.
+
+Scan
+====
+
+The block has full scan. The floorplan stage replaces every DFFHQNx1 by its
+scan twin SDFHx1, before the core is sized, and the placement stage stitches
+the flops into 16 chains by location after global placement. The stitch
+writes the chain description (``scan_chains.txt``), which is handed off for
+pattern generation and read by the shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in shift
+   * - ``scan_en``
+     - 1, so every scan flop takes SI and every clock gate is open
+   * - ``test_mode``
+     - 1, so the reset synchronizers are bypassed
+   * - ``scan_in[i]``
+     - SI of the first flop of chain i
+   * - ``scan_out[i]``
+     - QN of the last flop of chain i
+
+- The 13,160 scan flops form 16 chains of 822 or 823 flops. The core is cut
+  into 16 strips of equal flop count from south to north, and chain i takes
+  strip i, running east along the lower half of its strip and back west
+  along the upper half, so that both ends lie near the west edge.
+- SDFH has only a QN output, so every stage inverts. A bit shifted in reaches
+  the flop at position p inverted when p is odd, and reaches ``scan_out``
+  inverted when the chain length is odd. The description gives this parity
+  for every flop and chain.
+- The test enable of every clock gate follows ``scan_en``, not
+  ``test_mode``. In capture each gate then obeys its own enable, so the
+  enable logic is tested and the captured state is the functional one.
+- The chains need no lockup latch. Every scan flop is clocked from ``clk``,
+  directly, behind an inferred gate or on ``clk_reg``, and in shift every
+  gate is open, so a step from one branch to another is a path within one
+  tree that is timed and repaired for hold. ``clk_sensor`` clocks only the
+  sensor. The stitch stops if a scan flop hangs on another clock port.
+
+Eight flops stay out of the chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - reason
+   * - both stages of ``u_reset_sync``, ``u_reset_sync_port`` and
+       ``u_regs.u_reset_sync_reg`` (six DFFASRHQNx1)
+     - they have an asynchronous reset, which no scan flop of the kit has;
+       ``test_mode`` bypasses them in shift
+   * - ``first_stage`` of ``u_sensor_if.u_sync_valid`` and
+       ``u_sensor_if.u_sync_alarm``
+     - they sample the sensor's asynchronous outputs, and no chain may end on
+       a synchronizer's first stage
+
+The layout is timed with ``scan_en`` and ``test_mode`` free
+(``constraints/flow.sdc``), so that repair sees the shift paths beside the
+functional ones and gives the chains their hold buffers. The sign-off modes
+hold both by case analysis. ``make scan-sim`` shifts zeros and then random
+bits through all 16 chains of the final netlist in Icarus with the kit's cell
+models, and checks every ``scan_out`` bit and every flop's state against the
+description.
 
 Sensor
 ======

@@ -5,6 +5,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# SCAN FLOPS
+# The flops take their scan twins first, so that the core is sized for the netlist that is placed.
+source flow/scan.tcl
+scan_swap
+
 # CORE SIZE FROM THE NETLIST
 set cell_area 0.0
 set macro_area 0.0
@@ -101,9 +106,18 @@ $sensor setPlacementStatus FIRM
 
 set halo_dbu [expr {round($sensor_halo * $dbu)}]
 odb::dbBox_create $sensor $halo_dbu $halo_dbu $halo_dbu $halo_dbu
-set keepout [list [expr {round(($sensor_x0 - $sensor_halo) * $dbu)}] [expr {round(($sensor_y0 - $sensor_halo) * $dbu)}] \
-               [expr {round(($sensor_x0 + $sensor_width + $sensor_halo) * $dbu)}] \
-               [expr {round(($sensor_y0 + $sensor_height + $sensor_halo) * $dbu)}]]
+# The keep-out ends in the middle of a row. Ending on a row edge, it cut the rail there into slivers that the grid
+# check found unconnected.
+set row_height [$site getHeight]
+set core_y0_dbu [expr {round($core_y0 * $dbu)}]
+set keepout_y0 [expr {round(($sensor_y0 - $sensor_halo) * $dbu)}]
+set keepout_y1 [expr {round(($sensor_y0 + $sensor_height + $sensor_halo) * $dbu)}]
+set keepout_y0 [expr {$core_y0_dbu + (($keepout_y0 - $core_y0_dbu - $row_height / 2) / $row_height) * $row_height \
+                        + $row_height / 2}]
+set keepout_y1 [expr {$core_y0_dbu + (($keepout_y1 - $core_y0_dbu + $row_height / 2 - 1) / $row_height) * $row_height \
+                        + $row_height / 2}]
+set keepout [list [expr {round(($sensor_x0 - $sensor_halo) * $dbu)}] $keepout_y0 \
+               [expr {round(($sensor_x0 + $sensor_width + $sensor_halo) * $dbu)}] $keepout_y1]
 odb::dbBlockage_create $block {*}$keepout
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
@@ -123,11 +137,14 @@ if {$banks_x0 < $core_x0} {
   utl::error FLW 1 "The core is [format %.1f $core_width] um wide, too narrow for both banks."
 }
 
+# The upper row stands two M4 tracks above the lower one. Abutted, the route to each upper macro's lowest pin broke the
+# M4 spacing to the macro below.
+set row_gap [expr {2 * [[$tech findLayer M4] getPitch] / double($dbu)}]
 foreach bank {0 1} {
   foreach pair {0 1} {
     set pair_x0 [expr {$banks_x0 + (2 * $bank + $pair) * $pair_width}]
     foreach row {0 1} {
-      set y [expr {$core_y0 + $row * $data_height}]
+      set y [expr {$core_y0 + $row * ($data_height + $row_gap)}]
       place_macro -macro_name u_bank$bank.u_data[expr {4 * $pair + 2 * $row}].u_ram \
         -location [list $pair_x0 $y] -orientation MY -exact
       place_macro -macro_name u_bank$bank.u_data[expr {4 * $pair + 2 * $row + 1}].u_ram \
@@ -144,7 +161,7 @@ set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
 set snoop_channel 30.0
 set snoop_middle [expr {$banks_x0 + 2 * $pair_width}]
 set tag_y [expr {$core_y1 - $tag_height}]
-if {$tag_y < $core_y0 + 2 * $data_height} {
+if {$tag_y < $core_y0 + 2 * $data_height + $row_gap} {
   utl::error FLW 2 "The core is [format %.1f $core_height] um high, too low for the tag macros over the banks."
 }
 place_macro -macro_name u_bank0.u_tag.u_ram -location [list [expr {$snoop_middle - $snoop_channel / 2 - $tag_width}] $tag_y] \
@@ -162,6 +179,19 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 0.54
 
+# An end cap that tapcell leaves inside the sensor's keep-out has its rail cut by the M1 blockage there
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > $keepout_x0 && [$box xMin] < $keepout_x1 && [$box yMax] > $keepout_y0 && [$box yMin] < $keepout_y1} {
+    utl::info FLW 20 "Removed [$inst getName] from the sensor keep-out."
+    odb::dbInst_destroy $inst
+  }
+}
+
 # REPORT
 set floorplan_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 odb::dbDoubleProperty_create $block floorplan_utilization $floorplan_utilization
@@ -174,7 +204,7 @@ puts $report "utilization              [format %.3f $floorplan_utilization]"
 puts $report "west region um           [format %.2f [expr {$banks_x0 - $core_x0}]]"
 puts $report "banks x um               [format {%.2f to %.2f} $banks_x0 [expr {$banks_x0 + 4 * $pair_width}]]"
 puts $report "east region um           [format %.2f [expr {$core_x1 - $banks_x0 - 4 * $pair_width}]]"
-puts $report "strip under tags um      [format %.2f [expr {$tag_y - $core_y0 - 2 * $data_height}]]"
+puts $report "strip under tags um      [format %.2f [expr {$tag_y - $core_y0 - 2 * $data_height - $row_gap}]]"
 puts $report "sensor origin um         [format {%.3f %.3f} $sensor_x0 $sensor_y0]"
 close $report
 

@@ -3,7 +3,9 @@ source flow/setup.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set density 0.6
+# At 0.6 the placer packed the logic between the tag macros and in the strip under them, and global routing overflowed
+# there by 9,117 edges. At 0.5 it spreads into the west and east regions.
+set density 0.5
 
 # PORT BUFFERS
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
@@ -85,7 +87,9 @@ if {[llength $unplaced]} {
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # The checks in CI need legal cells, pins, macros and grid, but not the timing-driven placement that follows
+source flow/scan.tcl
 if {[info exists ::env(GLOBAL_ONLY)]} {
+  scan_stitch $build/scan_chains_global.txt
   detailed_placement
   global_connect
   write_db $build/2_1_global.odb
@@ -93,11 +97,10 @@ if {[info exists ::env(GLOBAL_ONLY)]} {
 }
 
 # GLOBAL PLACEMENT
-# Over the SRAMs only M6 runs horizontally, so the router's estimate keeps more of the M6 tracks
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.1
 global_placement -timing_driven -routability_driven -density $density
+
+# SCAN CHAINS
+scan_stitch
 write_db $build/2_1_global.odb
 
 # REPAIR AND LEGALIZATION

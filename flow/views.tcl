@@ -1,18 +1,58 @@
 set input_db $::env(BUILD_DIR)/final.odb
 set ::clock_tree_built 1
-source flow/setup.tcl
-
-set views $build/views
+set views $::env(BUILD_DIR)/views
 file mkdir $views
+
+# CONSTRAINTS WITHOUT PORT DRIVERS
+# write_timing_model counts an input's driving cell into every arc, and set_drive 0 does not take it out again. The
+# session therefore reads a copy of the SDC without set_driving_cell, and the lines left out go back into the
+# hand-off SDC only.
+set handle [open $::env(SDC_FILE)]
+set sdc_lines [split [regsub -all {\\\n} [read $handle] " "] "\n"]
+close $handle
+set kept {}
+set drivers {}
+foreach line $sdc_lines {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    lappend drivers $line
+  } else {
+    lappend kept $line
+  }
+}
+set model_sdc $::env(BUILD_DIR)/views_model.sdc
+set handle [open $model_sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+set ::env(SDC_FILE) $model_sdc
+
+source flow/setup.tcl
 read_spef $build/final.spef
 
+# CORNER-FREE VIEWS
 if {$corners eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/isu.lef
   write_verilog $views/isu.v
-  write_sdc -no_timestamp $views/isu.sdc
   file copy -force $build/final.spef $views/isu.spef
+  file copy -force $build/final.gds $views/isu.gds
+
+  write_sdc -no_timestamp $views/isu.sdc
+  set handle [open $views/isu.sdc a]
+  puts $handle "\n# Port drivers that the port budgets assume. The timing models are written without them."
+  puts $handle [join $drivers "\n"]
+  close $handle
+
+  if {![file exists $build/scan_chains.txt]} {
+    utl::error FLW 501 "$build/scan_chains.txt is missing: the placement stage writes it when it stitches the chains."
+  }
+  file copy -force $build/scan_chains.txt $views/scan_chains.txt
+
+  # Sensor
+  # The sensor's model reads its temperature and rate from the package beside it.
+  foreach name {thermal_sensor.lef thermal_sensor_SS.lib thermal_sensor_TT.lib thermal_sensor_FF.lib thermal_sensor.v} {
+    file copy -force $::env(VIEWS_DIR)/$name $views/$name
+  }
+  file copy -force tb/isu_sensor_pkg.sv $views/isu_sensor_pkg.sv
 }
 
-# The model is written without port drivers, which would otherwise be counted into every arc
-set_drive 0 [all_inputs]
+# TIMING MODEL
 write_timing_model -library_name isu_$corners $views/isu_$corners.lib

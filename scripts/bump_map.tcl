@@ -95,7 +95,7 @@ if {[llength $missing]} {
 }
 
 # [POWER] TABLE
-# Everything from the [power] line to the end of the file is replaced.
+# Only the sources of the [power] table are replaced. Its other keys and every table after it are kept.
 set handle [open $toml]
 set lines [split [read -nonewline $handle] "\n"]
 close $handle
@@ -103,8 +103,30 @@ set start [lsearch -exact $lines {[power]}]
 if {$start < 0} {
   error "bump_map: $toml has no \[power\] table"
 }
+set end [llength $lines]
+for {set index [expr {$start + 1}]} {$index < [llength $lines]} {incr index} {
+  if {[regexp {^\[\[?[A-Za-z_][A-Za-z0-9_.-]*\]\]?\s*(#.*)?$} [lindex $lines $index]]} {
+    set end $index
+    break
+  }
+}
 
-set table [list {[power]}]
+set table {}
+set in_sources 0
+foreach line [lrange $lines [expr {$start + 1}] [expr {$end - 1}]] {
+  if {[regexp {^\s*sources\.} $line]} {
+    set in_sources [expr {![regexp {\]\s*$} $line]}]
+    continue
+  }
+  if {$in_sources} {
+    set in_sources [expr {![regexp {^\s*\]\s*$} $line]}]
+    continue
+  }
+  lappend table $line
+}
+while {[llength $table] && [string trim [lindex $table end]] eq ""} {
+  set table [lrange $table 0 end-1]
+}
 foreach name [dict keys $offsets] {
   lappend table "sources.$name = \["
   foreach point $points($name) {
@@ -112,9 +134,12 @@ foreach name [dict keys $offsets] {
   }
   lappend table "\]"
 }
+if {$end < [llength $lines]} {
+  lappend table ""
+}
 
 set handle [open $toml w]
-puts $handle [join [concat [lrange $lines 0 [expr {$start - 1}]] $table] "\n"]
+puts $handle [join [concat [lrange $lines 0 $start] $table [lrange $lines $end end]] "\n"]
 close $handle
 
 puts "bump_map: [llength $points(VDD)] VDD and [llength $points(VSS)] VSS source points in $toml"

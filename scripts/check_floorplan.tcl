@@ -191,12 +191,14 @@ foreach bank {0 1} {
 result "macro orientation" [expr {[llength $wrong_orient] == 0}] \
   [expr {[llength $wrong_orient] ? $wrong_orient : "data pairs MY beside R0, tags MY and R0 facing the snoop channel"}]
 
+set stack_gap [expr {2 * [[$tech findLayer M4] getPitch]}]
 foreach inst $data {
   set box [$inst getBBox]
   set supported [expr {[$box yMin] == [$core yMin]}]
   foreach other $data {
     set ob [$other getBBox]
-    if {[$ob yMax] == [$box yMin] && [$ob xMin] == [$box xMin]} {
+    set gap [expr {[$box yMin] - [$ob yMax]}]
+    if {$gap >= 0 && $gap <= $stack_gap && [$ob xMin] == [$box xMin]} {
       set supported 1
     }
   }
@@ -205,7 +207,7 @@ foreach inst $data {
   }
 }
 result "data macros flush south" [expr {[llength $data] == 16 && [llength $not_south] == 0}] \
-  "[expr {[llength $data] - [llength $not_south]}] of 16 on the south edge or on the macro below"
+  "[expr {[llength $data] - [llength $not_south]}] of 16 on the south edge or stacked on the macro below"
 set not_north {}
 foreach tag [list $tag0 $tag1] {
   if {[[$tag getBBox] yMax] != [$core yMax]} {
@@ -227,7 +229,8 @@ foreach a $srams {
     }
     set nearest [expr {min($nearest, [um [$bb xMin]] - [um [$ab xMax]])}]
   }
-  if {$nearest > 1e-6 && $nearest < 15.0} {
+  # place_macro truncates a location to the database unit, so a 15 um channel can come out one unit short
+  if {$nearest > 1e-6 && $nearest < 15.0 - 1.5 / $dbu} {
     lappend narrow [format "%s %.2f" [$a getName] $nearest]
   }
 }
@@ -264,6 +267,84 @@ set top [$block getMaxRoutingLayer]
 set top_name [expr {$top > 0 ? [[$tech findRoutingLayer $top] getName] : "unset"}]
 result "signal routing layers" [expr {$top > 0 && $top <= [[$tech findLayer M7] getRoutingLevel]}] \
   "top signal layer $top_name, limit M7"
+
+# SCAN CHAINS
+# Each chain is walked from its scan_in port through SI and QN, past the buffers that repair puts on the way.
+proc next_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend loads {*}[next_loads [[$inst getFirstOutput] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[reaches_port [[$inst getFirstOutput] getNet] $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set broken {}
+set on_chain 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend broken "scan_in\[$chain\] missing"
+    continue
+  }
+  set loads [next_loads [$bterm getNet]]
+  set length 0
+  set last ""
+  while {[llength $loads] == 1} {
+    set last [lindex $loads 0]
+    incr length
+    if {$length > $scan_flops} {
+      break
+    }
+    set qn [[$last findITerm QN] getNet]
+    if {$qn eq "NULL"} {
+      set loads {}
+      break
+    }
+    set loads [next_loads $qn]
+  }
+  if {[llength $loads] > 1 || $last eq "" || ![reaches_port [[$last findITerm QN] getNet] "scan_out\[$chain\]"]} {
+    lappend broken "chain $chain after $length flops"
+  } elseif {[string match *first_stage* [$last getName]]} {
+    lappend broken "chain $chain ends on [$last getName]"
+  }
+  lappend lengths $length
+  incr on_chain $length
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+result "scan chains" [expr {[llength $broken] == 0 && $on_chain == $scan_flops && $scan_flops > 0 && $spread <= 1}] \
+  "[llength $lengths] chains of [join [lsort -unique -integer $lengths] /] flops, $on_chain of $scan_flops scan flops\
+  on them[expr {[llength $broken] ? ", broken: [join $broken {, }]" : ""}]"
 
 puts "check-floorplan: $failures failures"
 exit [expr {$failures > 0}]

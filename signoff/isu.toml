@@ -131,3 +131,481 @@ reason = "chains are stitched by placement and the clock gates' test enables are
 # database of the block with its grid. Without them the block is fed over its
 # pins, which shows little of the drop.
 [power]
+sources.VDD = [
+  ["M9", 32.400, 18.000],
+  ["M9", 32.400, 20.000],
+  ["M9", 32.400, 22.000],
+  ["M9", 32.400, 24.000],
+  ["M9", 32.400, 26.000],
+  ["M9", 32.400, 28.000],
+  ["M9", 32.400, 30.000],
+  ["M9", 32.400, 32.000],
+  ["M9", 23.760, 18.000],
+  ["M9", 23.760, 20.000],
+  ["M9", 23.760, 22.000],
+  ["M9", 23.760, 24.000],
+  ["M9", 23.760, 26.000],
+  ["M9", 23.760, 28.000],
+  ["M9", 23.760, 30.000],
+  ["M9", 23.760, 32.000],
+  ["M9", 75.600, 18.000],
+  ["M9", 75.600, 20.000],
+  ["M9", 75.600, 22.000],
+  ["M9", 75.600, 24.000],
+  ["M9", 75.600, 26.000],
+  ["M9", 75.600, 28.000],
+  ["M9", 75.600, 30.000],
+  ["M9", 75.600, 32.000],
+  ["M9", 127.440, 18.000],
+  ["M9", 127.440, 20.000],
+  ["M9", 127.440, 22.000],
+  ["M9", 127.440, 24.000],
+  ["M9", 127.440, 26.000],
+  ["M9", 127.440, 28.000],
+  ["M9", 127.440, 30.000],
+  ["M9", 127.440, 32.000],
+  ["M9", 118.800, 18.000],
+  ["M9", 118.800, 20.000],
+  ["M9", 118.800, 22.000],
+  ["M9", 118.800, 24.000],
+  ["M9", 118.800, 26.000],
+  ["M9", 118.800, 28.000],
+  ["M9", 118.800, 30.000],
+  ["M9", 118.800, 32.000],
+  ["M9", 179.280, 18.000],
+  ["M9", 179.280, 20.000],
+  ["M9", 179.280, 22.000],
+  ["M9", 179.280, 24.000],
+  ["M9", 179.280, 26.000],
+  ["M9", 179.280, 28.000],
+  ["M9", 179.280, 30.000],
+  ["M9", 179.280, 32.000],
+  ["M9", 170.640, 18.000],
+  ["M9", 170.640, 20.000],
+  ["M9", 170.640, 22.000],
+  ["M9", 170.640, 24.000],
+  ["M9", 170.640, 26.000],
+  ["M9", 170.640, 28.000],
+  ["M9", 170.640, 30.000],
+  ["M9", 170.640, 32.000],
+  ["M9", 231.120, 18.000],
+  ["M9", 231.120, 20.000],
+  ["M9", 231.120, 22.000],
+  ["M9", 231.120, 24.000],
+  ["M9", 231.120, 26.000],
+  ["M9", 231.120, 28.000],
+  ["M9", 231.120, 30.000],
+  ["M9", 231.120, 32.000],
+  ["M9", 222.480, 18.000],
+  ["M9", 222.480, 20.000],
+  ["M9", 222.480, 22.000],
+  ["M9", 222.480, 24.000],
+  ["M9", 222.480, 26.000],
+  ["M9", 222.480, 28.000],
+  ["M9", 222.480, 30.000],
+  ["M9", 222.480, 32.000],
+  ["M9", 282.960, 18.000],
+  ["M9", 282.960, 20.000],
+  ["M9", 282.960, 22.000],
+  ["M9", 282.960, 24.000],
+  ["M9", 282.960, 26.000],
+  ["M9", 282.960, 28.000],
+  ["M9", 282.960, 30.000],
+  ["M9", 282.960, 32.000],
+  ["M9", 274.320, 18.000],
+  ["M9", 274.320, 20.000],
+  ["M9", 274.320, 22.000],
+  ["M9", 274.320, 24.000],
+  ["M9", 274.320, 26.000],
+  ["M9", 274.320, 28.000],
+  ["M9", 274.320, 30.000],
+  ["M9", 274.320, 32.000],
+  ["M9", 32.400, 68.000],
+  ["M9", 32.400, 70.000],
+  ["M9", 32.400, 72.000],
+  ["M9", 32.400, 74.000],
+  ["M9", 32.400, 76.000],
+  ["M9", 32.400, 78.000],
+  ["M9", 32.400, 80.000],
+  ["M9", 32.400, 82.000],
+  ["M9", 23.760, 68.000],
+  ["M9", 23.760, 70.000],
+  ["M9", 23.760, 72.000],
+  ["M9", 23.760, 74.000],
+  ["M9", 23.760, 76.000],
+  ["M9", 23.760, 78.000],
+  ["M9", 23.760, 80.000],
+  ["M9", 23.760, 82.000],
+  ["M9", 75.600, 68.000],
+  ["M9", 75.600, 70.000],
+  ["M9", 75.600, 72.000],
+  ["M9", 75.600, 74.000],
+  ["M9", 75.600, 76.000],
+  ["M9", 75.600, 78.000],
+  ["M9", 75.600, 80.000],
+  ["M9", 75.600, 82.000],
+  ["M9", 127.440, 68.000],
+  ["M9", 127.440, 70.000],
+  ["M9", 127.440, 72.000],
+  ["M9", 127.440, 74.000],
+  ["M9", 127.440, 76.000],
+  ["M9", 127.440, 78.000],
+  ["M9", 127.440, 80.000],
+  ["M9", 127.440, 82.000],
+  ["M9", 118.800, 68.000],
+  ["M9", 118.800, 70.000],
+  ["M9", 118.800, 72.000],
+  ["M9", 118.800, 74.000],
+  ["M9", 118.800, 76.000],
+  ["M9", 118.800, 78.000],
+  ["M9", 118.800, 80.000],
+  ["M9", 118.800, 82.000],
+  ["M9", 179.280, 68.000],
+  ["M9", 179.280, 70.000],
+  ["M9", 179.280, 72.000],
+  ["M9", 179.280, 74.000],
+  ["M9", 179.280, 76.000],
+  ["M9", 179.280, 78.000],
+  ["M9", 179.280, 80.000],
+  ["M9", 179.280, 82.000],
+  ["M9", 170.640, 68.000],
+  ["M9", 170.640, 70.000],
+  ["M9", 170.640, 72.000],
+  ["M9", 170.640, 74.000],
+  ["M9", 170.640, 76.000],
+  ["M9", 170.640, 78.000],
+  ["M9", 170.640, 80.000],
+  ["M9", 170.640, 82.000],
+  ["M9", 231.120, 68.000],
+  ["M9", 231.120, 70.000],
+  ["M9", 231.120, 72.000],
+  ["M9", 231.120, 74.000],
+  ["M9", 231.120, 76.000],
+  ["M9", 231.120, 78.000],
+  ["M9", 231.120, 80.000],
+  ["M9", 231.120, 82.000],
+  ["M9", 222.480, 68.000],
+  ["M9", 222.480, 70.000],
+  ["M9", 222.480, 72.000],
+  ["M9", 222.480, 74.000],
+  ["M9", 222.480, 76.000],
+  ["M9", 222.480, 78.000],
+  ["M9", 222.480, 80.000],
+  ["M9", 222.480, 82.000],
+  ["M9", 282.960, 68.000],
+  ["M9", 282.960, 70.000],
+  ["M9", 282.960, 72.000],
+  ["M9", 282.960, 74.000],
+  ["M9", 282.960, 76.000],
+  ["M9", 282.960, 78.000],
+  ["M9", 282.960, 80.000],
+  ["M9", 282.960, 82.000],
+  ["M9", 274.320, 68.000],
+  ["M9", 274.320, 70.000],
+  ["M9", 274.320, 72.000],
+  ["M9", 274.320, 74.000],
+  ["M9", 274.320, 76.000],
+  ["M9", 274.320, 78.000],
+  ["M9", 274.320, 80.000],
+  ["M9", 274.320, 82.000],
+  ["M9", 32.400, 118.000],
+  ["M9", 32.400, 120.000],
+  ["M9", 32.400, 122.000],
+  ["M9", 32.400, 124.000],
+  ["M9", 32.400, 126.000],
+  ["M9", 32.400, 128.000],
+  ["M9", 32.400, 130.000],
+  ["M9", 32.400, 132.000],
+  ["M9", 23.760, 118.000],
+  ["M9", 23.760, 120.000],
+  ["M9", 23.760, 122.000],
+  ["M9", 23.760, 124.000],
+  ["M9", 23.760, 126.000],
+  ["M9", 23.760, 128.000],
+  ["M9", 23.760, 130.000],
+  ["M9", 23.760, 132.000],
+  ["M9", 75.600, 118.000],
+  ["M9", 75.600, 120.000],
+  ["M9", 75.600, 122.000],
+  ["M9", 75.600, 124.000],
+  ["M9", 75.600, 126.000],
+  ["M9", 75.600, 128.000],
+  ["M9", 75.600, 130.000],
+  ["M9", 75.600, 132.000],
+  ["M9", 127.440, 118.000],
+  ["M9", 127.440, 120.000],
+  ["M9", 127.440, 122.000],
+  ["M9", 127.440, 124.000],
+  ["M9", 127.440, 126.000],
+  ["M9", 127.440, 128.000],
+  ["M9", 127.440, 130.000],
+  ["M9", 127.440, 132.000],
+  ["M9", 118.800, 118.000],
+  ["M9", 118.800, 120.000],
+  ["M9", 118.800, 122.000],
+  ["M9", 118.800, 124.000],
+  ["M9", 118.800, 126.000],
+  ["M9", 118.800, 128.000],
+  ["M9", 118.800, 130.000],
+  ["M9", 118.800, 132.000],
+  ["M9", 179.280, 118.000],
+  ["M9", 179.280, 120.000],
+  ["M9", 179.280, 122.000],
+  ["M9", 179.280, 124.000],
+  ["M9", 179.280, 126.000],
+  ["M9", 179.280, 128.000],
+  ["M9", 179.280, 130.000],
+  ["M9", 179.280, 132.000],
+  ["M9", 170.640, 118.000],
+  ["M9", 170.640, 120.000],
+  ["M9", 170.640, 122.000],
+  ["M9", 170.640, 124.000],
+  ["M9", 170.640, 126.000],
+  ["M9", 170.640, 128.000],
+  ["M9", 170.640, 130.000],
+  ["M9", 170.640, 132.000],
+  ["M9", 231.120, 118.000],
+  ["M9", 231.120, 120.000],
+  ["M9", 231.120, 122.000],
+  ["M9", 231.120, 124.000],
+  ["M9", 231.120, 126.000],
+  ["M9", 231.120, 128.000],
+  ["M9", 231.120, 130.000],
+  ["M9", 231.120, 132.000],
+  ["M9", 222.480, 118.000],
+  ["M9", 222.480, 120.000],
+  ["M9", 222.480, 122.000],
+  ["M9", 222.480, 124.000],
+  ["M9", 222.480, 126.000],
+  ["M9", 222.480, 128.000],
+  ["M9", 222.480, 130.000],
+  ["M9", 222.480, 132.000],
+  ["M9", 282.960, 118.000],
+  ["M9", 282.960, 120.000],
+  ["M9", 282.960, 122.000],
+  ["M9", 282.960, 124.000],
+  ["M9", 282.960, 126.000],
+  ["M9", 282.960, 128.000],
+  ["M9", 282.960, 130.000],
+  ["M9", 282.960, 132.000],
+  ["M9", 274.320, 118.000],
+  ["M9", 274.320, 120.000],
+  ["M9", 274.320, 122.000],
+  ["M9", 274.320, 124.000],
+  ["M9", 274.320, 126.000],
+  ["M9", 274.320, 128.000],
+  ["M9", 274.320, 130.000],
+  ["M9", 274.320, 132.000],
+]
+sources.VSS = [
+  ["M9", 54.000, 43.000],
+  ["M9", 54.000, 45.000],
+  ["M9", 54.000, 47.000],
+  ["M9", 54.000, 49.000],
+  ["M9", 54.000, 51.000],
+  ["M9", 54.000, 53.000],
+  ["M9", 54.000, 55.000],
+  ["M9", 54.000, 57.000],
+  ["M9", 45.360, 43.000],
+  ["M9", 45.360, 45.000],
+  ["M9", 45.360, 47.000],
+  ["M9", 45.360, 49.000],
+  ["M9", 45.360, 51.000],
+  ["M9", 45.360, 53.000],
+  ["M9", 45.360, 55.000],
+  ["M9", 45.360, 57.000],
+  ["M9", 105.840, 43.000],
+  ["M9", 105.840, 45.000],
+  ["M9", 105.840, 47.000],
+  ["M9", 105.840, 49.000],
+  ["M9", 105.840, 51.000],
+  ["M9", 105.840, 53.000],
+  ["M9", 105.840, 55.000],
+  ["M9", 105.840, 57.000],
+  ["M9", 97.200, 43.000],
+  ["M9", 97.200, 45.000],
+  ["M9", 97.200, 47.000],
+  ["M9", 97.200, 49.000],
+  ["M9", 97.200, 51.000],
+  ["M9", 97.200, 53.000],
+  ["M9", 97.200, 55.000],
+  ["M9", 97.200, 57.000],
+  ["M9", 157.680, 43.000],
+  ["M9", 157.680, 45.000],
+  ["M9", 157.680, 47.000],
+  ["M9", 157.680, 49.000],
+  ["M9", 157.680, 51.000],
+  ["M9", 157.680, 53.000],
+  ["M9", 157.680, 55.000],
+  ["M9", 157.680, 57.000],
+  ["M9", 149.040, 43.000],
+  ["M9", 149.040, 45.000],
+  ["M9", 149.040, 47.000],
+  ["M9", 149.040, 49.000],
+  ["M9", 149.040, 51.000],
+  ["M9", 149.040, 53.000],
+  ["M9", 149.040, 55.000],
+  ["M9", 149.040, 57.000],
+  ["M9", 200.880, 43.000],
+  ["M9", 200.880, 45.000],
+  ["M9", 200.880, 47.000],
+  ["M9", 200.880, 49.000],
+  ["M9", 200.880, 51.000],
+  ["M9", 200.880, 53.000],
+  ["M9", 200.880, 55.000],
+  ["M9", 200.880, 57.000],
+  ["M9", 192.240, 43.000],
+  ["M9", 192.240, 45.000],
+  ["M9", 192.240, 47.000],
+  ["M9", 192.240, 49.000],
+  ["M9", 192.240, 51.000],
+  ["M9", 192.240, 53.000],
+  ["M9", 192.240, 55.000],
+  ["M9", 192.240, 57.000],
+  ["M9", 252.720, 43.000],
+  ["M9", 252.720, 45.000],
+  ["M9", 252.720, 47.000],
+  ["M9", 252.720, 49.000],
+  ["M9", 252.720, 51.000],
+  ["M9", 252.720, 53.000],
+  ["M9", 252.720, 55.000],
+  ["M9", 252.720, 57.000],
+  ["M9", 244.080, 43.000],
+  ["M9", 244.080, 45.000],
+  ["M9", 244.080, 47.000],
+  ["M9", 244.080, 49.000],
+  ["M9", 244.080, 51.000],
+  ["M9", 244.080, 53.000],
+  ["M9", 244.080, 55.000],
+  ["M9", 244.080, 57.000],
+  ["M9", 54.000, 93.000],
+  ["M9", 54.000, 95.000],
+  ["M9", 54.000, 97.000],
+  ["M9", 54.000, 99.000],
+  ["M9", 54.000, 101.000],
+  ["M9", 54.000, 103.000],
+  ["M9", 54.000, 105.000],
+  ["M9", 54.000, 107.000],
+  ["M9", 45.360, 93.000],
+  ["M9", 45.360, 95.000],
+  ["M9", 45.360, 97.000],
+  ["M9", 45.360, 99.000],
+  ["M9", 45.360, 101.000],
+  ["M9", 45.360, 103.000],
+  ["M9", 45.360, 105.000],
+  ["M9", 45.360, 107.000],
+  ["M9", 105.840, 93.000],
+  ["M9", 105.840, 95.000],
+  ["M9", 105.840, 97.000],
+  ["M9", 105.840, 99.000],
+  ["M9", 105.840, 101.000],
+  ["M9", 105.840, 103.000],
+  ["M9", 105.840, 105.000],
+  ["M9", 105.840, 107.000],
+  ["M9", 97.200, 93.000],
+  ["M9", 97.200, 95.000],
+  ["M9", 97.200, 97.000],
+  ["M9", 97.200, 99.000],
+  ["M9", 97.200, 101.000],
+  ["M9", 97.200, 103.000],
+  ["M9", 97.200, 105.000],
+  ["M9", 97.200, 107.000],
+  ["M9", 157.680, 93.000],
+  ["M9", 157.680, 95.000],
+  ["M9", 157.680, 97.000],
+  ["M9", 157.680, 99.000],
+  ["M9", 157.680, 101.000],
+  ["M9", 157.680, 103.000],
+  ["M9", 157.680, 105.000],
+  ["M9", 157.680, 107.000],
+  ["M9", 149.040, 93.000],
+  ["M9", 149.040, 95.000],
+  ["M9", 149.040, 97.000],
+  ["M9", 149.040, 99.000],
+  ["M9", 149.040, 101.000],
+  ["M9", 149.040, 103.000],
+  ["M9", 149.040, 105.000],
+  ["M9", 149.040, 107.000],
+  ["M9", 200.880, 93.000],
+  ["M9", 200.880, 95.000],
+  ["M9", 200.880, 97.000],
+  ["M9", 200.880, 99.000],
+  ["M9", 200.880, 101.000],
+  ["M9", 200.880, 103.000],
+  ["M9", 200.880, 105.000],
+  ["M9", 200.880, 107.000],
+  ["M9", 192.240, 93.000],
+  ["M9", 192.240, 95.000],
+  ["M9", 192.240, 97.000],
+  ["M9", 192.240, 99.000],
+  ["M9", 192.240, 101.000],
+  ["M9", 192.240, 103.000],
+  ["M9", 192.240, 105.000],
+  ["M9", 192.240, 107.000],
+  ["M9", 252.720, 93.000],
+  ["M9", 252.720, 95.000],
+  ["M9", 252.720, 97.000],
+  ["M9", 252.720, 99.000],
+  ["M9", 252.720, 101.000],
+  ["M9", 252.720, 103.000],
+  ["M9", 252.720, 105.000],
+  ["M9", 252.720, 107.000],
+  ["M9", 244.080, 93.000],
+  ["M9", 244.080, 95.000],
+  ["M9", 244.080, 97.000],
+  ["M9", 244.080, 99.000],
+  ["M9", 244.080, 101.000],
+  ["M9", 244.080, 103.000],
+  ["M9", 244.080, 105.000],
+  ["M9", 244.080, 107.000],
+  ["M9", 54.000, 143.000],
+  ["M9", 54.000, 145.000],
+  ["M9", 54.000, 147.000],
+  ["M9", 54.000, 149.000],
+  ["M9", 54.000, 151.000],
+  ["M9", 45.360, 143.000],
+  ["M9", 45.360, 145.000],
+  ["M9", 45.360, 147.000],
+  ["M9", 45.360, 149.000],
+  ["M9", 45.360, 151.000],
+  ["M9", 105.840, 143.000],
+  ["M9", 105.840, 145.000],
+  ["M9", 105.840, 147.000],
+  ["M9", 105.840, 149.000],
+  ["M9", 105.840, 151.000],
+  ["M9", 97.200, 143.000],
+  ["M9", 97.200, 145.000],
+  ["M9", 97.200, 147.000],
+  ["M9", 97.200, 149.000],
+  ["M9", 97.200, 151.000],
+  ["M9", 157.680, 143.000],
+  ["M9", 157.680, 145.000],
+  ["M9", 157.680, 147.000],
+  ["M9", 157.680, 149.000],
+  ["M9", 157.680, 151.000],
+  ["M9", 149.040, 143.000],
+  ["M9", 149.040, 145.000],
+  ["M9", 149.040, 147.000],
+  ["M9", 149.040, 149.000],
+  ["M9", 149.040, 151.000],
+  ["M9", 200.880, 143.000],
+  ["M9", 200.880, 145.000],
+  ["M9", 200.880, 147.000],
+  ["M9", 200.880, 149.000],
+  ["M9", 200.880, 151.000],
+  ["M9", 192.240, 143.000],
+  ["M9", 192.240, 145.000],
+  ["M9", 192.240, 147.000],
+  ["M9", 192.240, 149.000],
+  ["M9", 192.240, 151.000],
+  ["M9", 252.720, 143.000],
+  ["M9", 252.720, 145.000],
+  ["M9", 252.720, 147.000],
+  ["M9", 252.720, 149.000],
+  ["M9", 252.720, 151.000],
+  ["M9", 244.080, 143.000],
+  ["M9", 244.080, 145.000],
+  ["M9", 244.080, 147.000],
+  ["M9", 244.080, 149.000],
+  ["M9", 244.080, 151.000],
+]

@@ -1,0 +1,35 @@
+set input_db $::env(BUILD_DIR)/3_cts.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+# ROUTING LAYERS
+# Over the SRAMs only M6 runs horizontally. No cell pin sits on M5 to M7, so those layers keep nearly all their tracks.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
+
+# GLOBAL ROUTE
+file delete {*}[glob -nocomplain $reports/4_congestion*.rpt]
+global_route -congestion_report_file $reports/4_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_congestion_repair.rpt
+set overflow 0
+foreach file [glob -nocomplain $reports/4_congestion*.rpt] {
+  set handle [open $file]
+  incr overflow [regexp -all {violation type} [read $handle]]
+  close $handle
+}
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 30
+
+report_stage 4_1_groute [list "global route overflow markers $overflow"]
+write_db $build/4_1_groute.odb
