@@ -47,10 +47,9 @@ foreach inst $clock_gates {
   $inst setPlacementStatus PLACED
 }
 
-# SRAM CLOCK PINS ON THE TREE
-# Each SRAM is clocked from the tree net, within 40 um, whose arrival lies closest to 20 ps ahead of the mean arrival
-# at the registers. That covers part of its 50 ps hold need and gives its read path the same time back. Only
-# nets that reach the SRAM's own clock net through buffers alone qualify, never one behind a clock gate.
+# TAPS ON THE TREE
+# Buffer outputs that reach the clock port through buffers alone, never behind a clock gate, with their arrival. The
+# delay chains that the tree builder adds are left out, because the register clock gate's chain goes below.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_sum 0.0
@@ -63,13 +62,13 @@ foreach inst [$block getInsts] {
   set register_sum [expr {$register_sum + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
   incr register_count
 }
-set target [expr {$register_sum / $register_count - 20.0}]
-utl::info FLW 31 [format "Mean arrival at %d registers %.1f ps" $register_count [expr {$register_sum / $register_count}]]
+set register_mean [expr {$register_sum / $register_count}]
+utl::info FLW 31 [format "Mean arrival at %d registers %.1f ps" $register_count $register_mean]
 
 set dbu [$block getDbUnitsPerMicron]
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match delaybuf* [$inst getName]]} {
     continue
   }
   set output [$inst getFirstOutput]
@@ -86,26 +85,66 @@ foreach inst [$block getInsts] {
     continue
   }
   set arrival [get_property [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"] arrival_max_rise]
-  lappend taps [list [$output getNet] $root $arrival {*}[lrange [$output getAvgXY] 1 2]]
+  lappend taps [list [$output getNet] $arrival {*}[lrange [$output getAvgXY] 1 2]]
 }
-foreach sram_clock $sram_clocks {
-  lassign $sram_clock pin original
+
+# The tap whose arrival lies nearest the target, where each um of extra wire counts as one ps
+proc nearest_tap {taps pin target} {
   lassign [lrange [$pin getAvgXY] 1 2] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   set best_cost 1e18
   foreach tap $taps {
-    lassign $tap net root arrival tap_x tap_y
-    if {$root ne $original} {
-      continue
-    }
+    lassign $tap net arrival tap_x tap_y
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set cost [expr {$distance > 40.0 ? 1e9 + $distance : abs($arrival - $target)}]
+    set cost [expr {abs($arrival - $target) + $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
-  $pin connect $best
+  return $best
+}
+
+# REGISTER CLOCK GATE ON THE TREE
+# With insertion delay on, the tree builder balanced clk_reg on its own and put a chain of about 50 delay buffers
+# ahead of its gate, so that the 106 registers on clk_reg arrived 560 ps after the mean. The gate is moved to the tap
+# that brings its registers to the mean arrival, and the buffers left without a load are removed.
+set register_gate [$block findInst u_regs.u_clock_gate.u_icg]
+set gate_clock [$register_gate findITerm CLK]
+set gate_arrival [get_property [sta::find_pin "[$register_gate getName]/CLK"] arrival_max_rise]
+set gated_sum 0.0
+set gated_count 0
+foreach clock_pin [all_registers -clock clk_reg -clock_pins] {
+  set gated_sum [expr {$gated_sum + [get_property $clock_pin arrival_max_rise]}]
+  incr gated_count
+}
+if {$gated_count == 0} {
+  utl::error FLW 32 "No register found on clk_reg."
+}
+set subtree [expr {$gated_sum / $gated_count - $gate_arrival}]
+set old_net [$gate_clock getNet]
+$gate_clock disconnect
+$gate_clock connect [nearest_tap $taps $gate_clock [expr {$register_mean - $subtree}]]
+set net $old_net
+while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set chain_buffer [$driver getInst]
+  set net [[$chain_buffer findITerm A] getNet]
+  odb::dbInst_destroy $chain_buffer
+  odb::dbNet_destroy [$driver getNet]
+}
+utl::info FLW 33 [format "Register clock gate moved from %.1f ps to a tap for its %.1f ps subtree" $gate_arrival $subtree]
+
+# SRAM CLOCK PINS ON THE TREE
+# Each SRAM is clocked from the tap whose arrival lies nearest 20 ps ahead of the registers' mean arrival. That covers
+# part of its 50 ps hold need and gives its read path the same time back.
+foreach sram_clock $sram_clocks {
+  set pin [lindex $sram_clock 0]
+  $pin connect [nearest_tap $taps $pin [expr {$register_mean - 20.0}]]
 }
 estimate_parasitics -placement
 repair_clock_nets

@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set failures {}
 
 # CONSTRAINTS THAT MATCH NOTHING
+# The functional mode's constraints are read over the flow's, which leave scan_en free and untimed
 utl::redirectStringBegin
-read_sdc $::env(SDC_FILE)
+read_sdc constraints/func.sdc
 set sdc_log [utl::redirectStringEnd]
 foreach line [split $sdc_log \n] {
   if {[string match {*WARNING STA-*} $line] || [string match {*ERROR*} $line]} {
