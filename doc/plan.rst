@@ -762,29 +762,31 @@ Floorplan
 
 The core area is (standard-cell area + macro area) / 0.54 at an aspect ratio
 of 2:1. With the planned 7,200 um2 of cells and 14,350 um2 of macros this
-gave about 283 x 141.5 um. The trial netlist at ``COALESCE_ENTRIES = 8`` has
-8,058 um2 of cells, and the macros with the sensor take 14,468 um2, so the
-floorplan script sets a core of 289.44 x 144.72 um (41,888 um2) in a die of
-293.76 x 149.04 um, at 53.8% utilization.
+gave about 283 x 141.5 um. The floorplan script sizes the core from the
+netlist after the scan flops have replaced the plain ones: 9,017 um2 of cells
+and 14,468 um2 of macros and sensor give a core of 293.76 x 149.04 um
+(43,782 um2) in a die of 298.08 x 153.36 um (45,713 um2), at 53.6%
+utilization. Each edge is a whole number of steps that hold rows, sites and
+the M1, M4 and M5 pitches.
 
 The main sizes follow from the macros:
 
 - A data macro pair is 16.72 + 15 + 16.72 = 48.44 um wide, and a bank of two
   pairs, back to back, 96.88 um. The two banks take 193.76 um and abut in the
-  middle, which leaves 95.68 um of core width for the west and east regions
-  (51.84 and 43.84 um on the trial netlist).
-- The two data rows are 2 x 42 = 84 um high and the tag macros 46.8 um, so
-  13.92 um of rows remain between them, two row heights more than the plan's
-  9.7 um, because the core grew with the netlist.
+  middle, which leaves 100 um of core width for the west and east regions
+  (56.16 and 43.84 um).
+- The two data rows are 2 x 42 um high, with two M4 tracks (0.096 um)
+  between them so that the route to the lowest pin of an upper macro keeps
+  its M4 spacing to the macro below. The tag macros are 46.8 um high, so
+  18.14 um of rows remain between the data rows and the tags.
 - The tag macros stand 30 um apart around the boundary of the two banks, so
   the snoop channel sits under the SNP and RSP-out pins, and the tag macros
   overlap the inner pair of each bank.
 
 - Each bank's eight data macros stand in two columns of face-to-face pairs
   (MY beside R0), pins facing a 15 um channel that holds the slice
-  read-modify-write logic and the macro hold buffers. The two rows abut, so
-  each channel runs the height of the bank (2 x 42 um). Macros sit flush with
-  the south edge.
+  read-modify-write logic and the macro hold buffers. Each channel runs the
+  height of the bank (2 x 42 um). Macros sit flush with the south edge.
 - The tag macros sit flush with the north edge over their banks, pins facing
   a 30 um snoop channel under the SNP and RSP-out pins.
 - The sensor's east side is 30 um from the die's east edge, its centre one

@@ -88,7 +88,8 @@ foreach inst [$block getInsts] {
   lappend taps [list [$output getNet] $arrival {*}[lrange [$output getAvgXY] 1 2]]
 }
 
-# The tap whose arrival lies nearest the target, where each um of extra wire counts as one ps
+# The tap whose arrival lies nearest the target, where each um of extra wire counts as three ps. At one ps an um,
+# SRAMs took taps up to 100 um away and their unbuffered wire added up to 170 ps.
 proc nearest_tap {taps pin target} {
   lassign [lrange [$pin getAvgXY] 1 2] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -97,13 +98,21 @@ proc nearest_tap {taps pin target} {
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) + $distance}]
+    set cost [expr {abs($arrival - $target) + 3.0 * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
   return $best
+}
+
+# SRAM CLOCK PINS ON THE TREE
+# Each SRAM is clocked from the tap whose arrival lies nearest 20 ps ahead of the registers' mean arrival. That covers
+# part of its 50 ps hold need and gives its read path the same time back.
+foreach sram_clock $sram_clocks {
+  set pin [lindex $sram_clock 0]
+  $pin connect [nearest_tap $taps $pin [expr {$register_mean - 20.0}]]
 }
 
 # REGISTER CLOCK GATE ON THE TREE
@@ -133,19 +142,13 @@ while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
     break
   }
   set chain_buffer [$driver getInst]
+  set unloaded $net
   set net [[$chain_buffer findITerm A] getNet]
   odb::dbInst_destroy $chain_buffer
-  odb::dbNet_destroy [$driver getNet]
+  odb::dbNet_destroy $unloaded
 }
 utl::info FLW 33 [format "Register clock gate moved from %.1f ps to a tap for its %.1f ps subtree" $gate_arrival $subtree]
 
-# SRAM CLOCK PINS ON THE TREE
-# Each SRAM is clocked from the tap whose arrival lies nearest 20 ps ahead of the registers' mean arrival. That covers
-# part of its 50 ps hold need and gives its read path the same time back.
-foreach sram_clock $sram_clocks {
-  set pin [lindex $sram_clock 0]
-  $pin connect [nearest_tap $taps $pin [expr {$register_mean - 20.0}]]
-}
 estimate_parasitics -placement
 repair_clock_nets
 
@@ -156,7 +159,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $build/3_1_tree.odb
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# A tenth of the failing endpoints is repaired here, the worst first. With all 5,100 the repair ran for more than
+# 30 minutes without finishing a pass.
+repair_timing -setup -setup_margin 10 -repair_tns 10
 repair_hold -hold_margin 5
 detailed_placement
 check_placement -verbose

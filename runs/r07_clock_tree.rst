@@ -58,3 +58,23 @@ each gate's subtree when it places the gate) and ``-balance_levels``.
 
 Not run on these trials: timing repair after the tree, routing. They were
 stopped once the tree had been read.
+
+The tree of the flow
+--------------------
+
+With insertion delay on, the gated and ungated registers came together
+(529 to 748 ps at SS, mean 598 ps), but the tree builder balanced
+``clk_reg`` on its own and put a chain of about 50 delay buffers
+(``delaybuf_*``) ahead of the register clock gate, so the 106 registers on
+``clk_reg`` arrived at 1,190 ps. The clock tree script now moves that gate to
+the tap that brings its registers to the mean arrival and removes the chain.
+The SRAM taps are weighed by distance at three ps an um: at one ps an um two
+SRAMs took taps 100 um away, and the unbuffered wire added 170 ps at FF and a
+hold miss of 221 ps at their data inputs.
+
+Timing repair after the tree found 5,100 failing endpoints (WNS -262 ps,
+TNS -144.6 ns at SS). With ``-verbose`` each repair step took about four
+seconds, so repairing every endpoint would take hours; the stage repairs the
+worst tenth. Among the worst endpoints are the enables of the inferred clock
+gates, whose clock arrives one subtree ahead of the registers that compute
+the enable.

@@ -47,3 +47,23 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 
      - r05
+   * - routing probes, densities 0.6 and 0.5
+     - ``1c8ab82``
+     - placement, five-iteration global route
+     - -9.6 / -62.3
+     - -15.0 / -8,174
+     - -2.0 / -1.8
+     - 9,117 / 1,083 edges
+     - not routed
+     - 8,577 / 8,712
+     - r06
+   * - clock tree trials 1 and 2
+     - ``1c8ab82``
+     - clock tree, before repair
+     - -342.6
+     - -167,051
+     - 
+     - not routed
+     - not routed
+     - 
+     - r07
