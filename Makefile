@@ -63,9 +63,12 @@ place: pdn
 	  -- env STAGE=flow/place.tcl $(STAGE_RUN)
 
 cts: place
-	$(STAMP) $(BUILD)/3_cts.stamp --outputs $(BUILD)/3_cts.odb --log $(LOGS)/3_cts.log \
+	$(STAMP) $(BUILD)/3_1_tree.stamp --outputs $(BUILD)/3_1_tree.odb --log $(LOGS)/3_1_tree.log \
 	  --inputs $(BUILD)/2_place.stamp $(SETUP) flow/cts.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/cts.tcl $(STAGE_RUN)
+	$(STAMP) $(BUILD)/3_cts.stamp --outputs $(BUILD)/3_cts.odb --log $(LOGS)/3_cts.log \
+	  --inputs $(BUILD)/3_1_tree.stamp $(SETUP) flow/cts_repair.tcl --settings $(SETTINGS) \
+	  -- env STAGE=flow/cts_repair.tcl $(STAGE_RUN)
 
 groute: cts
 	$(STAMP) $(BUILD)/4_1_groute.stamp --outputs $(BUILD)/4_1_groute.odb --log $(LOGS)/4_1_groute.log \

@@ -159,15 +159,3 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $build/3_1_tree.odb
-# A tenth of the failing endpoints is repaired here, the worst first. With all 5,100 the repair ran for more than
-# 30 minutes without finishing a pass.
-repair_timing -setup -setup_margin 10 -repair_tns 10
-repair_hold -hold_margin 5
-detailed_placement
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-report_stage 3_cts
-report_clock_skew >> $reports/3_cts.rpt
-write_db $build/3_cts.odb

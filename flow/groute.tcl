@@ -17,8 +17,8 @@ global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_c
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-# The tree stage repaired every failing endpoint. Here only the worst fifth is taken, which bounds the run.
-repair_timing -setup -setup_margin 10 -repair_tns 20
+# As after the tree, the repair is bounded
+repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 100
 repair_hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
