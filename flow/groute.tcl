@@ -17,9 +17,9 @@ global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_c
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-# As after the tree, the repair is bounded
-repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 100
-repair_hold -hold_margin 5
+# Setup is repaired after the tree only, because a repair step takes seconds here. Hold is repaired again on the
+# global routes.
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair.rpt -allow_congestion

@@ -74,7 +74,9 @@ hold miss of 221 ps at their data inputs.
 
 Timing repair after the tree found 5,100 failing endpoints (WNS -262 ps,
 TNS -144.6 ns at SS). With ``-verbose`` each repair step took about four
-seconds, so repairing every endpoint would take hours; the stage repairs the
-worst tenth. Among the worst endpoints are the enables of the inferred clock
+seconds. Repairing the worst tenth took 660 steps in 20 minutes and brought
+WNS to -99.8 ps and TNS to -115.7 ns before hold repair; every endpoint did
+not finish a pass in 40 minutes. The stage now repairs the worst twentieth,
+and the global-route stage repairs hold only. Among the worst endpoints are the enables of the inferred clock
 gates, whose clock arrives one subtree ahead of the registers that compute
 the enable.
