@@ -684,10 +684,15 @@ pattern generation and read by the shift simulation.
    * - ``scan_out[i]``
      - QN of the last flop of chain i
 
-- The 13,160 scan flops form 16 chains of 822 or 823 flops. The core is cut
-  into 16 strips of equal flop count from south to north, and chain i takes
-  strip i, running east along the lower half of its strip and back west
-  along the upper half, so that both ends lie near the west edge.
+- The 13,160 scan flops form 16 chains of 822 or 823 flops. The flops of one
+  clock-gate subtree follow each other: the subtrees are taken in order of
+  their centres from south to north, the flops of each from the nearest to
+  the last one taken, and the whole sequence is cut into 16 chains. A shift
+  step then crosses from one gated subtree to another only 63 times in all.
+  Ordered by location alone, nearly every step crossed subtrees whose
+  arrivals differ by up to 220 ps, and the tree stage found 4,800 hold misses
+  at the scan inputs (runs/r08). The order costs wire: 52 mm between flops
+  against 27 mm.
 - SDFH has only a QN output, so every stage inverts. A bit shifted in reaches
   the flop at position p inverted when p is odd, and reaches ``scan_out``
   inverted when the chain length is odd. The description gives this parity

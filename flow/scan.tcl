@@ -162,6 +162,26 @@ proc scan_untie {block tie_net net} {
   odb::dbNet_destroy $tie_net
 }
 
+# Clock gate whose subtree clocks a net, through buffers, or an empty name for the ungated tree
+proc scan_clock_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # SCAN STITCH
 proc scan_stitch {{chain_file ""} {chain_count 16}} {
   if {$chain_file eq ""} {
@@ -224,17 +244,55 @@ proc scan_stitch {{chain_file ""} {chain_count 16}} {
   }
 
   # CHAIN ORDER
-  # The die is cut into strips of equal flop count from south to north. Each chain runs east along the lower half of
-  # its strip and back west along the upper half, so that it starts and ends at the west edge, near the scan ports.
-  set places {}
+  # The flops of one clock-gate subtree follow each other in a chain. Ordered by location alone, nearly every shift
+  # step crossed from one gated subtree to another, up to 220 ps apart, and gave 4,800 hold misses at the scan inputs.
+  # The subtrees are taken in order of their centres, south to north, the flops of each from the nearest to the last
+  # one taken, and the whole sequence is cut into chains of equal length.
+  set groups [dict create]
+  set gate_of [dict create]
   foreach inst $flops {
     if {![$inst isPlaced]} {
       utl::error FLW 327 "[$inst getName] is not placed: stitch after global placement."
     }
     set box [$inst getBBox]
-    lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    set gate [scan_clock_gate [[$inst findITerm CLK] getNet]]
+    dict lappend groups $gate $place
+    dict set gate_of $inst $gate
   }
-  set places [lsort -integer -index 1 [lsort -integer -index 0 $places]]
+  set centres {}
+  dict for {gate places} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+      incr sum_x [lindex $place 0]
+      incr sum_y [lindex $place 1]
+    }
+    lappend centres [list [expr {$sum_y / [llength $places]}] [expr {$sum_x / [llength $places]}] $gate]
+  }
+  set sequence {}
+  set last_x 0
+  set last_y 0
+  foreach centre [lsort -integer -index 0 $centres] {
+    set left [dict get $groups [lindex $centre 2]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach place $left {
+        set distance [expr {abs([lindex $place 0] - $last_x) + abs([lindex $place 1] - $last_y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set place [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend sequence $place
+      lassign $place last_x last_y
+    }
+  }
 
   set flop_count [llength $flops]
   set base [expr {$flop_count / $chain_count}]
@@ -248,12 +306,17 @@ proc scan_stitch {{chain_file ""} {chain_count 16}} {
       }
     }
     set length [expr {$base + ($chain < $extra)}]
-    set members [lrange $places $start [expr {$start + $length - 1}]]
+    dict set chains $chain [lrange $sequence $start [expr {$start + $length - 1}]]
     incr start $length
-    set half [expr {($length + 1) / 2}]
-    set east [lsort -integer -index 0 [lrange $members 0 [expr {$half - 1}]]]
-    set west [lsort -integer -decreasing -index 0 [lrange $members $half end]]
-    dict set chains $chain [concat $east $west]
+  }
+  set crossings 0
+  dict for {chain members} $chains {
+    set previous [dict get $gate_of [lindex $members 0 2]]
+    foreach place $members {
+      set gate [dict get $gate_of [lindex $place 2]]
+      incr crossings [expr {$gate ne $previous}]
+      set previous $gate
+    }
   }
   if {$start != $flop_count} {
     utl::error FLW 329 "$start of $flop_count flops were put in chains."
@@ -359,7 +422,8 @@ proc scan_stitch {{chain_file ""} {chain_count 16}} {
   }
   utl::info FLW 333 "Scan stitch: $flop_count flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to\
     [tcl::mathfunc::max {*}$lengths], $gated of them behind clock gates, [llength $clock_gates] clock gates on scan_en,\
-    [format %.0f [expr {$wire / double($dbu)}]] um between flops; [dict get $counts reset_sync] reset synchronizer\
+    [format %.0f [expr {$wire / double($dbu)}]] um between flops, $crossings steps between clock-gate subtrees;\
+    [dict get $counts reset_sync] reset synchronizer\
     stages and [dict get $counts sync_first_stage] synchronizer first stages left out."
   utl::info FLW 334 "Scan chains written to $chain_file."
 }

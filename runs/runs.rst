@@ -67,3 +67,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 
      - r07
+   * - scan placement and tree
+     - ``32381e0``
+     - clock tree, repair not finished
+     - -123.7 at placement, -262.4 after the tree
+     - -21,827 / -142,067
+     - -5.4 / -412.3
+     - not routed
+     - not routed
+     - 9,746
+     - r08
