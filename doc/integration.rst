@@ -138,9 +138,11 @@ Liberty model. The budgets assume a BUFx2_ASAP7_75t_R driving each input and
 Test
 ====
 
-The block has 16 scan chains of about 560 flops each, from ``scan_in[i]`` to
+The block has 16 scan chains of 822 or 823 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, shifted at 100 MHz on ``clk`` with ``scan_en`` and
-``test_mode`` high. In shift every clock gate is on and the reset
+``test_mode`` high. Every stage inverts (the scan flop has only a QN output),
+so a bit reaches ``scan_out[i]`` inverted when the chain's length is odd; the
+chain description gives each flop's position and parity. In shift every clock gate is on and the reset
 synchronizers are bypassed, so ``rst_n`` must be held high. In functional mode
 ``scan_en`` and ``test_mode`` must be low. The sensor is a black box and is
 not covered by scan.
@@ -148,8 +150,10 @@ not covered by scan.
 Hand-off
 ========
 
-The hand-off is built from a checkout by ``make gds`` and ``make views``,
-and holds the following views.
+The hand-off is built from a checkout by ``make views`` into
+``build/isu/views``, and holds the following views. The Liberty models are
+written one corner a session, from the functional SDC without its port
+drivers, and the hand-off SDC is the functional one with the drivers.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +172,8 @@ and holds the following views.
    * - SPEF
      - parasitics of the routed block
    * - SDC
-     - constraints for the functional and shift modes
+     - constraints of the functional mode; ``constraints/shift.sdc`` gives
+       the shift mode
    * - scan chain description
      - each chain's ports, length and flop order
    * - sensor views

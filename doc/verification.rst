@@ -111,11 +111,24 @@ Other checks
   requires every control output to be known from eight cycles after reset.
   It compiles the RTL's concurrent assertions out, since Icarus does not
   support them.
-- ``make check-floorplan`` and ``make check-slvt`` hold the placed database
-  to the floorplan targets and the SLVT share.
+- ``make check-floorplan`` and ``make check-slvt`` hold a placed or final
+  database to the floorplan targets, the scan chains and the SLVT share. The
+  chain check walks each chain from ``scan_in[i]`` through SI and QN, past
+  repair buffers, to ``scan_out[i]``, and requires every scan flop on a chain
+  and the lengths within one flop.
+- ``make scan-sim`` shifts zeros and then random bits through all 16 chains
+  of a stitched netlist in Icarus, with the kit's cell models read from the
+  platform at run time, and checks every ``scan_out`` bit and every flop's QN
+  against the chain description. It takes about four minutes; it passed on
+  the netlists of the placements of runs r08 and of the subtree-ordered
+  stitch.
+- ``make check-sensor-drop`` reads the sign-off run's ir results and holds
+  the drop at the sensor's supply pins to 2%.
 
 Each of the project's own checks has a ``-fails`` target that runs it on a
-damaged copy and requires the failure. Not written yet: the scan shift
-simulation through every chain (the chains are not stitched), the check of
-the drop at the sensor's supply pins (no routed block), and the four-state
-run on the netlist.
+damaged copy and requires the failure: a moved sensor and a chain cut open
+(floorplan), 30% of cells swapped to SLVT, two neighbouring flops swapped in
+the chain description (scan-sim), a generated ir result with 2.5% at the
+sensor, and an AXI write response valid without reset (xcheck). CI runs the
+chain, sensor drop and four-state cases. Not run yet: the four-state run on
+the netlist, and the scan and sensor drop checks on a routed block.

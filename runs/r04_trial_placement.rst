@@ -61,9 +61,10 @@ enable (a stash move waits while a snoop captures), at -48.7 ps, inside the
 limit of -62 ps that we set for this stage. It is the first candidate for the
 next RTL change if the clock tree and routing do not recover it.
 
-``runs/layout.png`` is this placement, drawn by ``scripts/layout_png.py``
+The layout picture of this placement was drawn by ``scripts/layout_png.py``
 from boxes that ``scripts/layout_boxes.tcl`` writes out of the database:
-standard cells in blue, macros in red, blockages in orange.
+standard cells in blue, macros in red, blockages in orange. ``runs/layout.png``
+now shows the database of run r08.
 
 Not done at this stage: clock tree, hold repair, routing, and any sign-off
 check on the layout.

@@ -96,5 +96,12 @@ trunk from ``clk_regs`` also carries a chain of nine delay buffers that the
 tree builder added, which makes the ungated registers late by about 250 ps
 against the early gated ones.
 
+``runs/layout.png`` is the database after the tree and the hold repair
+alone, drawn by ``scripts/layout_png.py`` from the boxes that
+``scripts/layout_boxes.tcl`` writes: standard cells as a density map, macros
+and the sensor's keep-out as outlines. The logic fills the pair channels, the
+strip under the tag macros and the snoop channel, where the banks' lines and
+the fill line cross the block.
+
 Not run: routing, GDS and every layout, timing and deck check of the
 sign-off command on this placement.

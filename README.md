@@ -6,35 +6,48 @@ already remapped, sets the vector's bit in the 64-byte posted-interrupt
 descriptor that it holds unique in a local line buffer, and, when a
 notification is due, stashes the line into the target core's cache over the
 CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
-with about 55,000 standard cells, 18 SRAM macros and a black-box thermal
-sensor.
+with about 55,000 standard cells, 13,160 of them scan flops in 16 chains, 18
+SRAM macros and a black-box thermal sensor.
 
-![Placed isu](runs/layout.png)
+![isu after placement and clock tree](runs/layout.png)
 
-The block is **not signed off**. The RTL, testbench, protocol models and the
-flow through placement are in place; the layout has not been taken through
-routing and the whole sign-off run yet (see Status).
+The block is **not signed off**. This pass took it through scan insertion,
+placement and the clock tree. Timing repair after the tree, routing, the GDS
+and the whole sign-off run were not reached, because a repair step takes about
+four seconds on this block and the repair of the worst tenth of 5,100 failing
+endpoints took 20 minutes (runs/r07, r08). Every open item stands in
+`signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit `6c86bbc`: the files in `rtl/` are those of
+commit `dece32a`, unchanged since. The runs of this pass called for no RTL
+change (runs/r06, r07, r08). A later RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | -48.7 ps WNS, -859.5 ps TNS after placement, ideal clocks; not yet routed | trial placement 2, commit `dece32a`, runs/r04 |
-| messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, commit `dece32a` |
+| core period, setup at SS | 1250 ps, no negative slack | -123.7 ps WNS, -21.8 ns TNS after placement with scan, ideal clocks; -262.4 ps, -142.1 ns after the clock tree, before repair; not routed | runs/r08, commit `32381e0` |
+| hold at FF | no negative slack | -412.3 ps after the tree; -367.2 ps after hold repair alone (2,057 buffers), on the location-ordered chains | runs/r08, commit `32381e0` |
+| messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
-| snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, commit `dece32a` |
-| cells | about 50,000 planned, 100,000 ceiling | 55,538 | `make synth`, commit `dece32a` |
-| starting utilization | 54% | 53.9% | floorplan, runs/r04 |
-| SLVT share | 28% of cells at most | 8.4% at synthesis | `make synth`, commit `dece32a` |
-| static IR drop | 3% a rail, 2% at the sensor | not measured yet | |
-| RTL coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit `dece32a` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, commit `dece32a` |
+| snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
+| cells | about 50,000 planned, 100,000 ceiling | 55,538 after synthesis | `signoff --only size`, commit `32381e0` |
+| starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
+| SLVT share | 28% of cells at most | 2.9% after placement | runs/r08 |
+| scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
+| static IR drop | 3% a rail, 2% at the sensor | not measured on the routed block; 0.59% VDD, 0.98% VSS, 0.27% at the sensor on a placed copy of the earlier floorplan, an estimate | `signoff --only ir` on a placed database |
+| RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, RTL of `dece32a` |
 | sign-off | SIGNOFF PASS | not run on a layout | |
 
 Bench figures rest on the project's behavioural SRAM models. Timing figures
 rest on the fakeram views, which are typical-only and carry a 10% derate, so
-they are estimates.
+they are estimates. The block is flat, so flat timing across a hierarchy does
+not apply.
 
 ## Status
 
@@ -45,25 +58,37 @@ Closed:
   (doc/integration.rst);
 - two Murphi models (`make model`), whose five findings are rules of the plan;
 - RTL of all units at full size with `COALESCE_ENTRIES = 8` (runs/r01 gives
-  why not fewer);
+  why not fewer), frozen;
 - the self-checking testbench with its reference model, nine runs, and its
-  mutant and coverage bars;
-- synthesis, constraints for `func` and `shift`, the floorplan, grid and
-  placement scripts.
+  coverage and mutant bars (coverage runs in CI);
+- synthesis, scan insertion and stitching, constraints for `func` and
+  `shift`, floorplan, grid, placement, clock tree and routing scripts, the
+  hand-off views target and the sign-off target.
 
-Open, each with its figure in `signoff/pending`:
+Open, each in `signoff/pending` with its figure:
 
-- clock tree, routing, GDS and every layout, timing and deck check of the
-  sign-off run; global routing still overflows where the two banks abut
-  (runs/r05);
-- scan stitching (the scan ports stand in the RTL, outputs tied low);
+- timing repair after the clock tree and on global routes, at about four
+  seconds a step (runs/r07, r08); setup and hold after the tree are in the
+  table above;
+- routing, the GDS, the hand-off views and every layout, timing and deck
+  check of the sign-off run in `func` and `shift`; `make signoff` and
+  `make views` are written but were not run to the end. Five-iteration
+  global-route probes still overflow by 1,083 edges between the banks at
+  placement density 0.5 (runs/r06);
+- the chains are now stitched by clock-gate subtree (63 steps between
+  subtrees instead of nearly all), which was run on a placement but not yet
+  through the tree (runs/r08);
+- the clock tree's SRAM taps arrive up to 140 ps after the registers' mean,
+  and the tree builder's own delay chain on the ungated trunk makes the
+  ungated registers about 250 ps later than the earliest gated ones
+  (runs/r07, r08);
+- the flow times the layout with `scan_en` and `test_mode` free and without a
+  budget, so their fan-out is repaired for slew and load only; the `shift`
+  mode of the sign-off run times them at 10 ns;
+- static IR drop on the routed block;
 - the stash rate holds only for the home round trips stated in the
   integration notes: with 60-cycle round trips the bench measures 95 stashes
-  a kilocycle (review case P3);
-- the scan ports are constant (`scan_out`) and unread (`scan_in`) until the
-  chains are stitched; every other constant output and unread input is listed
-  with its reason;
-- the block is flat, so flat timing across a hierarchy does not apply.
+  a kilocycle (review case P3).
 
 ## Tools
 
@@ -77,13 +102,23 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 20 minutes on 8 threads): unit benches, the four-state reset check, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks of constraints, macros and supplies, `signoff run --early` on the placed database, the floorplan check and the SLVT share |
+| `make ci` | the test command (about 20 minutes on 8 threads): unit benches, the four-state reset check and its failing case, the sensor drop check's failing case, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks of constraints, macros and supplies, `signoff run --early` on the placed database, the floorplan and scan chain check with a cut chain that must fail, and the SLVT share |
 | `make synth` | synthesis into `build/isu/synth.v` |
-| `make place`, `cts`, `route`, `final` | the physical stages, each redone only when its inputs' content changes |
+| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final` | the physical stages, each redone only when its inputs' content changes; `final` writes `build/isu/final.gds` |
+| `make views` | hand-off views in `build/isu/views`: GDS, LEF abstract, Liberty at SS and FF (one session each, from an SDC without port drivers), netlist, SPEF, SDC, scan chain description, and the sensor's LEF, Liberty and model |
+| `make signoff` | from a clean checkout, the whole flow to GDS and the views, then `signoff run` and every project check below; fails if any of them fails |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make xcheck`, `check-floorplan`, `check-slvt` | the project's own checks: no control output unknown after reset (Icarus, four-state), the floorplan targets on the placed database, the SLVT share; each has a `-fails` target that shows it rejecting a bad input |
-| `make views` | hand-off views |
-| `make signoff` | the whole flow and the whole sign-off run |
+
+The project's own checks, for what the sign-off command does not measure.
+Each has a `-fails` target that shows it rejecting a bad input.
+
+| command | checks |
+|---|---|
+| `make scan-sim` | shifts zeros and random bits through all 16 chains of the final netlist in Icarus with the kit's cell models, against the chain description |
+| `make xcheck` | a four-state simulation in Icarus in which no control output is unknown after reset |
+| `make check-floorplan` | utilization against the 54% start, sensor position, halo and blockage, pin sides and layers, macro orientation and channels, taps, routing layers and the scan chains, on a placed or final database (`CHECK_DB`) |
+| `make check-slvt` | SLVT share, at most 28% of cells |
+| `make check-sensor-drop` | static drop at the sensor's supply pins, at most 2%, read from the sign-off run's ir results |
 
 `build/` holds every result and is not committed.
 
@@ -94,10 +129,10 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | rtl/ | SystemVerilog RTL, one module a file |
 | tb/, model/ | the testbench and its reference model; `model/murphi` holds the protocol models |
 | views/ | the sensor's LEF, Liberty and model, and the SRAM models |
-| constraints/ | SDC for `func` and `shift` |
-| flow/ | synthesis and the physical flow, one Tcl file a stage |
-| scripts/ | the project's own checks and the layout picture |
+| constraints/ | SDC for `func` and `shift`, and the flow's SDC |
+| flow/ | synthesis, scan and the physical flow, one Tcl file a stage |
+| scripts/ | the project's own checks, the bump map and the layout picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification and notes |
 | runs/ | run table and records |
-| tests/ | unit benches and test inputs |
+| tests/ | unit benches, the scan shift simulation and test inputs |
