@@ -21,9 +21,12 @@ endpoints took 20 minutes (runs/r07, r08). Every open item stands in
 ## RTL freeze
 
 The RTL is frozen at commit `6c86bbc`: the files in `rtl/` are those of
-commit `dece32a`, unchanged since. The runs of this pass called for no RTL
-change (runs/r06, r07, r08). A later RTL change needs a reason from a report,
-a review finding or a failing test, named in its commit.
+commit `dece32a`, unchanged since. No RTL change was made in this pass; its
+runs were answered by floorplan, placement, clock tree and scan measures
+(runs/r06, r07, r08). The congestion between the banks and the setup paths
+after the tree may still call for one once the tree is repaired. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Targets and results
 
