@@ -90,8 +90,12 @@ The stitch now keeps the flops of each clock-gate subtree together and takes
 them nearest first. On a placement of the earlier floorplan (density 0.6,
 commit ``dece32a``) it gives 63 steps between
 subtrees in all, for 52 mm of wire between flops against 27 mm, and the shift
-simulation passes on it. It needs a new placement, which was not run in this
-session. The clock
+simulation passes on it. The flow of commit ``6c86bbc`` placed the block again
+with it (55.5 mm of chain wire, setup WNS -123.5 ps and TNS -22.8 ns at SS,
+hold +3.2 ps at FF with ideal clocks). Global placement comes before the
+stitch, so the tree was the same, and after the tree the misses at scan
+inputs fell from 4,801 to 122 (worst -356.6 ps); those at flop data inputs
+(1,017) and SRAM inputs (1,065) stayed. The clock
 trunk from ``clk_regs`` also carries a chain of nine delay buffers that the
 tree builder added, which makes the ungated registers late by about 250 ps
 against the early gated ones.

@@ -78,9 +78,10 @@ Open, each in `signoff/pending` with its figure:
   `make views` are written but were not run to the end. Five-iteration
   global-route probes still overflow by 1,083 edges between the banks at
   placement density 0.5 (runs/r06);
-- the chains are now stitched by clock-gate subtree (63 steps between
-  subtrees instead of nearly all), which was run on a placement but not yet
-  through the tree (runs/r08);
+- hold after the tree: with the chains stitched by clock-gate subtree (63
+  steps between subtrees instead of nearly all) the misses at scan inputs
+  fell from 4,801 to 122, but 1,017 at flop data inputs and 1,065 at SRAM
+  inputs remain before repair (runs/r08);
 - the clock tree's SRAM taps arrive up to 140 ps after the registers' mean,
   and the tree builder's own delay chain on the ungated trunk makes the
   ungated registers about 250 ps later than the earliest gated ones
