@@ -77,3 +77,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 9,746
      - r08
+   * - scan placement, chains by clock-gate subtree
+     - ``6c86bbc``
+     - clock tree, repair not finished
+     - -123.5 at placement, -273.4 after the tree
+     - -22,828 / -142,600
+     - +3.2 at placement
+     - not routed
+     - not routed
+     - 9,768
+     - r08
