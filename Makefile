@@ -67,8 +67,8 @@ cts: place
 	  --inputs $(BUILD)/2_place.stamp $(SETUP) flow/cts.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/cts.tcl $(STAGE_RUN)
 	$(STAMP) $(BUILD)/3_cts.stamp --outputs $(BUILD)/3_cts.odb --log $(LOGS)/3_cts.log \
-	  --inputs $(BUILD)/3_1_tree.stamp $(SETUP) flow/cts_repair.tcl --settings $(SETTINGS) \
-	  -- env STAGE=flow/cts_repair.tcl $(STAGE_RUN)
+	  --inputs $(BUILD)/3_1_tree.stamp $(SETUP) flow/cts_repair.tcl flow/report_corner.tcl --settings $(SETTINGS) \
+	  -- env CORNER=ff STAGE=flow/cts_repair.tcl $(STAGE_RUN)
 
 groute: cts
 	$(STAMP) $(BUILD)/4_1_groute.stamp --outputs $(BUILD)/4_1_groute.odb --log $(LOGS)/4_1_groute.log \

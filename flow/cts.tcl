@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
 
 # The tap whose arrival lies nearest the target, where each um of extra wire counts as three ps. At one ps an um,
 # SRAMs took taps up to 100 um away and their unbuffered wire added up to 170 ps.
-proc nearest_tap {taps pin target} {
+proc nearest_tap {taps pin target {weight 3.0}} {
   lassign [lrange [$pin getAvgXY] 1 2] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -98,7 +98,7 @@ proc nearest_tap {taps pin target} {
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) + 3.0 * $distance}]
+    set cost [expr {abs($arrival - $target) + $weight * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -108,11 +108,69 @@ proc nearest_tap {taps pin target} {
 }
 
 # SRAM CLOCK PINS ON THE TREE
-# Each SRAM is clocked from the tap whose arrival lies nearest 20 ps ahead of the registers' mean arrival. That covers
-# part of its 50 ps hold need and gives its read path the same time back.
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the tap whose arrival lies nearest the target.
+# Hung straight on a leaf, an SRAM loaded that leaf with a long unbuffered wire and arrived 155 ps after the launching
+# registers at FF, where each write-data input then missed hold by 148 ps. The target is 60 ps ahead of the registers'
+# mean arrival at SS: that covers the SRAM's 50 ps hold time, which holds at every corner, and gives the read path the
+# same time back. A first tap is taken for the buffer's delay at 40 ps; the arrival at the pin is then measured and the
+# tap changed for the difference, four times at most. With a BUFx4, its delay taken as 25 ps and no measured round,
+# the SRAMs arrived from 105 ps ahead of the mean to 104 ps after it; with three rounds at 3 ps an um of distance, from
+# 145 ps ahead to 64 ps after, since the taps near each SRAM lie on few levels of the tree.
+set sram_target [expr {$register_mean - 60.0}]
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_buffers {}
 foreach sram_clock $sram_clocks {
   set pin [lindex $sram_clock 0]
-  $pin connect [nearest_tap $taps $pin [expr {$register_mean - 20.0}]]
+  set sram [$pin getInst]
+  set name [string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clk_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # Just outside the edge that holds the pin (west, or east on a mirrored SRAM); detailed placement makes it legal
+  lassign [lrange [$pin getAvgXY] 1 2] x y
+  set box [$sram getBBox]
+  if {$x > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMax] + 2 * $dbu}]
+  } else {
+    set x [expr {[$box xMin] - 2 * $dbu - [$sram_buffer_master getWidth]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [nearest_tap $taps [$buffer findITerm A] [expr {$sram_target - 40.0}]]
+  lappend sram_buffers [list $buffer $pin]
+}
+# In the measured rounds an um counts as half a ps, since the tap's wire now drives one buffer input and no SRAM; the
+# best tap seen for each SRAM is kept.
+array set best {}
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach sram_buffer $sram_buffers {
+    lassign $sram_buffer buffer pin
+    set input [$buffer findITerm A]
+    set error [expr {[get_property [sta::find_pin "[[$pin getInst] getName]/clk"] arrival_max_rise] - $sram_target}]
+    if {![info exists best($buffer)] || abs($error) < abs([lindex $best($buffer) 1])} {
+      set best($buffer) [list [$input getNet] $error]
+    }
+    if {abs($error) < 10.0 || $round == 4} {
+      continue
+    }
+    set tap [lsearch -exact -index 0 -inline $taps [$input getNet]]
+    $input disconnect
+    $input connect [nearest_tap $taps $input [expr {[lindex $tap 1] - $error}] 0.5]
+    incr moved
+  }
+  utl::info FLW 35 "SRAM clock round $round: $moved buffers moved to another tap"
+}
+foreach sram_buffer $sram_buffers {
+  set input [[lindex $sram_buffer 0] findITerm A]
+  set tap_net [lindex $best([lindex $sram_buffer 0]) 0]
+  if {[$input getNet] ne $tap_net} {
+    $input disconnect
+    $input connect $tap_net
+  }
 }
 
 # REGISTER CLOCK GATE ON THE TREE
@@ -158,4 +216,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach sram_clock $sram_clocks {
+  set pin [lindex $sram_clock 0]
+  set name "[[$pin getInst] getName]/clk"
+  utl::info FLW 34 [format "%s arrives %.1f ps from the registers' mean" $name \
+    [expr {[get_property [sta::find_pin $name] arrival_max_rise] - $register_mean}]]
+}
 write_db $build/3_1_tree.odb

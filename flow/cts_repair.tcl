@@ -1,12 +1,16 @@
 set input_db $::env(BUILD_DIR)/3_1_tree.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/report_corner.tcl
 
-# TIMING REPAIR AFTER THE TREE
-# Only the worst twentieth of the failing endpoints is taken. Each repair step took about four seconds on this block:
-# the worst tenth took 660 steps in 20 minutes, and all 5,100 endpoints did not finish a pass in 40 minutes.
+# HOLD REPAIR AFTER THE TREE
+# This session loads the FF corner alone. With both corners loaded, the timer gave the register clock clk_reg the SS
+# delays of the tree above its clock gate at FF as well, so that every path into a clk_reg register seemed to miss
+# hold by up to 362 ps (sign-off times one corner at a time and sees no such miss).
+if {$corners ne "ff"} {
+  utl::error FLW 40 "Hold is repaired with the FF corner alone; this session has $corners."
+}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 5
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -12,14 +12,14 @@ set_global_routing_layer_adjustment M5-M7 0.05
 # GLOBAL ROUTE
 file delete {*}[glob -nocomplain $reports/4_congestion*.rpt]
 # Overflow left after the router's own iterations is reported and counted below rather than stopping the stage
-global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_congestion
+# The router's own iterations are capped at 20: on an earlier placement each took over two minutes from the tenth on
+global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_congestion -congestion_iterations 20
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-# Setup is repaired after the tree only, because a repair step takes seconds here. Hold is repaired again on the
-# global routes.
-repair_hold
+# Hold is repaired after the tree in a session with the FF corner alone (flow/cts_repair.tcl). Here both corners are
+# loaded, and the timer would give clk_reg the SS tree delays at FF and repair hold misses that do not exist.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair.rpt -allow_congestion
