@@ -66,8 +66,11 @@ cts: place
 	$(STAMP) $(BUILD)/3_1_tree.stamp --outputs $(BUILD)/3_1_tree.odb --log $(LOGS)/3_1_tree.log \
 	  --inputs $(BUILD)/2_place.stamp $(SETUP) flow/cts.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/cts.tcl $(STAGE_RUN)
+	$(STAMP) $(BUILD)/3_2_setup.stamp --outputs $(BUILD)/3_2_setup.odb --log $(LOGS)/3_2_setup.log \
+	  --inputs $(BUILD)/3_1_tree.stamp $(SETUP) flow/cts_setup.tcl flow/report_corner.tcl --settings $(SETTINGS) \
+	  -- env CORNER=ss STAGE=flow/cts_setup.tcl $(STAGE_RUN)
 	$(STAMP) $(BUILD)/3_cts.stamp --outputs $(BUILD)/3_cts.odb --log $(LOGS)/3_cts.log \
-	  --inputs $(BUILD)/3_1_tree.stamp $(SETUP) flow/cts_repair.tcl flow/report_corner.tcl --settings $(SETTINGS) \
+	  --inputs $(BUILD)/3_2_setup.stamp $(SETUP) flow/cts_repair.tcl flow/report_corner.tcl --settings $(SETTINGS) \
 	  -- env CORNER=ff STAGE=flow/cts_repair.tcl $(STAGE_RUN)
 
 groute: cts
@@ -208,7 +211,7 @@ xcheck-fails:
 # Every check runs, and the target fails if any of them failed
 signoff: views
 	status=0; \
-	signoff run signoff/isu.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/isu.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	env CHECK_DB=$(BUILD)/final.odb $(OR) scripts/check_floorplan.tcl || status=1; \
 	env CHECK_DB=$(BUILD)/final.odb $(OR) scripts/check_slvt.tcl || status=1; \
 	$(PYTHON) scripts/check_sensor_drop.py $(SIGNOFF_OUT) || status=1; \

@@ -1,4 +1,4 @@
-set input_db $::env(BUILD_DIR)/3_1_tree.odb
+set input_db $::env(BUILD_DIR)/3_2_setup.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report_corner.tcl

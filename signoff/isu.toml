@@ -1,5 +1,7 @@
 include = "signoff/isu.limits.toml"
 design = "design.json"
+# About 58,000 cells and 18 SRAMs: every tool of the run gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/isu/synth.v"
