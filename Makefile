@@ -161,6 +161,8 @@ check-slvt-fails: place
 .PHONY: check-sensor-drop check-sensor-drop-fails
 
 SIGNOFF_OUT ?= build/signoff/full
+# --record to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 check-sensor-drop:
 	$(PYTHON) scripts/check_sensor_drop.py $(SIGNOFF_OUT)
@@ -211,7 +213,7 @@ xcheck-fails:
 # Every check runs, and the target fails if any of them failed
 signoff: views
 	status=0; \
-	signoff run signoff/isu.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/isu.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	env CHECK_DB=$(BUILD)/final.odb $(OR) scripts/check_floorplan.tcl || status=1; \
 	env CHECK_DB=$(BUILD)/final.odb $(OR) scripts/check_slvt.tcl || status=1; \
 	$(PYTHON) scripts/check_sensor_drop.py $(SIGNOFF_OUT) || status=1; \

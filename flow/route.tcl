@@ -3,7 +3,9 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1
+# The router's iterations are capped at 40 of its 64, so that a run with congestion left from global routing ends in
+# bounded time; what is left is counted in the report below and by sign-off.
+detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1 -droute_end_iter 40
 check_antennas -report_file $reports/4_antennas.rpt
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
