@@ -760,8 +760,8 @@ Floorplan
     |ingress| fill buffer               |  MY  |chan.|  R0  | write-back,    |regs,   |
     |queue, |                           |      |     |      | DAT out mux    |sensor  |
     |coales-+---------------------------+------+-----+------+----------------+if,     |
-    |cing   | D |ch| D   D |ch| D   bank 0  |  bank 1   D |ch| D   D |ch| D  |pmc     |
-    |buffer | D |  | D   D |  | D           |           D |  | D   D |  | D  |[sensor]|
+    |cing   | 0 |ch| 1   0 |ch| 1   0 |ch| 1   0 |ch| 1   data macros   |pmc     |
+    |buffer | 0 |  | 1   0 |  | 1   0 |  | 1   0 |  | 1   (bank 0 or 1) |[sensor]|
     +-------+---------------------------------------------------------------+--------+
     south: reset, test          (covered by data macros)           AXI, ntf, reg_clken
 
@@ -776,22 +776,29 @@ the M1, M4 and M5 pitches.
 
 The main sizes follow from the macros:
 
-- A data macro pair is 16.72 + 15 + 16.72 = 48.44 um wide, and a bank of two
-  pairs, back to back, 96.88 um. The two banks take 193.76 um and abut in the
-  middle, which leaves 100 um of core width for the west and east regions
-  (56.16 and 43.84 um).
+- A data macro pair is 16.72 + 15 + 16.72 = 48.44 um wide. The four pairs
+  stand back to back and take 193.76 um, which leaves 100 um of core width
+  for the west and east regions (56.16 and 43.84 um).
 - The two data rows are 2 x 42 um high, with two M4 tracks (0.096 um)
   between them so that the route to the lowest pin of an upper macro keeps
   its M4 spacing to the macro below. The tag macros are 46.8 um high, so
   18.14 um of rows remain between the data rows and the tags.
-- The tag macros stand 30 um apart around the boundary of the two banks, so
-  the snoop channel sits under the SNP and RSP-out pins, and the tag macros
-  overlap the inner pair of each bank.
+- The tag macros stand 30 um apart around the middle of the four pairs, so
+  the snoop channel sits under the SNP and RSP-out pins.
 
-- Each bank's eight data macros stand in two columns of face-to-face pairs
-  (MY beside R0), pins facing a 15 um channel that holds the slice
-  read-modify-write logic and the macro hold buffers. Each channel runs the
-  height of the bank (2 x 42 um). Macros sit flush with the south edge.
+- Each pair holds one slice of the line in both banks: bank 0's macro MY on
+  the west, bank 1's R0 on the east, pins facing a 15 um channel that holds
+  both banks' read-modify-write logic of that slice, the snoop multiplexer's
+  slice and the macro hold buffers. Pair ``p`` holds slices ``2p`` (lower
+  row) and ``2p + 1`` (upper row). Each channel runs the height of the data
+  rows (2 x 42 um). Macros sit flush with the south edge.
+- The plan first gave each bank a half of the row, bank 0 in the west and
+  bank 1 in the east. Every bit of both banks' read lines, victim lines and
+  the fill line then crossed the macro band, where only M6 runs
+  horizontally: the repaired tree's global route ended with 78,408 of
+  overflow over the middle macro columns (runs/r10). With slices paired
+  across the banks the same placement probe fell from 13,599 to 1,923
+  (runs/r11).
 - The tag macros sit flush with the north edge over their banks, pins facing
   a 30 um snoop channel under the SNP and RSP-out pins.
 - The sensor's east side is 30 um from the die's east edge, its centre one

@@ -140,16 +140,16 @@ if {$banks_x0 < $core_x0} {
 # The upper row stands two M4 tracks above the lower one. Abutted, the route to each upper macro's lowest pin broke the
 # M4 spacing to the macro below.
 set row_gap [expr {2 * [[$tech findLayer M4] getPitch] / double($dbu)}]
-foreach bank {0 1} {
-  foreach pair {0 1} {
-    set pair_x0 [expr {$banks_x0 + (2 * $bank + $pair) * $pair_width}]
-    foreach row {0 1} {
-      set y [expr {$core_y0 + $row * ($data_height + $row_gap)}]
-      place_macro -macro_name u_bank$bank.u_data[expr {4 * $pair + 2 * $row}].u_ram \
-        -location [list $pair_x0 $y] -orientation MY -exact
-      place_macro -macro_name u_bank$bank.u_data[expr {4 * $pair + 2 * $row + 1}].u_ram \
-        -location [list [expr {$pair_x0 + $data_width + $channel}] $y] -orientation R0 -exact
-    }
+# Each pair holds one slice of the line in both banks: bank 0's macro MY on the west, bank 1's R0 on the east. The
+# fill line, the snoop read multiplexer and the victim line of a slice then meet in the pair's channel.
+foreach pair {0 1 2 3} {
+  set pair_x0 [expr {$banks_x0 + $pair * $pair_width}]
+  foreach row {0 1} {
+    set slice [expr {2 * $pair + $row}]
+    set y [expr {$core_y0 + $row * ($data_height + $row_gap)}]
+    place_macro -macro_name u_bank0.u_data$slice.u_ram -location [list $pair_x0 $y] -orientation MY -exact
+    place_macro -macro_name u_bank1.u_data$slice.u_ram -location [list [expr {$pair_x0 + $data_width + $channel}] $y] \
+      -orientation R0 -exact
   }
 }
 

@@ -179,7 +179,7 @@ foreach bank {0 1} {
       continue
     }
     lappend data $inst
-    if {[$inst getOrient] ne [expr {$slice % 2 ? "R0" : "MY"}]} {
+    if {[$inst getOrient] ne [expr {$bank ? "R0" : "MY"}]} {
       lappend wrong_orient [$inst getName]
     }
   }
@@ -189,7 +189,7 @@ foreach bank {0 1} {
   }
 }
 result "macro orientation" [expr {[llength $wrong_orient] == 0}] \
-  [expr {[llength $wrong_orient] ? $wrong_orient : "data pairs MY beside R0, tags MY and R0 facing the snoop channel"}]
+  [expr {[llength $wrong_orient] ? $wrong_orient : "data pairs bank 0 MY beside bank 1 R0, tags MY and R0 facing the snoop channel"}]
 
 set stack_gap [expr {2 * [[$tech findLayer M4] getPitch]}]
 foreach inst $data {
