@@ -97,3 +97,14 @@ most of the rest, since the worst paths share their logic with them.
 
 Not measured here: setup at SS after the hold buffers (the hold session has
 no SS corner); the route and sign-off figures follow in r10.
+
+Register clock gate
+-------------------
+
+At SS the 106 registers on ``clk_reg`` arrive at about 812 ps, 213 ps after
+the mean of all registers (599.3 ps), and the gate's output at 697.9 ps. The
+tree script moves the gate to the tap whose arrival lies nearest the mean less
+the gate's subtree (157.1 ps), but counts each um of distance as 3 ps, as it
+first did for the SRAMs, so a near tap with a late arrival won. The SRAMs'
+measured rounds are not yet applied to the gate; the figure stands in the
+pending list.

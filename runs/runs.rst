@@ -87,3 +87,33 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 9,768
      - r08
+   * - repair after the tree, one corner a session
+     - ``9339ad3``
+     - repair after the tree
+     - -6.5 after repair (-291.5 before)
+     - -46.5 (-147,570 before)
+     - +14.8 (-117.5 before)
+     - not routed
+     - not routed
+     - 
+     - r09
+   * - global route of the repaired tree
+     - ``9339ad3``
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 78,408 after 20 iterations
+     - not routed
+     - 
+     - r10
+   * - placement probes, banks in halves and slices paired
+     - ``9339ad3`` / ``d302be4``
+     - placement, five-iteration global route
+     - -123.5 / -98.2
+     - -22,828 / -9,180
+     - +3.2 / +3.7
+     - 13,599 / 1,923
+     - not routed
+     - 
+     - r11
