@@ -69,9 +69,15 @@ cts: place
 	$(STAMP) $(BUILD)/3_2_setup.stamp --outputs $(BUILD)/3_2_setup.odb --log $(LOGS)/3_2_setup.log \
 	  --inputs $(BUILD)/3_1_tree.stamp $(SETUP) flow/cts_setup.tcl flow/report_corner.tcl --settings $(SETTINGS) \
 	  -- env CORNER=ss STAGE=flow/cts_setup.tcl $(STAGE_RUN)
-	$(STAMP) $(BUILD)/3_cts.stamp --outputs $(BUILD)/3_cts.odb --log $(LOGS)/3_cts.log \
+	$(STAMP) $(BUILD)/3_3_hold.stamp --outputs $(BUILD)/3_3_hold.odb --log $(LOGS)/3_3_hold.log \
 	  --inputs $(BUILD)/3_2_setup.stamp $(SETUP) flow/cts_repair.tcl flow/report_corner.tcl --settings $(SETTINGS) \
-	  -- env CORNER=ff STAGE=flow/cts_repair.tcl $(STAGE_RUN)
+	  -- env CORNER=ff REPAIR_FROM=3_2_setup REPAIR_TO=3_3_hold STAGE=flow/cts_repair.tcl $(STAGE_RUN)
+	$(STAMP) $(BUILD)/3_4_setup.stamp --outputs $(BUILD)/3_4_setup.odb --log $(LOGS)/3_4_setup.log \
+	  --inputs $(BUILD)/3_3_hold.stamp $(SETUP) flow/cts_resetup.tcl flow/report_corner.tcl --settings $(SETTINGS) \
+	  -- env CORNER=ss STAGE=flow/cts_resetup.tcl $(STAGE_RUN)
+	$(STAMP) $(BUILD)/3_cts.stamp --outputs $(BUILD)/3_cts.odb --log $(LOGS)/3_cts.log \
+	  --inputs $(BUILD)/3_4_setup.stamp $(SETUP) flow/cts_repair.tcl flow/report_corner.tcl --settings $(SETTINGS) \
+	  -- env CORNER=ff REPAIR_FROM=3_4_setup REPAIR_TO=3_cts STAGE=flow/cts_repair.tcl $(STAGE_RUN)
 
 groute: cts
 	$(STAMP) $(BUILD)/4_1_groute.stamp --outputs $(BUILD)/4_1_groute.odb --log $(LOGS)/4_1_groute.log \

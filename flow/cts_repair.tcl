@@ -1,4 +1,4 @@
-set input_db $::env(BUILD_DIR)/3_2_setup.odb
+set input_db $::env(BUILD_DIR)/$::env(REPAIR_FROM).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report_corner.tcl
@@ -6,7 +6,8 @@ source flow/report_corner.tcl
 # HOLD REPAIR AFTER THE TREE
 # This session loads the FF corner alone. With both corners loaded, the timer gave the register clock clk_reg the SS
 # delays of the tree above its clock gate at FF as well, so that every path into a clk_reg register seemed to miss
-# hold by up to 362 ps (sign-off times one corner at a time and sees no such miss).
+# hold by up to 362 ps (sign-off times one corner at a time and sees no such miss). The stage runs twice: after the
+# first setup repair and after the second (REPAIR_FROM and REPAIR_TO name the databases).
 if {$corners ne "ff"} {
   utl::error FLW 40 "Hold is repaired with the FF corner alone; this session has $corners."
 }
@@ -17,6 +18,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_stage 3_cts
-report_clock_skew >> $reports/3_cts.rpt
-write_db $build/3_cts.odb
+report_stage $::env(REPAIR_TO)
+report_clock_skew >> $reports/$::env(REPAIR_TO).rpt
+write_db $build/$::env(REPAIR_TO).odb

@@ -4,9 +4,10 @@ source flow/setup.tcl
 source flow/report_corner.tcl
 
 # SETUP REPAIR AFTER THE TREE
-# This session loads the SS corner alone, which halved the time of a repair step to about two seconds; hold is repaired
-# afterwards at FF alone (flow/cts_repair.tcl). Only the worst 5% of the failing endpoints are taken: on the tree of
-# commit e92ec31 those 266 endpoints took about 500 steps and 20 minutes, from -280 to -68 ps.
+# This session loads the SS corner alone: a repair step took about a second, against about four with both corners
+# loaded. Only the worst 5% of the failing endpoints are taken: on the slice-paired tree of commit d302be4 that took 25
+# minutes, from -232.9 ps / -139.9 ns to -2.2 ps / -2.2 ps, since the worst paths share their logic with most others.
+# Hold is repaired next at FF alone (flow/cts_repair.tcl), then setup again (flow/cts_resetup.tcl) and hold again.
 if {$corners ne "ss"} {
   utl::error FLW 41 "Setup is repaired with the SS corner alone; this session has $corners."
 }

@@ -48,3 +48,40 @@ all sixteen items.
 
 The paired floorplan departs from the plan's bank halves; the plan
 (doc/plan.rst, Floorplan) gives the reason.
+
+Global route after the tree
+---------------------------
+
+The slice-paired placement was taken through the tree and repair of commit
+``d302be4`` (setup at SS, hold at FF) and routed globally by its route stage,
+twenty iterations, 8 threads, in 43 minutes::
+
+   [INFO GRT-0096] Final congestion report:
+   M2              780972        306933           39.30%             8 /  0 / 566
+   M3             1067887        428570           40.13%             1 /  6 / 62
+   M4              916288        288237           31.46%             9 /  0 / 1957
+   M5             1130596        307891           27.23%             1 /  6 / 106
+   M6              963112        372410           38.67%             8 /  0 / 4299
+   M7              979186         87713            8.96%             1 /  4 / 114
+   Total          5838041       1791754           30.69%            28 / 16 / 7104
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+That is 7,104 against 78,408 for the banks in halves (r10), still too much to
+start detailed routing, and the stage was stopped in its repair step. The
+3,734 markers (6,822 horizontal, 237 vertical), in 20 um cells::
+
+   y\x   100   120   140   160   180   200
+   140   142   682     0    24     0     0
+   120   200   894     0    38     0     0
+   100   195   313   146   135     1     1
+    80   186   453   265   215     1     0
+    60     0   321   447    77     0     0
+    40    17   208   480    47     0     0
+    20    28   196   493    49     0     0
+     0     7   190   570    38     0     0
+
+``runs/r11_congestion.png`` shows where: one column about x = 137 to 152 um,
+the east edge of tag 0, whose pins face the snoop channel, and below it the
+west half of pair 1's bank 1 macro (slices 2 and 3), over the full height of
+the block. Not yet diagnosed: which nets cross there; the snoop channel's
+width and the tags' places are the next things to read.

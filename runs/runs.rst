@@ -117,3 +117,23 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 
      - r11
+   * - global route of the slice-paired placement
+     - ``d302be4``
+     - global route, stopped
+     - -182.3 after hold (placement parasitics)
+     - -32,778
+     - +13.6
+     - 7,104 after 20 iterations
+     - not routed
+     - 
+     - r11
+   * - setup and hold repair in turn
+     - this record's commit
+     - repair after the tree
+     - -122.6 (+9.8 before the last hold pass)
+     - -8,080
+     - +14.7
+     - not routed
+     - not routed
+     - 
+     - r12

@@ -1,0 +1,77 @@
+Setup and hold repair in turn
+=============================
+
+Runs on the slice-paired placement of commit ``d302be4`` (r11), 8 threads,
+placement parasitics. The first two steps are the stages of that commit; the
+last two are the stages added by the commit that records this run, run from
+the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - session
+     - setup WNS / TNS at SS
+     - hold WNS / TNS at FF
+     - change
+     - time
+   * - after the tree
+     - SS
+     - -232.9 ps / -139.9 ns, 6,851 endpoints
+     - 
+     - 
+     - 
+   * - setup repair, worst 5% (3_2_setup)
+     - SS
+     - -2.2 ps / -2.2 ps
+     - -77.0 ps / -29.4 ns, 2,942 endpoints (at the start of 3_3_hold)
+     - 1,975 resized, 141 buffers
+     - 25 min
+   * - hold repair (3_3_hold)
+     - FF
+     - -182.3 ps / -32.8 ns, 950 endpoints (measured after, SS alone)
+     - +13.6 ps
+     - 2,975 hold buffers
+     - 5 min
+   * - setup repair, every endpoint, no buffer removed (3_4_setup)
+     - SS
+     - +9.8 ps / 0
+     - -29.5 ps / -0.5 ns, 89 endpoints (at the start of 3_cts)
+     - 262 resized, 28 buffers
+     - 6 min
+   * - hold repair (3_cts)
+     - FF
+     - -122.6 ps / -8.1 ns, 251 endpoints (measured after, SS alone)
+     - +14.7 ps
+     - 79 hold buffers
+     - 2 min
+
+The FF session cannot see what a hold buffer costs at SS. After the first hold
+pass, 774 of the worst 775 setup paths ran through a hold buffer. After the
+last one, the failing endpoints at SS are reached from ``snp_flitv`` (65),
+``snp_flit`` (22), ``ing_data`` (4), ``ntf_ready`` (1) and from registers
+(159, worst -75.6 ps). The worst path::
+
+   Startpoint: snp_flitv (input port clocked by clk)
+   Endpoint: u_coherence.u_snoop.head[43]$_DFF_P_
+    812.0 1438.2 v input external delay   (at the mean arrival, 626.2 ps)
+      6.7 1444.9 v snp_flitv (in)
+    129.8 1574.7 v hold19352/Y (HB4xp67_ASAP7_75t_R)
+     26.8 1601.5 v hold18036/Y (BUFx12f_ASAP7_75t_SL)
+    ...
+     23.1 1923.2 ^ hold16558/Y (BUFx4_ASAP7_75t_SL)
+          1874.8 ^ u_coherence.u_snoop.head[43]$_DFF_P_/CLK
+   -122.6   slack (VIOLATED)
+
+Hold repair put a delay cell of 130 ps (at SS) on the port's own net, so it
+delays every path from ``snp_flitv``, the long ones too. The SDC gives the SNP
+inputs 812 ps of the 1250 ps before the port and a minimum input delay of 0,
+both at the registers' mean arrival; a register clocked after the mean needs
+hold delay at FF on its short paths only. The capture register of this path
+is clocked at the mean, and the path still takes 480 ps of logic and wire
+from the port, against the 438 ps that the plan gives the SNP inputs in the
+snoop channel.
+
+Open: hold delay on the short branches of the input ports' nets rather than
+on the port net, and the SNP capture logic near the pins (doc/plan.rst,
+Budgets). Not run: global or detailed routing of this database.
