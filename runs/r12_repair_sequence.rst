@@ -75,3 +75,8 @@ snoop channel.
 Open: hold delay on the short branches of the input ports' nets rather than
 on the port net, and the SNP capture logic near the pins (doc/plan.rst,
 Budgets). Not run: global or detailed routing of this database.
+
+``runs/layout.png`` is the database at the end of this run (``3_cts.odb``),
+drawn by ``scripts/layout_png.py`` from the boxes that
+``scripts/layout_boxes.tcl`` writes: standard cells in blue, macros in red,
+the sensor's keep-out in orange.

@@ -12,40 +12,44 @@ SRAM macros and a black-box thermal sensor.
 ![isu after placement and clock tree](runs/layout.png)
 
 The block is **not signed off**. This pass took it through scan insertion,
-placement and the clock tree. Timing repair after the tree, routing, the GDS
-and the whole sign-off run were not reached, because a repair step takes about
-four seconds on this block and the repair of the worst tenth of 5,100 failing
-endpoints took 20 minutes (runs/r07, r08). Every open item stands in
+placement, the clock tree and timing repair after it, and global routing, and
+stopped there: global routing still overflows (7,104 after twenty iterations,
+runs/r11), so detailed routing, the GDS and the whole sign-off run were not
+reached. Pairing slice `k` of both banks in one macro pair cut that overflow
+from 78,408 (runs/r10); repairing setup at SS and hold at FF in sessions of
+their own, in turn, took setup after the tree from -232.9 ps to -122.6 ps,
+with the misses left on SNP input paths (runs/r12). Every open item stands in
 `signoff/pending` with its figure.
 
 ## RTL freeze
 
 The RTL is frozen at commit `6c86bbc`: the files in `rtl/` are those of
 commit `dece32a`, unchanged since. No RTL change was made in this pass; its
-runs were answered by floorplan, placement, clock tree and scan measures
-(runs/r06, r07, r08). The congestion between the banks and the setup paths
-after the tree may still call for one once the tree is repaired. A later RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+runs were answered by floorplan, placement, clock tree, repair and scan
+measures (runs/r06 to r12). The SNP input paths (runs/r12) and the remaining
+congestion by tag 0 (runs/r11) may still call for one. A later RTL change
+needs a reason from a report, a review finding or a failing test, named in its
+commit.
 
 ## Targets and results
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | -123.7 ps WNS, -21.8 ns TNS after placement with scan, ideal clocks; -262.4 ps, -142.1 ns after the clock tree, before repair; not routed | runs/r08, commit `32381e0` |
-| hold at FF | no negative slack | -412.3 ps after the tree; -367.2 ps after hold repair alone (2,057 buffers), on the location-ordered chains | runs/r08, commit `32381e0` |
+| core period, setup at SS | 1250 ps, no negative slack | -122.6 ps WNS, -8.1 ns TNS after the tree and repair, placement parasitics, flow SDC; -98.2 ps, -9.2 ns after placement; not routed | runs/r12, r11 |
+| hold at FF | no negative slack | +14.7 ps after the tree and repair, placement parasitics; not routed | runs/r12 |
+| global route | no overflow | 7,104 after 20 iterations (M6 4,299, M4 1,957) | runs/r11, commit `d302be4` |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
 | snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
 | cells | about 50,000 planned, 100,000 ceiling | 55,538 after synthesis | `signoff --only size`, commit `32381e0` |
 | starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
-| SLVT share | 28% of cells at most | 2.9% after placement | runs/r08 |
+| SLVT share | 28% of cells at most | 2.9% after placement; 8.3% of 56,584 cells after global placement in CI | `make ci` on commit `d302be4` |
 | scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
 | static IR drop | 3% a rail, 2% at the sensor | not measured on the routed block; 0.59% VDD, 0.98% VSS, 0.27% at the sensor on a placed copy of the earlier floorplan, an estimate | `signoff --only ir` on a placed database |
 | RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, RTL of `dece32a` |
-| sign-off | SIGNOFF PASS | not run on a layout | |
+| sign-off | SIGNOFF PASS | not run on a layout: global routing overflows | |
 
 Bench figures rest on the project's behavioural SRAM models. Timing figures
 rest on the fakeram views, which are typical-only and carry a 10% derate, so
@@ -65,27 +69,27 @@ Closed:
 - the self-checking testbench with its reference model, nine runs, and its
   coverage and mutant bars (coverage runs in CI);
 - synthesis, scan insertion and stitching, constraints for `func` and
-  `shift`, floorplan, grid, placement, clock tree and routing scripts, the
-  hand-off views target and the sign-off target.
+  `shift`, floorplan, grid, placement, clock tree, repair and routing
+  scripts, the hand-off views target and the sign-off target;
+- timing repair after the tree in bounded time: setup at SS and hold at FF
+  in sessions of their own, in turn (runs/r09, r12).
 
 Open, each in `signoff/pending` with its figure:
 
-- timing repair after the clock tree and on global routes, at about four
-  seconds a step (runs/r07, r08); setup and hold after the tree are in the
-  table above;
-- routing, the GDS, the hand-off views and every layout, timing and deck
-  check of the sign-off run in `func` and `shift`; `make signoff` and
-  `make views` are written but were not run to the end. Five-iteration
-  global-route probes still overflow by 1,083 edges between the banks at
-  placement density 0.5 (runs/r06);
-- hold after the tree: with the chains stitched by clock-gate subtree (63
-  steps between subtrees instead of nearly all) the misses at scan inputs
-  fell from 4,801 to 122, but 1,017 at flop data inputs and 1,065 at SRAM
-  inputs remain before repair (runs/r08);
-- the clock tree's SRAM taps arrive up to 140 ps after the registers' mean,
-  and the tree builder's own delay chain on the ungated trunk makes the
-  ungated registers about 250 ps later than the earliest gated ones
-  (runs/r07, r08);
+- global routing overflows: 7,104 after twenty iterations, in one column at
+  x = 137 to 152 um by tag 0's pins and the snoop channel (runs/r11), so
+  detailed routing, antenna repair, fill, the GDS, the hand-off views and
+  every layout, timing and deck check of the sign-off run in `func` and
+  `shift` were not reached; `make signoff` and `make views` are written but
+  were not run to the end;
+- setup after the repair in turn misses by up to 122.6 ps at SS on 251
+  endpoints (placement parasitics): hold repair at FF put delay cells on the
+  SNP input port nets, which the long paths from those ports cross too
+  (runs/r12);
+- the register clock gate's registers arrive about 213 ps after the mean at
+  SS, because its tap is still chosen by distance as much as by arrival; the
+  SRAM clocks arrive 87 ps ahead of the mean to 10 ps after it, against an
+  aim of 60 ahead (runs/r09, r12);
 - the flow times the layout with `scan_en` and `test_mode` free and without a
   budget, so their fan-out is repaired for slew and load only; the `shift`
   mode of the sign-off run times them at 10 ns;
@@ -108,9 +112,9 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command (about 20 minutes on 8 threads): unit benches, the four-state reset check and its failing case, the sensor drop check's failing case, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks of constraints, macros and supplies, `signoff run --early` on the placed database, the floorplan and scan chain check with a cut chain that must fail, and the SLVT share |
 | `make synth` | synthesis into `build/isu/synth.v` |
-| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final` | the physical stages, each redone only when its inputs' content changes; `final` writes `build/isu/final.gds` |
+| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final` | the physical stages, each redone only when its inputs' content changes; `cts` builds the tree, then repairs setup at SS and hold at FF twice in turn; `final` writes `build/isu/final.gds` |
 | `make views` | hand-off views in `build/isu/views`: GDS, LEF abstract, Liberty at SS and FF (one session each, from an SDC without port drivers), netlist, SPEF, SDC, scan chain description, and the sensor's LEF, Liberty and model |
-| `make signoff` | from a clean checkout, the whole flow to GDS and the views, then `signoff run` and every project check below; fails if any of them fails |
+| `make signoff` | from a clean checkout, the whole flow to GDS and the views, then `signoff run` and every project check below; fails if any of them fails; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the Murphi protocol models (outside CI) |
 
 The project's own checks, for what the sign-off command does not measure.
