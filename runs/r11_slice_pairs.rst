@@ -83,5 +83,31 @@ start detailed routing, and the stage was stopped in its repair step. The
 ``runs/r11_congestion.png`` shows where: one column about x = 137 to 152 um,
 the east edge of tag 0, whose pins face the snoop channel, and below it the
 west half of pair 1's bank 1 macro (slices 2 and 3), over the full height of
-the block. Not yet diagnosed: which nets cross there; the snoop channel's
-width and the tags' places are the next things to read.
+the block.
+
+Counting the nets named in the horizontal markers of the report, as in r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - overflow
+     - nets named most
+   * - data rows, x = 135 to 156 um
+     - 2,815
+     - repair nets 10,047; ``bank_line`` 3,759; synthesized nets 1,831; clock
+       nets 673; ``u_write_back.victim_line`` 394; ``u_bank0.tag_rdata`` 138;
+       ``u_snoop.macro_line`` 132
+   * - tag 0 and the strip, x = 100 to 140 um
+     - 2,800
+     - repair nets 10,142; synthesized nets 1,777; ``u_bank0.tag_rdata`` 746;
+       clock nets 576; ``u_coherence.datin_data`` 207
+
+``bank_line`` still leads in the data rows: the snoop multiplexer
+(``macro_line = bank_line[head_bank]``) is one 512-bit multiplexer whose
+output goes to the snoop unit in the snoop channel, so its cells sit near
+the middle and draw every pair's read lines there, over the middle macros.
+Over tag 0, its own read data crosses to the logic that compares it. Neither
+was changed in this session: a multiplexer slice in each pair's channel (with
+the bank choice sent there), and tag 0's compare logic, are the next things
+to try, judged by the same probe.
