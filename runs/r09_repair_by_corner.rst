@@ -96,7 +96,9 @@ A setup repair with both corners loaded had taken about four seconds a step
 most of the rest, since the worst paths share their logic with them.
 
 Not measured here: setup at SS after the hold buffers (the hold session has
-no SS corner); the route and sign-off figures follow in r10.
+no SS corner; r12 measures it on the slice-paired tree, where it was
+-182.3 ps). The global route of this database is r10; it was not routed in
+detail and no sign-off run was made on it.
 
 Register clock gate
 -------------------
