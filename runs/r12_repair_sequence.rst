@@ -74,7 +74,18 @@ snoop channel.
 
 Open: hold delay on the short branches of the input ports' nets rather than
 on the port net, and the SNP capture logic near the pins (doc/plan.rst,
-Budgets). Not run: global or detailed routing of this database.
+Budgets).
+
+The route stage of this commit routed the database globally, twenty
+iterations, 8 threads, in 40 minutes, and was stopped in its repair step::
+
+   M2              780972        308552           39.51%             7 /  1 / 557
+   M4              916288        288108           31.44%             9 /  0 / 2258
+   M6              963112        372059           38.63%             9 /  1 / 4096
+   Total          5838041       1791816           30.69%            28 / 16 / 7181
+
+7,181 against 7,104 for the database of the first repair (r11). Not run:
+detailed routing.
 
 ``runs/layout.png`` is the database at the end of this run (``3_cts.odb``),
 drawn by ``scripts/layout_png.py`` from the boxes that

@@ -128,12 +128,12 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 
      - r11
    * - setup and hold repair in turn
-     - this record's commit
-     - repair after the tree
+     - ``143c1a5``
+     - global route, stopped
      - -122.6 (+9.8 before the last hold pass)
      - -8,080
      - +14.7
-     - not routed
+     - 7,181 after 20 iterations
      - not routed
      - 
      - r12

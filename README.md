@@ -37,7 +37,7 @@ commit.
 |---|---|---|---|
 | core period, setup at SS | 1250 ps, no negative slack | -122.6 ps WNS, -8.1 ns TNS after the tree and repair, placement parasitics, flow SDC; -98.2 ps, -9.2 ns after placement; not routed | runs/r12, r11 |
 | hold at FF | no negative slack | +14.7 ps after the tree and repair, placement parasitics; not routed | runs/r12 |
-| global route | no overflow | 7,104 after 20 iterations (M6 4,299, M4 1,957) | runs/r11, commit `d302be4` |
+| global route | no overflow | 7,181 after 20 iterations (M6 4,096, M4 2,258); 7,104 on the first repair's database | runs/r12, r11 |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
