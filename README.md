@@ -13,8 +13,8 @@ SRAM macros and a black-box thermal sensor.
 
 The block is **not signed off**. This pass took it through scan insertion,
 placement, the clock tree and timing repair after it, and global routing, and
-stopped there: global routing still overflows (7,104 after twenty iterations,
-runs/r11), so detailed routing, the GDS and the whole sign-off run were not
+stopped there: global routing still overflows (7,181 after twenty iterations,
+runs/r12), so detailed routing, the GDS and the whole sign-off run were not
 reached. Pairing slice `k` of both banks in one macro pair cut that overflow
 from 78,408 (runs/r10); repairing setup at SS and hold at FF in sessions of
 their own, in turn, took setup after the tree from -232.9 ps to -122.6 ps,
@@ -76,7 +76,7 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-- global routing overflows: 7,104 after twenty iterations, in one column at
+- global routing overflows: 7,181 after twenty iterations, in one column at
   x = 137 to 152 um by tag 0's pins and the snoop channel (runs/r11), so
   detailed routing, antenna repair, fill, the GDS, the hand-off views and
   every layout, timing and deck check of the sign-off run in `func` and
