@@ -91,3 +91,19 @@ detailed routing.
 drawn by ``scripts/layout_png.py`` from the boxes that
 ``scripts/layout_boxes.tcl`` writes: standard cells in blue, macros in red,
 the sensor's keep-out in orange.
+
+Tried and dropped: input nets held from hold repair
+---------------------------------------------------
+
+To keep hold delay off the nets that the long input paths share, a copy of
+the hold stage (not committed) set do-not-touch on the 1,110 nets of the
+input ports and of their input buffers' outputs for the first hold pass, on
+the same ``3_2_setup`` database. The repair then inserted 772 hold buffers
+instead of 2,975 and stopped with hold at -46.8 ps at FF (``RSZ-0064``,
+unable to repair all hold checks within margin), and the setup pass after it
+still found 930 failing endpoints at SS. Most hold misses are on input paths
+whose only point of repair is the held nets, and setup at SS is lost on
+register paths too, so the run was stopped there. What remains is to clock
+the input capture registers at or before the mean arrival, so that their
+minimum input delay of 0 needs no delay, and to read the register-to-register
+paths that hold repair slows.
