@@ -207,6 +207,35 @@ while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
 }
 utl::info FLW 33 [format "Register clock gate moved from %.1f ps to a tap for its %.1f ps subtree" $gate_arrival $subtree]
 
+# The first tap, chosen at 3 ps an um of distance, left the registers on clk_reg 213 ps after the mean at SS (r09). As
+# for the SRAMs, their mean arrival is then measured and the gate moved for the difference, four times at most at half
+# a ps an um, and the best tap seen is kept.
+set best_gate {}
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set gated_sum 0.0
+  set gated_count 0
+  foreach clock_pin [all_registers -clock clk_reg -clock_pins] {
+    set gated_sum [expr {$gated_sum + [get_property $clock_pin arrival_max_rise]}]
+    incr gated_count
+  }
+  set error [expr {$gated_sum / $gated_count - $register_mean}]
+  utl::info FLW 36 [format "Register clock gate round %d: clk_reg registers %.1f ps from the mean" $round $error]
+  if {$best_gate eq "" || abs($error) < abs([lindex $best_gate 1])} {
+    set best_gate [list [$gate_clock getNet] $error]
+  }
+  if {abs($error) < 10.0 || $round == 4} {
+    break
+  }
+  set tap [lsearch -exact -index 0 -inline $taps [$gate_clock getNet]]
+  $gate_clock disconnect
+  $gate_clock connect [nearest_tap $taps $gate_clock [expr {[lindex $tap 1] - $error}] 0.5]
+}
+if {[$gate_clock getNet] ne [lindex $best_gate 0]} {
+  $gate_clock disconnect
+  $gate_clock connect [lindex $best_gate 0]
+}
+
 estimate_parasitics -placement
 repair_clock_nets
 

@@ -110,3 +110,13 @@ the gate's subtree (157.1 ps), but counts each um of distance as 3 ps, as it
 first did for the SRAMs, so a near tap with a late arrival won. The SRAMs'
 measured rounds are not yet applied to the gate; the figure stands in the
 pending list.
+
+Later commit: measured rounds for the gate. On the slice-paired placement of
+r11 (mean register arrival 635.9 ps at SS) the first tap left the clk_reg
+registers 238.8 ps after the mean. The tree script now measures their mean
+and moves the gate for the difference, as for the SRAMs; the rounds went to
++36.2 ps, then alternated between that tap and one at -48.4 ps, and the
++36.2 ps tap was kept. That tree's SRAM clocks arrive 87 ps ahead of the
+mean to 27 ps after it. Only the tree stage was run with this change (in a
+scratch folder, 8 threads); the repairs and global routes of r11 and r12 ran
+on the tree before it.

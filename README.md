@@ -86,10 +86,11 @@ Open, each in `signoff/pending` with its figure:
   endpoints (placement parasitics): hold repair at FF put delay cells on the
   SNP input port nets, which the long paths from those ports cross too
   (runs/r12);
-- the register clock gate's registers arrive about 213 ps after the mean at
-  SS, because its tap is still chosen by distance as much as by arrival; the
-  SRAM clocks arrive 87 ps ahead of the mean to 10 ps after it, against an
-  aim of 60 ahead (runs/r09, r12);
+- clock arrival at the macros and the register clock: the SRAM clocks
+  arrive 87 ps ahead of the registers' mean to 27 ps after it, against an
+  aim of 60 ahead; the clk_reg registers arrived 238.8 ps after the mean
+  until the tree script measured them, and 36.2 ps after it since, on a tree
+  not yet repaired or routed (runs/r09, r12);
 - the flow times the layout with `scan_en` and `test_mode` free and without a
   budget, so their fan-out is repaired for slew and load only; the `shift`
   mode of the sign-off run times them at 10 ns;
