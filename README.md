@@ -87,8 +87,8 @@ Open, each in `signoff/pending` with its figure:
   SNP input port nets, which the long paths from those ports cross too
   (runs/r12);
 - clock arrival at the macros and the register clock: the SRAM clocks
-  arrive 87 ps ahead of the registers' mean to 27 ps after it, against an
-  aim of 60 ahead; the clk_reg registers arrived 238.8 ps after the mean
+  arrive 87 ps ahead of the registers' mean to 10 ps after it (27 ps after
+  on the tree with the gate moved), against an aim of 60 ahead; the clk_reg registers arrived 238.8 ps after the mean
   until the tree script measured them, and 36.2 ps after it since, on a tree
   not yet repaired or routed (runs/r09, r12);
 - the flow times the layout with `scan_en` and `test_mode` free and without a
