@@ -107,3 +107,49 @@ register paths too, so the run was stopped there. What remains is to clock
 the input capture registers at or before the mean arrival, so that their
 minimum input delay of 0 needs no delay, and to read the register-to-register
 paths that hold repair slows.
+
+With the register clock gate moved by measurement
+-------------------------------------------------
+
+Commit ``87518a7`` (the tree script's measured rounds for the register clock
+gate, r09) was taken through the same four repair stages in the build folder,
+8 threads, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS / TNS at SS
+     - hold WNS / TNS at FF
+     - change
+     - time
+   * - after the tree (mean 635.9 ps, clk_reg +36.2 ps)
+     - -249.2 ps / -137.8 ns, 6,768 endpoints
+     - 
+     - 
+     - 
+   * - 3_2_setup
+     - -19.7 ps / -1.06 ns
+     - -49.4 ps / -31.0 ns, 3,031 endpoints
+     - 2,147 resized, 126 buffers
+     - 26 min
+   * - 3_3_hold
+     - -241.3 ps / -65.8 ns (at the start of 3_4_setup)
+     - +13.5 ps
+     - 3,168 hold buffers
+     - 4 min
+   * - 3_4_setup
+     - +10.1 ps / 0
+     - -36.4 ps / -1.3 ns, 173 endpoints (at the start of 3_cts)
+     - 397 resized, 26 buffers
+     - 6 min
+   * - 3_cts
+     - -210.2 ps / -9.5 ns (measured after, SS alone)
+     - +13.6 ps
+     - 177 hold buffers
+     - 2 min
+
+The last hold pass again costs setup at SS, here -210.2 ps against -122.6 ps
+on the tree before the gate was moved, for a similar total (-9.5 against
+-8.1 ns). These are the flow's figures at the commit that records them; the
+paths were not read, and this database was not routed.

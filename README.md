@@ -17,8 +17,9 @@ stopped there: global routing still overflows (7,181 after twenty iterations,
 runs/r12), so detailed routing, the GDS and the whole sign-off run were not
 reached. Pairing slice `k` of both banks in one macro pair cut that overflow
 from 78,408 (runs/r10); repairing setup at SS and hold at FF in sessions of
-their own, in turn, took setup after the tree from -232.9 ps to -122.6 ps,
-with the misses left on SNP input paths (runs/r12). Every open item stands in
+their own, in turn, took setup after the tree from -232.9 ps to -122.6 ps
+(-210.2 ps once the register clock gate was also moved by measurement), with
+the misses left on SNP input paths (runs/r12). Every open item stands in
 `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -35,8 +36,8 @@ commit.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | -122.6 ps WNS, -8.1 ns TNS after the tree and repair, placement parasitics, flow SDC; -98.2 ps, -9.2 ns after placement; not routed | runs/r12, r11 |
-| hold at FF | no negative slack | +14.7 ps after the tree and repair, placement parasitics; not routed | runs/r12 |
+| core period, setup at SS | 1250 ps, no negative slack | -210.2 ps WNS, -9.5 ns TNS after the tree and repair, placement parasitics, flow SDC (-122.6 ps, -8.1 ns before the register clock gate was moved by measurement); -98.2 ps, -9.2 ns after placement; not routed | runs/r12 (commits `87518a7`, `143c1a5`), r11 |
+| hold at FF | no negative slack | +13.6 ps after the tree and repair, placement parasitics (+14.7 ps before the gate was moved); not routed | runs/r12 |
 | global route | no overflow | 7,181 after 20 iterations (M6 4,096, M4 2,258); 7,104 on the first repair's database | runs/r12, r11 |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
@@ -82,10 +83,10 @@ Open, each in `signoff/pending` with its figure:
   every layout, timing and deck check of the sign-off run in `func` and
   `shift` were not reached; `make signoff` and `make views` are written but
   were not run to the end;
-- setup after the repair in turn misses by up to 122.6 ps at SS on 251
-  endpoints (placement parasitics): hold repair at FF put delay cells on the
-  SNP input port nets, which the long paths from those ports cross too
-  (runs/r12);
+- setup after the repair in turn misses by up to 210.2 ps at SS (-9.5 ns;
+  -122.6 ps on 251 endpoints before the gate was moved), placement
+  parasitics: hold repair at FF put delay cells on the SNP input port nets,
+  which the long paths from those ports cross too (runs/r12);
 - clock arrival at the macros and the register clock: the SRAM clocks
   arrive 87 ps ahead of the registers' mean to 10 ps after it (27 ps after
   on the tree with the gate moved), against an aim of 60 ahead; the clk_reg registers arrived 238.8 ps after the mean
