@@ -137,3 +137,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 
      - r12
+   * - repair in turn, register clock gate moved by measurement
+     - ``87518a7``
+     - repair after the tree
+     - -210.2 (+10.1 before the last hold pass)
+     - -9,519
+     - +13.6
+     - not routed
+     - not routed
+     - 
+     - r12
