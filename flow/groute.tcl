@@ -12,8 +12,10 @@ set_global_routing_layer_adjustment M5-M7 0.05
 # GLOBAL ROUTE
 file delete {*}[glob -nocomplain $reports/4_congestion*.rpt]
 # Overflow left after the router's own iterations is reported and counted below rather than stopping the stage
-# The router's own iterations are capped at 20: on an earlier placement each took over two minutes from the tenth on
-global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_congestion -congestion_iterations 20
+# The router's own iterations are capped at 5. On this block more of them spread the demand and raise the overflow
+# after layer assignment: 2,849 after 5 and 7,113 after 20 on the database of commit e8741c6, 18,979 and 78,408 on
+# the banks in halves (runs/r10, r13).
+global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_congestion -congestion_iterations 5
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
