@@ -25,16 +25,28 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair.rpt -allow_congestion
-# The router writes a report only where overflow is left, so the last one gives the figure
-set overflow 0
-foreach file [glob -nocomplain $reports/4_congestion_repair.rpt] {
+# The router writes a congestion report only where overflow is left. The incremental route after repair wrote none on
+# a database whose first route had overflow, so the absence of its report is stated and not counted as zero.
+proc count_markers {file} {
   set handle [open $file]
-  incr overflow [regexp -all {violation type} [read $handle]]
+  set count [regexp -all {violation type} [read $handle]]
   close $handle
+  return $count
+}
+set notes {}
+if {[file exists $reports/4_congestion.rpt]} {
+  lappend notes "congestion markers after the first global route [count_markers $reports/4_congestion.rpt]"
+} else {
+  lappend notes "congestion markers after the first global route: no report written"
+}
+if {[file exists $reports/4_congestion_repair.rpt]} {
+  lappend notes "congestion markers after the incremental route [count_markers $reports/4_congestion_repair.rpt]"
+} else {
+  lappend notes "congestion markers after the incremental route: no report written"
 }
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30
 
-report_stage 4_1_groute [list "global route overflow markers $overflow"]
+report_stage 4_1_groute $notes
 write_db $build/4_1_groute.odb

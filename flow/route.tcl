@@ -6,15 +6,14 @@ source flow/setup.tcl
 # The router's iterations are capped at 40 of its 64, so that a run with congestion left from global routing ends in
 # bounded time; what is left is counted in the report below and by sign-off.
 # Signals stay on M2 to M7, as in global routing; M1 serves pin access alone.
-detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1 -droute_end_iter 40 -drc_report_iter_step 5 \
-  -bottom_routing_layer M2 -top_routing_layer M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1 -droute_end_iter 40 -drc_report_iter_step 5
 
 # ANTENNAS AFTER DETAILED ROUTING
 # Diodes went in at global routing. Where the detailed routes still break the ratio, one more round puts diodes in and
 # routes again; what is left stands in the report.
 if {[check_antennas -report_file $reports/4_antennas_first.rpt] > 0 && [repair_antennas -ratio_margin 10]} {
-  detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1 -droute_end_iter 40 \
-    -bottom_routing_layer M2 -top_routing_layer M7
+  detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1 -droute_end_iter 40
 }
 check_antennas -report_file $reports/4_antennas.rpt
 
