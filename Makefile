@@ -81,8 +81,8 @@ cts: place
 
 groute: cts
 	$(STAMP) $(BUILD)/4_1_groute.stamp --outputs $(BUILD)/4_1_groute.odb --log $(LOGS)/4_1_groute.log \
-	  --inputs $(BUILD)/3_cts.stamp $(SETUP) flow/groute.tcl --settings $(SETTINGS) \
-	  -- env STAGE=flow/groute.tcl $(STAGE_RUN)
+	  --inputs $(BUILD)/3_cts.stamp $(SETUP) flow/groute.tcl flow/report_corner.tcl --settings $(SETTINGS) \
+	  -- env CORNER=ss STAGE=flow/groute.tcl $(STAGE_RUN)
 
 route: groute
 	$(STAMP) $(BUILD)/4_route.stamp --outputs $(BUILD)/4_route.odb --log $(LOGS)/4_route.log \

@@ -1,6 +1,13 @@
 set input_db $::env(BUILD_DIR)/3_cts.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/report_corner.tcl
+
+# The stage loads the SS corner alone: it repairs setup, and hold is repaired after the tree at FF alone
+# (flow/cts_repair.tcl). With both corners loaded the timer gives clk_reg the SS tree delays at FF as well.
+if {$corners ne "ss"} {
+  utl::error FLW 43 "Global routing repairs setup with the SS corner alone; this session has $corners."
+}
 
 # ROUTING LAYERS
 # Over the SRAMs only M6 runs horizontally. No cell pin sits on M5 to M7, so those layers keep nearly all their tracks.
@@ -20,11 +27,20 @@ global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_c
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-# Hold is repaired after the tree in a session with the FF corner alone (flow/cts_repair.tcl). Here both corners are
-# loaded, and the timer would give clk_reg the SS tree delays at FF and repair hold misses that do not exist.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# SETUP ON GLOBAL ROUTES
+# On the routes of commit e8741c6, setup at SS read -193.3 ps / -281.4 ns against -108.1 ps / -5.6 ns on placement
+# parasitics: nets that the router took round the congested column grew long. The hold buffers stay (no removal).
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair.rpt -allow_congestion
+check_placement -verbose
+estimate_parasitics -global_routing
 # The router writes a congestion report only where overflow is left. The incremental route after repair wrote none on
 # a database whose first route had overflow, so the absence of its report is stated and not counted as zero.
 proc count_markers {file} {
