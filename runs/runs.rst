@@ -147,3 +147,23 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 
      - r12
+   * - hold repair judging setup as at SS
+     - ``e8741c6``
+     - repair after the tree
+     - -108.1
+     - -5,637
+     - +13.9
+     - 7,113 after 20 iterations, 2,849 after 5 (probe)
+     - not routed
+     - 
+     - r13
+   * - global route with setup repair on the routes
+     - ``e2119f5``
+     - detailed route
+     - -77.8 (global routes)
+     - -2,542
+     - 
+     - 2,881 after 5 iterations
+     - 6,312 after 4 passes
+     - 
+     - r13

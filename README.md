@@ -12,14 +12,16 @@ SRAM macros and a black-box thermal sensor.
 ![isu after placement and clock tree](runs/layout.png)
 
 The block is **not signed off**. This pass took it through scan insertion,
-placement, the clock tree and timing repair after it, and global routing, and
-stopped there: global routing still overflows (7,181 after twenty iterations,
-runs/r12), so detailed routing, the GDS and the whole sign-off run were not
-reached. Pairing slice `k` of both banks in one macro pair cut that overflow
-from 78,408 (runs/r10); repairing setup at SS and hold at FF in sessions of
-their own, in turn, took setup after the tree from -232.9 ps to -122.6 ps
-(-210.2 ps once the register clock gate was also moved by measurement), with
-the misses left on SNP input paths (runs/r12). Every open item stands in
+placement, the clock tree and timing repair after it, global routing with
+setup repaired on the routes, and into detailed routing, which had not ended
+when this was written (runs/r13): global routing leaves 2,881 overflow after
+five iterations, in one column by tag 0 and the middle of the banks, and the
+detailed router's violations fell from 40,758 after its first pass to 6,312
+after its fourth. Pairing slice `k` of both banks in one macro pair cut the
+overflow from 78,408 (runs/r10); repairing hold at FF with setup judged as at
+SS took setup after the tree from -210.2 ps / -9.5 ns to -108.1 ps / -5.6 ns
+with a quarter of the hold buffers, and setup repair on the global routes
+leaves -77.8 ps / -2.5 ns there (runs/r13). Every open item stands in
 `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -36,9 +38,10 @@ commit.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | -210.2 ps WNS, -9.5 ns TNS after the tree and repair, placement parasitics, flow SDC (-122.6 ps, -8.1 ns before the register clock gate was moved by measurement); -98.2 ps, -9.2 ns after placement; not routed | runs/r12 (commits `87518a7`, `143c1a5`), r11 |
-| hold at FF | no negative slack | +13.6 ps after the tree and repair, placement parasitics (+14.7 ps before the gate was moved); not routed | runs/r12 |
-| global route | no overflow | 7,181 after 20 iterations (M6 4,096, M4 2,258); 7,104 on the first repair's database | runs/r12, r11 |
+| core period, setup at SS | 1250 ps, no negative slack | -77.8 ps WNS, -2.5 ns TNS on global routes after setup repair there; -108.1 ps, -5.6 ns after the tree and repair (placement parasitics, flow SDC); not extracted | runs/r13 (commits `e8741c6`, `e2119f5`) |
+| hold at FF | no negative slack | +13.9 ps after the tree and repair, placement parasitics; not extracted | runs/r13 (`e8741c6`) |
+| global route | no overflow | 2,881 after 5 iterations (2,318 markers); 7,113 after 20 on the same database | runs/r13 (`e2119f5`, `e8741c6`) |
+| detailed route | no violations | 40,758 after the first pass, 6,312 after the fourth; run not ended when written | runs/r13 (`e2119f5`) |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
@@ -73,20 +76,24 @@ Closed:
   `shift`, floorplan, grid, placement, clock tree, repair and routing
   scripts, the hand-off views target and the sign-off target;
 - timing repair after the tree in bounded time: setup at SS and hold at FF
-  in sessions of their own, in turn (runs/r09, r12).
+  in sessions of their own, in turn, hold repair judging setup with late
+  data cell delays scaled to SS (runs/r09, r12, r13);
+- setup repair on the global routes, in a session with SS alone (runs/r13).
 
 Open, each in `signoff/pending` with its figure:
 
-- global routing overflows: 7,181 after twenty iterations, in one column at
-  x = 137 to 152 um by tag 0's pins and the snoop channel (runs/r11), so
-  detailed routing, antenna repair, fill, the GDS, the hand-off views and
-  every layout, timing and deck check of the sign-off run in `func` and
-  `shift` were not reached; `make signoff` and `make views` are written but
-  were not run to the end;
-- setup after the repair in turn misses by up to 210.2 ps at SS (-9.5 ns;
-  -122.6 ps on 251 endpoints before the gate was moved), placement
-  parasitics: hold repair at FF put delay cells on the SNP input port nets,
-  which the long paths from those ports cross too (runs/r12);
+- global routing overflows: 2,881 after five iterations, in one column at
+  x = 137 to 152 um by tag 0's pins and the snoop channel, where 1,380 nets
+  with a pin in the data rows must cross the macros on M6 alone
+  (runs/r11, r13); detailed routing had 6,312 violations after four of its
+  forty passes when this was written, so antenna repair after it, fill, the
+  GDS, the hand-off views and every layout, timing and deck check of the
+  sign-off run in `func` and `shift` had not been reached;
+- setup misses by 77.8 ps at SS (-2.5 ns) on global routes after repair
+  there; the worst paths after the tree start at the SNP inputs, whose clock
+  gate enable has 105 ps from the port, and whose capture registers are
+  clocked 54 ps after the mean at FF so that hold repair puts delay on the
+  port net (runs/r13);
 - clock arrival at the macros and the register clock: the SRAM clocks
   arrive 87 ps ahead of the registers' mean to 10 ps after it (27 ps after
   on the tree with the gate moved), against an aim of 60 ahead; the clk_reg registers arrived 238.8 ps after the mean
