@@ -167,3 +167,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 6,312 after 4 passes
      - 
      - r13
+   * - first whole sign-off run, detailed route capped at 6 passes
+     - ``dada1ae``
+     - sign-off
+     - -119.9 (extracted, func)
+     - -61,180
+     - -86.7
+     - 2,881 after 5 iterations
+     - 5,221 router, 22,870 deck
+     - 
+     - r14

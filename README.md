@@ -9,20 +9,20 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with about 55,000 standard cells, 13,160 of them scan flops in 16 chains, 18
 SRAM macros and a black-box thermal sensor.
 
-![isu after placement and clock tree](runs/layout.png)
+![isu routed, streamed GDS of run r14](runs/r14_routed.png)
 
-The block is **not signed off**. This pass took it through scan insertion,
-placement, the clock tree and timing repair after it, global routing with
-setup repaired on the routes, and into detailed routing, which had not ended
-when this was written (runs/r13): global routing leaves 2,881 overflow after
-five iterations, in one column by tag 0 and the middle of the banks, and the
-detailed router's violations fell from 40,758 after its first pass to 6,312
-after its fourth. Pairing slice `k` of both banks in one macro pair cut the
-overflow from 78,408 (runs/r10); repairing hold at FF with setup judged as at
-SS took setup after the tree from -210.2 ps / -9.5 ns to -108.1 ps / -5.6 ns
-with a quarter of the hold buffers, and setup repair on the global routes
-leaves -77.8 ps / -2.5 ns there (runs/r13). Every open item stands in
-`signoff/pending` with its figure.
+The block is **not signed off**: the first whole sign-off run on the routed
+block (runs/r14, commit `dada1ae`, `make signoff` from an empty build folder)
+ends `SIGNOFF FAIL`. Lock, size, design, bench, coverage, mutants and goals
+pass; rtl, routing, drc, lvs, slack, clocks and electrical are open, each in
+`signoff/pending` with its figure. Global routing leaves 2,881 overflow in one
+column at x = 137 to 152 um by tag 0 and the middle of the banks, and
+detailed routing, capped at six passes, leaves 5,221 violations there
+(40,758 after its first pass). Pairing slice `k` of both banks in one macro
+pair cut the overflow from 78,408 (runs/r10); repairing hold at FF with setup
+judged as at SS and repairing setup on the global routes brought setup to
+-77.8 ps / -2.5 ns there (runs/r13); extracted, func setup reads -119.9 ps at
+SS and hold -86.7 ps at FF, with no repair after routing yet (runs/r14).
 
 ## RTL freeze
 
@@ -38,22 +38,22 @@ commit.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | -77.8 ps WNS, -2.5 ns TNS on global routes after setup repair there; -108.1 ps, -5.6 ns after the tree and repair (placement parasitics, flow SDC); not extracted | runs/r13 (commits `e8741c6`, `e2119f5`) |
-| hold at FF | no negative slack | +13.9 ps after the tree and repair, placement parasitics; not extracted | runs/r13 (`e8741c6`) |
+| core period, setup at SS | 1250 ps, no negative slack | func -119.9 ps WNS, -61.2 ns TNS (sign-off, extracted); shift -4.16 ns on one path from rst_n; -77.8 ps / -2.5 ns on global routes after setup repair there | runs/r14 (commit `dada1ae`), runs/r13 |
+| hold at FF | no negative slack | -86.7 ps, -44.8 ns, 2,101 endpoints in func and shift (sign-off, extracted; -74.1 ps at SS, -80.5 ps at TT); +13.9 ps after the tree on placement parasitics | runs/r14 (`dada1ae`), runs/r13 |
 | global route | no overflow | 2,881 after 5 iterations (2,318 markers); 7,113 after 20 on the same database | runs/r13 (`e2119f5`, `e8741c6`) |
-| detailed route | no violations | 40,758 after the first pass, 6,312 after the fourth; run not ended when written | runs/r13 (`e2119f5`) |
+| detailed route | no violations | 5,221 after the sixth and last pass (40,758 after the first); sign-off reads 43,731 router markers, 22,870 deck markers, 131 shorts; 0 antenna violations | runs/r14 (`dada1ae`) |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
 | snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
 | cells | about 50,000 planned, 100,000 ceiling | 55,538 after synthesis | `signoff --only size`, commit `32381e0` |
 | starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
-| SLVT share | 28% of cells at most | 2.9% after placement; 8.3% of 56,584 cells after global placement in CI | `make ci` on commit `d302be4` |
+| SLVT share | 28% of cells at most | 8.16% of 65,988 cells on the final database | runs/r14 (`dada1ae`), `check_slvt.tcl` |
 | scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
-| static IR drop | 3% a rail, 2% at the sensor | not measured on the routed block; 0.59% VDD, 0.98% VSS, 0.27% at the sensor on a placed copy of the earlier floorplan, an estimate | `signoff --only ir` on a placed database |
+| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r14 (`dada1ae`), `check_sensor_drop.py` |
 | RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, RTL of `dece32a` |
-| sign-off | SIGNOFF PASS | not run on a layout: global routing overflows | |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks pass, 7 open (rtl, routing, drc, lvs, slack, clocks, electrical) | runs/r14 (`dada1ae`), runs/signoff.csv |
 
 Bench figures rest on the project's behavioural SRAM models. Timing figures
 rest on the fakeram views, which are typical-only and carry a 10% derate, so
@@ -80,29 +80,31 @@ Closed:
   data cell delays scaled to SS (runs/r09, r12, r13);
 - setup repair on the global routes, in a session with SS alone (runs/r13).
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure (runs/r14 unless named):
 
-- global routing overflows: 2,881 after five iterations, in one column at
-  x = 137 to 152 um by tag 0's pins and the snoop channel, where 1,380 nets
-  with a pin in the data rows must cross the macros on M6 alone
-  (runs/r11, r13); detailed routing had 6,312 violations after four of its
-  forty passes when this was written, so antenna repair after it, fill, the
-  GDS, the hand-off views and every layout, timing and deck check of the
-  sign-off run in `func` and `shift` had not been reached;
-- setup misses by 77.8 ps at SS (-2.5 ns) on global routes after repair
-  there; the worst paths after the tree start at the SNP inputs, whose clock
-  gate enable has 105 ps from the port, and whose capture registers are
-  clocked 54 ps after the mean at FF so that hold repair puts delay on the
-  port net (runs/r13);
-- clock arrival at the macros and the register clock: the SRAM clocks
-  arrive 87 ps ahead of the registers' mean to 10 ps after it (27 ps after
-  on the tree with the gate moved), against an aim of 60 ahead; the clk_reg registers arrived 238.8 ps after the mean
-  until the tree script measured them, and 36.2 ps after it since, on a tree
-  not yet repaired or routed (runs/r09, r12);
+- routing: global routing overflows (2,881 after five iterations) in one
+  column at x = 137 to 152 um by tag 0's pins and the snoop channel, where
+  1,380 nets with a pin in the data rows must cross the macros on M6 alone
+  (runs/r11, r13); detailed routing, capped at six passes, leaves 5,221
+  violations, and sign-off reads 43,731 router markers, 22,870 deck markers
+  and 131 shorts (drc, lvs);
+- slack: func setup -119.9 ps / -61.2 ns at SS; hold -86.7 ps at FF, -80.5 ps
+  at TT, -74.1 ps at SS, since no hold repair follows the setup repair on the
+  global routes or the routing; shift setup -4.16 ns on one path from rst_n
+  to the alarm synchronizer's first stage, and removal -17.6 ps at the port
+  reset synchronizer; the SNP input paths of runs/r13 are still to be
+  clocked at or before the mean;
+- clocks: port register skew 154.6 ps at SS against 62.5, and clock slew
+  251 ps at TT on 327 pins of the snoop slots;
+- electrical: 586 pins over the slew limit at SS on nets routed round the
+  congested column;
+- rtl: the routed netlist differs from the RTL in 36 outputs and 6,971
+  register next states while equiv and gatesim pass; the cause is not yet
+  read;
 - the flow times the layout with `scan_en` and `test_mode` free and without a
   budget, so their fan-out is repaired for slew and load only; the `shift`
   mode of the sign-off run times them at 10 ns;
-- static IR drop on the routed block;
+- no ECO stage has run on the routed database yet;
 - the stash rate holds only for the home round trips stated in the
   integration notes: with 60-cycle round trips the bench measures 95 stashes
   a kilocycle (review case P3).
