@@ -755,11 +755,11 @@ Floorplan
 .. code-block:: text
 
     north:      DAT in, REQ, RSP in     | SNP, RSP out, clk |     DAT out
-    +-------+---------------------------+------+-----+------+----------------+--------+
-    |       | CHI link, fetch table,    | TAG0 |snoop| TAG1 | stash buffer,  |        |
-    |ingress| fill buffer               |  MY  |chan.|  R0  | write-back,    |regs,   |
-    |queue, |                           |      |     |      | DAT out mux    |sensor  |
-    |coales-+---------------------------+------+-----+------+----------------+if,     |
+    +-------+------+---------------------------------------------+------+--------+
+    |       | TAG0 | CHI link, fetch table, fill buffer, snoop,  | TAG1 |        |
+    |ingress|  MY  | stash buffer, write-back, DAT out mux       |  R0  |regs,   |
+    |queue, |      |                                             |      |sensor  |
+    |coales-+------+---------------------------------------------+------+if,     |
     |cing   | 0 |ch| 1   0 |ch| 1   0 |ch| 1   0 |ch| 1   data macros   |pmc     |
     |buffer | 0 |  | 1   0 |  | 1   0 |  | 1   0 |  | 1   (bank 0 or 1) |[sensor]|
     +-------+---------------------------------------------------------------+--------+
@@ -783,8 +783,8 @@ The main sizes follow from the macros:
   between them so that the route to the lowest pin of an upper macro keeps
   its M4 spacing to the macro below. The tag macros are 46.8 um high, so
   18.14 um of rows remain between the data rows and the tags.
-- The tag macros stand 30 um apart around the middle of the four pairs, so
-  the snoop channel sits under the SNP and RSP-out pins.
+- The tag macros stand at the two ends of the banks, which leaves 127 um of
+  ordinary rows between them in the north band.
 
 - Each pair holds one slice of the line in both banks: bank 0's macro MY on
   the west, bank 1's R0 on the east, pins facing a 15 um channel that holds
@@ -799,8 +799,15 @@ The main sizes follow from the macros:
   overflow over the middle macro columns (runs/r10). With slices paired
   across the banks the same placement probe fell from 13,599 to 1,923
   (runs/r11).
-- The tag macros sit flush with the north edge over their banks, pins facing
-  a 30 um snoop channel under the SNP and RSP-out pins.
+- The tag macros sit flush with the north edge, tag 0 (MY) over the west
+  end of the banks and tag 1 (R0) over the east end, pins facing the middle
+  of the north band, where the SNP and RSP-out pins enter. The plan first
+  stood them 30 um apart around the middle, with the snoop channel between
+  them. Both banks' tag pipelines were then placed next to the coalescing
+  buffer, west of tag 0, so that the tag words and the requester flits
+  crossed tag 0, where only M6 runs east and west, and the placed block's
+  global-route probe overflowed by 1,989, chiefly there. With the tags at the
+  ends the same probe gave 4 (runs/r15).
 - The sensor's east side is 30 um from the die's east edge, its centre one
   third of the die height up from the south edge. It has a 3 um cell-free
   halo and a routing blockage on M1 to M4 over sensor and halo.
@@ -813,7 +820,7 @@ Budgets
 
 Port budgets count from the mean clock arrival at the registers. SNP input
 and RSP-out output leave 35% of the period (438 ps) between port and flop, so
-the SNP capture flops and the RSP-out register sit in the snoop channel under
+the SNP capture flops and the RSP-out register sit in the north band under
 those pins. Other CHI channels leave 690 ps, ingress 750 ps, notification
 625 ps, power-controller outputs 750 ps and AXI4-Lite 1500 ps of its 2.5 ns.
 

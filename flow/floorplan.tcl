@@ -154,19 +154,19 @@ foreach pair {0 1 2 3} {
 }
 
 # TAG MACROS
-# Both face a 30 um snoop channel on the boundary between the banks, under the snoop pins.
+# The tags stand at the two ends of the banks, bank 0's MY in the west and bank 1's R0 in the east, with their pins
+# facing the middle of the north band. Standing 30 um apart around the middle, they left the north band's middle only M6
+# to run east and west over them, and the placed block's global route overflowed by 1,989 there, chiefly over tag 0. At
+# the ends the same placement probe gave 4 (runs/r15).
 set tag_master [$db findMaster fakeram7_64x256]
 set tag_width [expr {[$tag_master getWidth] / double($dbu)}]
 set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
-set snoop_channel 30.0
-set snoop_middle [expr {$banks_x0 + 2 * $pair_width}]
 set tag_y [expr {$core_y1 - $tag_height}]
 if {$tag_y < $core_y0 + 2 * $data_height + $row_gap} {
   utl::error FLW 2 "The core is [format %.1f $core_height] um high, too low for the tag macros over the banks."
 }
-place_macro -macro_name u_bank0.u_tag.u_ram -location [list [expr {$snoop_middle - $snoop_channel / 2 - $tag_width}] $tag_y] \
-  -orientation MY -exact
-place_macro -macro_name u_bank1.u_tag.u_ram -location [list [expr {$snoop_middle + $snoop_channel / 2}] $tag_y] \
+place_macro -macro_name u_bank0.u_tag.u_ram -location [list $banks_x0 $tag_y] -orientation MY -exact
+place_macro -macro_name u_bank1.u_tag.u_ram -location [list [expr {$banks_x0 + 4 * $pair_width - $tag_width}] $tag_y] \
   -orientation R0 -exact
 
 foreach inst [$block getInsts] {

@@ -34,10 +34,8 @@ global_connect
 global_placement -skip_io -density $density
 
 # PINS BY SIDE
-# The CHI channels enter from the north. The snoop and response pins take the span of the tag macros, whose pins face
-# the snoop channel between them, so that no other north pin stands over a tag macro.
-set tags_x0 [expr {[[[$block findInst u_bank0.u_tag.u_ram] getBBox] xMin] / double($dbu)}]
-set tags_x1 [expr {[[[$block findInst u_bank1.u_tag.u_ram] getBBox] xMax] / double($dbu)}]
+# The CHI channels enter from the north. The snoop and response pins take the middle of the north edge, over the two
+# middle pairs, with the CHI requester pins to the west of them and DAT out to the east.
 set banks_x0 1e9
 set banks_x1 -1e9
 foreach inst [$block getInsts] {
@@ -46,14 +44,17 @@ foreach inst [$block getInsts] {
     set banks_x1 [expr {max($banks_x1, [[$inst getBBox] xMax] / double($dbu))}]
   }
 }
+set pair_width [expr {($banks_x1 - $banks_x0) / 4.0}]
+set middle_x0 [expr {$banks_x0 + $pair_width}]
+set middle_x1 [expr {$banks_x0 + 3 * $pair_width}]
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
 set sides [list \
-  north_west [list top:0-$tags_x0 {datin_* req_* rspin_*}] \
-  north_middle [list top:$tags_x0-$tags_x1 {snp_* rspout_* link_* clk}] \
-  north_east [list top:$tags_x1-$die_x1 {datout_*}] \
+  north_west [list top:0-$middle_x0 {datin_* req_* rspin_*}] \
+  north_middle [list top:$middle_x0-$middle_x1 {snp_* rspout_* link_* clk}] \
+  north_east [list top:$middle_x1-$die_x1 {datout_*}] \
   west [list left:0-$die_y1 {ing_*}] \
   south_west [list bottom:0-$banks_x0 {rst_n scan_* test_mode}] \
   south_east [list bottom:$banks_x1-$die_x1 {ntf_* axi_* reg_clken}] \

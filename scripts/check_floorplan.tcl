@@ -96,8 +96,6 @@ if {$sensor eq "NULL"} {
 # PORT SIDES
 set tag0 [$block findInst u_bank0.u_tag.u_ram]
 set tag1 [$block findInst u_bank1.u_tag.u_ram]
-set tags_x0 [um [[$tag0 getBBox] xMin]]
-set tags_x1 [um [[$tag1 getBBox] xMax]]
 set banks_x0 1e9
 set banks_x1 -1e9
 foreach inst [$block getInsts] {
@@ -106,13 +104,15 @@ foreach inst [$block getInsts] {
     set banks_x1 [expr {max($banks_x1, [um [[$inst getBBox] xMax]])}]
   }
 }
+set middle_x0 [expr {$banks_x0 + ($banks_x1 - $banks_x0) / 4.0}]
+set middle_x1 [expr {$banks_x0 + 3 * ($banks_x1 - $banks_x0) / 4.0}]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
 # pattern side from to
 set port_rules [list \
-  {datin_* req_* rspin_*} north 0 $tags_x0 \
-  {snp_* rspout_* link_* clk} north $tags_x0 $tags_x1 \
-  {datout_*} north $tags_x1 $die_x1 \
+  {datin_* req_* rspin_*} north 0 $middle_x0 \
+  {snp_* rspout_* link_* clk} north $middle_x0 $middle_x1 \
+  {datout_*} north $middle_x1 $die_x1 \
   {ing_*} west 0 $die_y1 \
   {rst_n scan_* test_mode} south 0 $banks_x0 \
   {ntf_* axi_* reg_clken} south $banks_x1 $die_x1 \
@@ -189,7 +189,7 @@ foreach bank {0 1} {
   }
 }
 result "macro orientation" [expr {[llength $wrong_orient] == 0}] \
-  [expr {[llength $wrong_orient] ? $wrong_orient : "data pairs bank 0 MY beside bank 1 R0, tags MY and R0 facing the snoop channel"}]
+  [expr {[llength $wrong_orient] ? $wrong_orient : "data pairs bank 0 MY beside bank 1 R0, tags MY and R0 facing the middle of the north band"}]
 
 set stack_gap [expr {2 * [[$tech findLayer M4] getPitch]}]
 foreach inst $data {
