@@ -59,6 +59,13 @@ set_false_path -hold -through [get_pins $sensor/valid]
 set alarm_stage [get_pins -of_objects [get_cells *u_sync_alarm*first_stage*] -filter "lib_pin_name == D"]
 set_max_delay -ignore_clock_latency 1250 -to $alarm_stage
 set_false_path -hold -to $alarm_stage
+# In shift, test_mode bypasses the reset synchronizers, so rst_n also reaches
+# this stage's D pin through its synchronous clear. That path is an ordinary
+# shift path, like every other from rst_n here: the bound above would put it
+# under 1250 ps after the 4000 ps input budget (-4.16 ns in runs/r14). The
+# -from -to bound takes precedence over the -to bound and restores the shift
+# period for it.
+set_max_delay 10000 -from [get_ports rst_n] -to $alarm_stage
 
 # code holds for at least 16 sensor cycles after valid and is loaded only on
 # the synchronized rising edge of valid, two core cycles later at the earliest.
