@@ -90,18 +90,23 @@ route: groute
 	  -- env STAGE=flow/route.tcl $(STAGE_RUN)
 
 final: route
-	$(STAMP) $(BUILD)/5_final.stamp --outputs $(BUILD)/5_final.odb $(BUILD)/final.odb $(BUILD)/final.gds \
-	  --log $(LOGS)/5_final.log \
-	  --inputs $(BUILD)/4_route.stamp $(SETUP) flow/finish.tcl scripts/stream_gds.py --settings $(SETTINGS) \
+	$(STAMP) $(BUILD)/5_final.stamp --outputs $(BUILD)/5_final.odb $(BUILD)/5_final.spef --log $(LOGS)/5_final.log \
+	  --inputs $(BUILD)/4_route.stamp $(SETUP) flow/finish.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/finish.tcl $(STAGE_RUN)
 
+# SIGN-OFF DATABASE AND GDS
 gds: final
+	$(STAMP) $(BUILD)/final.stamp --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef \
+	  $(BUILD)/final.gds --log $(LOGS)/final.log \
+	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/stream.tcl scripts/stream_gds.py --settings $(SETTINGS) \
+	  -- env STREAM_FROM=5_final STAGE=flow/stream.tcl $(STAGE_RUN)
 
-# ECO ROUNDS ON THE FINAL DATABASE
+# HOLD ECO ON THE ROUTED DATABASE
+# Not in the sign-off chain yet: its detailed route has not completed on this block (runs/r16)
 eco: final
-	$(STAMP) $(BUILD)/6_eco.stamp --outputs $(BUILD)/6_eco.odb --log $(LOGS)/6_eco.log \
-	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/eco.tcl $(sort $(wildcard eco/*.tcl)) --settings $(SETTINGS) \
-	  -- env STAGE=flow/eco.tcl $(STAGE_RUN)
+	$(STAMP) $(BUILD)/6_eco.stamp --outputs $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef --log $(LOGS)/6_eco.log \
+	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/eco.tcl flow/report_corner.tcl --settings $(SETTINGS) \
+	  -- env CORNER=ff ECO_FROM=5_final ECO_TO=6_eco STAGE=flow/eco.tcl $(STAGE_RUN)
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own
@@ -109,15 +114,15 @@ HANDOFF = $(BUILD)/views
 SENSOR_VIEWS = thermal_sensor.lef thermal_sensor_SS.lib thermal_sensor_TT.lib thermal_sensor_FF.lib thermal_sensor.v \
   isu_sensor_pkg.sv
 
-views: final
+views: gds
 	$(STAMP) $(BUILD)/views_ss.stamp --outputs $(HANDOFF)/isu_ss.lib $(HANDOFF)/isu.lef $(HANDOFF)/isu.v \
 	  $(HANDOFF)/isu.spef $(HANDOFF)/isu.sdc $(HANDOFF)/isu.gds $(HANDOFF)/scan_chains.txt \
 	  $(SENSOR_VIEWS:%=$(HANDOFF)/%) --log $(LOGS)/views_ss.log \
-	  --inputs $(BUILD)/5_final.stamp $(BUILD)/scan_chains.txt $(SETUP) tb/isu_sensor_pkg.sv flow/views.tcl \
+	  --inputs $(BUILD)/final.stamp $(BUILD)/scan_chains.txt $(SETUP) tb/isu_sensor_pkg.sv flow/views.tcl \
 	  --settings $(SETTINGS) \
 	  -- env CORNER=ss SDC_FILE=constraints/func.sdc STAGE=flow/views.tcl $(STAGE_RUN)
 	$(STAMP) $(BUILD)/views_ff.stamp --outputs $(HANDOFF)/isu_ff.lib --log $(LOGS)/views_ff.log \
-	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/views.tcl --settings $(SETTINGS) \
+	  --inputs $(BUILD)/final.stamp $(SETUP) flow/views.tcl --settings $(SETTINGS) \
 	  -- env CORNER=ff SDC_FILE=constraints/func.sdc STAGE=flow/views.tcl $(STAGE_RUN)
 
 # CI

@@ -1,39 +1,177 @@
-set input_db $::env(BUILD_DIR)/5_final.odb
+# HOLD ECO ON THE ROUTED DATABASE
+# The round reads the routed database with the parasitics extracted from it, repairs hold with the FF corner alone,
+# places only the new cells and routes again only the nets whose pins changed. Sign-off times one corner at a time;
+# with both corners loaded the timer gives the register clock clk_reg the SS delays of the tree above its clock gate at
+# FF as well (see flow/cts_repair.tcl). Setup is not repaired here: on a routed database the resizer judges the nets it
+# touches by its own wire estimates, which read setup at SS 14 to 63 ps worse than the extracted parasitics on a test
+# block, so that its changes could not be trusted.
+set input_db $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/report_corner.tcl
 
-read_spef -corner ss $build/final.spef
-read_spef -corner ff $build/final.spef
-report_stage 6_eco_before
+if {$corners ne "ff"} {
+  utl::error FLW 50 "Hold is repaired with the FF corner alone; this session has $corners."
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_spef -corner ff $build/$::env(ECO_FROM).spef
+report_stage $::env(ECO_TO)_before
 
-# ROUNDS
-# Each round script in eco/ edits the routed database and lists the nets whose pins it changed in eco_nets.
-set rounds [lsort [glob -nocomplain eco/*.tcl]]
+# STATE BEFORE THE EDITS
+# Each net's pins and each cell's master and place, so that the edits can be found afterwards
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+
+# EDITS
+# The incremental route takes the layers and adjustments of flow/groute.tcl. Left at the defaults, it put guides on M1,
+# where detailed routing then found 6,380 pins that its guides did not reach and stopped (runs/r16).
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
+remove_fillers
+global_route -start_incremental
+# The resizer reads the global router's routes without loading them. Starting the incremental route on a loaded
+# database leaves them partial, and the resizer stops with RSZ-0074, so the stored guides are loaded here.
+if {![grt::have_routes]} {
+  utl::error FLW 52 "$::env(ECO_FROM).odb has no global route guides to start the incremental route from."
+}
+
+# HOLD REPAIR
+# As in flow/cts_repair.tcl: late data delays are scaled by the ratio of SS to FF delays, so that no delay cell makes a
+# path miss setup as judged at SS, while hold keeps the SDC's derates
+set ss_ratio 2.0
+set_timing_derate -late -data -cell_delay $ss_ratio
+set_timing_derate -late -data -cell_delay [expr {$ss_ratio * 1.10 / 1.05}] [get_lib_cells */fakeram*]
+repair_hold
+set_timing_derate -late -data -cell_delay 1.05
+set_timing_derate -late -data -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Every other cell is locked while the new ones are legalized, so that only these move
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    continue
+  }
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[catch {detailed_placement} message]} {
+  # The free sites between locked cells can be too small for the new cells where the rows are full (DPL-0036). The
+  # cells within 5 um of a new cell are then released and the legalization is run again.
+  utl::warn FLW 53 "Legalization with every other cell locked failed ($message); releasing the cells near the new ones."
+  set window [expr {round(5.0 * $dbu)}]
+  set sites [dict create]
+  foreach inst $moved {
+    set box [$inst getBBox]
+    dict set sites [expr {[$box xMin] / $window}],[expr {[$box yMin] / $window}] 1
+  }
+  set released 0
+  foreach inst $locked {
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / $window}]
+    set y [expr {[$box yMin] / $window}]
+    foreach {dx dy} {-1 -1 -1 0 -1 1 0 -1 0 0 0 1 1 -1 1 0 1 1} {
+      if {[dict exists $sites [expr {$x + $dx}],[expr {$y + $dy}]]} {
+        $inst setPlacementStatus PLACED
+        incr released
+        break
+      }
+    }
+  }
+  utl::info FLW 54 "$released cells released for legalization"
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Released cells that legalization shifted count as changed, so that their nets are routed again
+foreach inst $locked {
+  if {[lrange [dict get $cells_before [$inst getName]] 1 2] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when its pins changed, when it is new, or when it reaches a cell that moved or changed master
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+set changed_cells 0
+foreach inst $moved {
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 51 "$changed_cells new or changed cells, [dict size $reroute] nets to route again ($destroyed wires removed)"
+
+# ROUTING
+global_route -end_incremental -allow_congestion
+# The router's passes are capped as in flow/route.tcl: the block still carries the violations that detailed routing
+# left, which the router would otherwise work on through all its passes
+detailed_route -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1 -droute_end_iter 3
+check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt
+
+# FILL
 set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
-foreach round $rounds {
-  set eco_nets {}
-  remove_fillers
-  global_route -start_incremental
-  source $round
-  detailed_placement
-  foreach net $eco_nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-  filler_placement $fillers
-  global_connect
-}
-utl::info FLW 20 "[llength $rounds] ECO rounds applied"
+filler_placement $fillers
+global_connect
+check_placement
 
-if {[llength $rounds]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/6_eco.spef
-  read_spef -corner ss $build/6_eco.spef
-  read_spef -corner ff $build/6_eco.spef
-}
-report_stage 6_eco
-write_db $build/6_eco.odb
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$::env(ECO_TO).spef
+read_spef -corner ff $build/$::env(ECO_TO).spef
+report_stage $::env(ECO_TO) [list "$changed_cells new or changed cells" "[dict size $reroute] nets routed again"]
+write_db $build/$::env(ECO_TO).odb

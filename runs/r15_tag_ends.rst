@@ -88,7 +88,7 @@ bank 1's tag pins then faced the east region, 200 um from the coalescing
 buffer: 1,994 coalescing-mask and 1,530 stash-buffer endpoints missed setup.
 C4 keeps both tags' pins facing the middle, as before, and its misses are
 789 stash-buffer and 253 coalescing-mask endpoints, against 478 stash-buffer
-endpoints in the old placement. We take C4 (commit after ``a1ee832``): tag 0
+endpoints in the old placement. We take C4 (commit ``6d5a38f``): tag 0
 MY at the west end of the banks, tag 1 R0 at the east end. The SNP, RSP-out,
 link and clock pins keep the middle of the north edge, now named as the span
 of the two middle pairs.

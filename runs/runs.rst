@@ -177,3 +177,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 5,221 router, 22,870 deck
      - 
      - r14
+   * - placement probes, tag macros moved (C4 taken)
+     - ``a1ee832`` / ``6d5a38f``
+     - placement, five-iteration global route
+     - -98.2 / -120.7
+     - -9,180 / -19,646
+     - +3.7 / +3.4
+     - 1,989 / 4
+     - not routed
+     - 
+     - r15
