@@ -54,18 +54,11 @@ set_max_delay -ignore_clock_latency 1250 -through [get_pins $sensor/valid]
 set_false_path -hold -through [get_pins $sensor/valid]
 
 # alarm is a comparator output that can change at any time, so the sensor's
-# Liberty gives it no arc and the pin is no valid start point. The bound is
-# put on the first stage of its own synchronizer, which alarm alone feeds.
-set alarm_stage [get_pins -of_objects [get_cells *u_sync_alarm*first_stage*] -filter "lib_pin_name == D"]
-set_max_delay -ignore_clock_latency 1250 -to $alarm_stage
-set_false_path -hold -to $alarm_stage
-# In shift, test_mode bypasses the reset synchronizers, so rst_n also reaches
-# this stage's D pin through its synchronous clear. That path is an ordinary
-# shift path, like every other from rst_n here: the bound above would put it
-# under 1250 ps after the 4000 ps input budget (-4.16 ns in runs/r14). The
-# -from -to bound takes precedence over the -to bound and restores the shift
-# period for it.
-set_max_delay 10000 -from [get_ports rst_n] -to $alarm_stage
+# Liberty gives it no arc and no path starts at it. In shift, test_mode
+# bypasses the reset synchronizers and rst_n reaches the first stage of the
+# alarm synchronizer through its synchronous clear, so a bound on that stage
+# would time only rst_n, an ordinary input in this mode. The stage keeps the
+# shift period here; the crossing's own bound is in the func constraints.
 
 # code holds for at least 16 sensor cycles after valid and is loaded only on
 # the synchronized rising edge of valid, two core cycles later at the earliest.

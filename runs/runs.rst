@@ -187,3 +187,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 
      - r15
+   * - whole sign-off run, tags at the ends of the banks
+     - ``6d5a38f`` / ``832a790``
+     - sign-off
+     - -52.1 (extracted, func)
+     - -1,493
+     - -45.6
+     - 0 after 5 iterations
+     - 1 router; 36,259 sign-off rule markers, 22,245 deck
+     - 10,415
+     - r16

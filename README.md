@@ -9,51 +9,48 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with about 55,000 standard cells, 13,160 of them scan flops in 16 chains, 18
 SRAM macros and a black-box thermal sensor.
 
-![isu routed, streamed GDS of run r14](runs/r14_routed.png)
+![isu routed, streamed GDS of run r16](runs/r16_routed.png)
 
-The block is **not signed off**: the first whole sign-off run on the routed
-block (runs/r14, commit `dada1ae`, `make signoff` from an empty build folder)
-ends `SIGNOFF FAIL`. Lock, size, design, bench, coverage, mutants and goals
-pass; rtl, routing, drc, lvs, slack, clocks and electrical are open, each in
-`signoff/pending` with its figure. Global routing leaves 2,881 overflow in one
-column at x = 137 to 152 um by tag 0 and the middle of the banks, and
-detailed routing, capped at six passes, leaves 5,221 violations there
-(40,758 after its first pass). Pairing slice `k` of both banks in one macro
-pair cut the overflow from 78,408 (runs/r10); repairing hold at FF with setup
-judged as at SS and repairing setup on the global routes brought setup to
--77.8 ps / -2.5 ns there (runs/r13); extracted, func setup reads -119.9 ps at
-SS and hold -86.7 ps at FF, with no repair after routing yet (runs/r14).
+The block is **not signed off**. The latest whole sign-off run (runs/r16,
+commits `6d5a38f` and `832a790`, `make signoff` from synthesis to GDS) ends
+`SIGNOFF FAIL`: 20 checks pass, sdc failed on a shift bound that has since
+been removed (sdc passes without it on the same database), and rtl, routing, drc, lvs, slack, clocks and electrical are
+open, each in `signoff/pending` with its figure. With the tag macros moved to
+the ends of the banks (runs/r15), global routing has no overflow and detailed
+routing ends at one violation; func setup reads -52.1 ps at SS and hold
+-45.6 ps at FF on the extracted layout. Sign-off's own rule check still reads
+36,259 markers, mostly M2 minimum area and M3 and M4 corner spacing, that the
+router does not report, and the deck 22,245.
 
 ## RTL freeze
 
 The RTL is frozen at commit `6c86bbc`: the files in `rtl/` are those of
-commit `dece32a`, unchanged since. No RTL change was made in this pass; its
-runs were answered by floorplan, placement, clock tree, repair and scan
-measures (runs/r06 to r12). The SNP input paths (runs/r12) and the remaining
-congestion by tag 0 (runs/r11) may still call for one. A later RTL change
-needs a reason from a report, a review finding or a failing test, named in its
-commit.
+commit `dece32a`, unchanged since. No RTL change was made; the runs were
+answered by floorplan, placement, clock tree, repair and scan measures
+(runs/r06 to r16). The SNP input paths (runs/r12) may still call for one. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
 
 ## Targets and results
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | func -119.9 ps WNS, -61.2 ns TNS (sign-off, extracted); shift -4.16 ns on one path from rst_n; -77.8 ps / -2.5 ns on global routes after setup repair there | runs/r14 (commit `dada1ae`), runs/r13 |
-| hold at FF | no negative slack | -86.7 ps, -44.8 ns, 2,101 endpoints in func and shift (sign-off, extracted; -74.1 ps at SS, -80.5 ps at TT); +13.9 ps after the tree on placement parasitics | runs/r14 (`dada1ae`), runs/r13 |
-| global route | no overflow | 2,881 after 5 iterations (2,318 markers); 7,113 after 20 on the same database | runs/r13 (`e2119f5`, `e8741c6`) |
-| detailed route | no violations | 5,221 after the sixth and last pass (40,758 after the first); sign-off reads 43,731 router markers, 22,870 deck markers, 131 shorts; 0 antenna violations | runs/r14 (`dada1ae`) |
+| core period, setup at SS | 1250 ps, no negative slack | func -52.1 ps WNS, -1.49 ns TNS, 94 endpoints (sign-off, extracted), met at TT and FF; shift met; -0.1 ps on global routes after setup repair there | runs/r16 (commits `6d5a38f`, `832a790`) |
+| hold | no negative slack | -45.6 ps at FF (414 endpoints, -6.5 ns), -34.8 ps at TT, -16.8 ps at SS in func and shift; shift removal -85.6 ps at SS at the port reset synchronizer; +15.0 ps at FF after the tree on placement parasitics | runs/r16 |
+| global route | no overflow | 0 after 5 iterations | runs/r16 |
+| detailed route | no violations | 1 after the sixth and last pass (30,690 after the first); sign-off's rule check 36,259 markers, deck 22,245, 20 wires missing from the GDS, no short; 0 antenna violations | runs/r16 |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
 | snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
 | cells | about 50,000 planned, 100,000 ceiling | 55,538 after synthesis | `signoff --only size`, commit `32381e0` |
 | starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
-| SLVT share | 28% of cells at most | 8.16% of 65,988 cells on the final database | runs/r14 (`dada1ae`), `check_slvt.tcl` |
+| SLVT share | 28% of cells at most | 6.21% of 64,428 cells on the final database | runs/r16, `check_slvt.tcl` |
 | scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
-| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r14 (`dada1ae`), `check_sensor_drop.py` |
+| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r16, `check_sensor_drop.py` |
 | RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, RTL of `dece32a` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 7 checks pass, 7 open (rtl, routing, drc, lvs, slack, clocks, electrical) | runs/r14 (`dada1ae`), runs/signoff.csv |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, sdc failed, 7 open (rtl, routing, drc, lvs, slack, clocks, electrical) | runs/r16, runs/signoff.csv |
 
 Bench figures rest on the project's behavioural SRAM models. Timing figures
 rest on the fakeram views, which are typical-only and carry a 10% derate, so
@@ -78,33 +75,38 @@ Closed:
 - timing repair after the tree in bounded time: setup at SS and hold at FF
   in sessions of their own, in turn, hold repair judging setup with late
   data cell delays scaled to SS (runs/r09, r12, r13);
-- setup repair on the global routes, in a session with SS alone (runs/r13).
+- setup repair on the global routes, in a session with SS alone (runs/r13);
+- floorplan with the tag macros at the two ends of the banks, which took the
+  placed block's global-route overflow from 1,989 to 4 and the routed one to
+  0 (runs/r15, r16);
+- the shift constraints no longer bound rst_n to the alarm synchronizer's
+  first stage below the shift period: `signoff run --only sdc,slack` on the
+  database of r16 passes sdc and meets shift setup (runs/r16).
 
-Open, each in `signoff/pending` with its figure (runs/r14 unless named):
+Open, each in `signoff/pending` with its figure (runs/r16 unless named):
 
-- routing: global routing overflows (2,881 after five iterations) in one
-  column at x = 137 to 152 um by tag 0's pins and the snoop channel, where
-  1,380 nets with a pin in the data rows must cross the macros on M6 alone
-  (runs/r11, r13); detailed routing, capped at six passes, leaves 5,221
-  violations, and sign-off reads 43,731 router markers, 22,870 deck markers
-  and 131 shorts (drc, lvs);
-- slack: func setup -119.9 ps / -61.2 ns at SS; hold -86.7 ps at FF, -80.5 ps
-  at TT, -74.1 ps at SS, since no hold repair follows the setup repair on the
-  global routes or the routing; shift setup -4.16 ns on one path from rst_n
-  to the alarm synchronizer's first stage, and removal -17.6 ps at the port
-  reset synchronizer; the SNP input paths of runs/r13 are still to be
-  clocked at or before the mean;
-- clocks: port register skew 154.6 ps at SS against 62.5, and clock slew
-  251 ps at TT on 327 pins of the snoop slots;
-- electrical: 586 pins over the slew limit at SS on nets routed round the
-  congested column;
-- rtl: the routed netlist differs from the RTL in 36 outputs and 6,971
-  register next states while equiv and gatesim pass; the cause is not yet
-  read;
+- routing and drc: sign-off's rule check reads 36,259 markers (M2 minimum
+  area 21,083, M3 corner spacing 6,809, M4 corner spacing 2,117) that the
+  router does not report, and the deck 22,245 (V1 enclosure by M2 19,101,
+  M3 corner spacing 2,619); the same kinds stood in r14, so they are not from
+  congestion, and their cause is not yet read; detailed routing stopped at
+  its six-pass cap with 1 violation;
+- lvs: 20 database wires missing from the GDS, no short;
+- slack: func setup -52.1 ps / -1.49 ns at SS; hold -45.6 ps at FF, -34.8 ps
+  at TT, -16.8 ps at SS; shift removal -85.6 ps at the port reset
+  synchronizer;
+- the hold ECO stage (`make eco`) is outside the sign-off chain: its detailed
+  route has not completed on the routed block (runs/r16);
+- clocks: port register skew 89.6 ps at SS against 62.5, clock slew 178.8 ps
+  at TT on 3 pins;
+- electrical: 241 pins over the slew limit at SS, and two scan inputs with
+  no port buffer;
+- rtl: the netlist differs from the RTL in 36 outputs and 6,978 register
+  next states while equiv and gatesim pass; the points begin where synthesis
+  renamed registers, and the fix in synthesis is not yet made;
 - the flow times the layout with `scan_en` and `test_mode` free and without a
   budget, so their fan-out is repaired for slew and load only; the `shift`
   mode of the sign-off run times them at 10 ns;
-- no ECO stage has run on the routed database yet;
 - the stash rate holds only for the home round trips stated in the
   integration notes: with 60-cycle round trips the bench measures 95 stashes
   a kilocycle (review case P3).
@@ -123,7 +125,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command (about 20 minutes on 8 threads): unit benches, the four-state reset check and its failing case, the sensor drop check's failing case, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks of constraints, macros and supplies, `signoff run --early` on the placed database, the floorplan and scan chain check with a cut chain that must fail, and the SLVT share |
 | `make synth` | synthesis into `build/isu/synth.v` |
-| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final` | the physical stages, each redone only when its inputs' content changes; `cts` builds the tree, then repairs setup at SS and hold at FF twice in turn; `final` writes `build/isu/final.gds` |
+| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `gds` | the physical stages, each redone only when its inputs' content changes; `cts` builds the tree, then repairs setup at SS and hold at FF twice in turn; `final` fills and extracts, and `gds` writes the sign-off database and `build/isu/final.gds` |
+| `make eco` | the hold ECO round on the routed database (FF alone, new cells placed with the rest locked, changed nets routed again); not yet in the sign-off chain |
 | `make views` | hand-off views in `build/isu/views`: GDS, LEF abstract, Liberty at SS and FF (one session each, from an SDC without port drivers), netlist, SPEF, SDC, scan chain description, and the sensor's LEF, Liberty and model |
 | `make signoff` | from a clean checkout, the whole flow to GDS and the views, then `signoff run` and every project check below; fails if any of them fails; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the Murphi protocol models (outside CI) |
