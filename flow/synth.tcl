@@ -57,8 +57,21 @@ hierarchy -check -top $top
 yosys proc
 setattr -set keep 1 c:*reset_sync*stage*
 
+# REGISTERS AS IN THE RTL
+# The check against the RTL pairs registers by name and starts every register
+# without reset at 0. Arrays are therefore mapped here, one register a word,
+# because widening renamed counter[4] as counter[1] and read flops taken into
+# an array lost their names. Flops get a power-up value of 0 until synth is
+# done, so that opt_dff does not fold a flop without reset into the one value
+# it is ever loaded with (the ON bit of a stash line, req_flit[1:0]).
+memory -nowiden -nordff
+setundef -zero -init t:\$dff
+
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# No FSM recoding, which made copy_entry and the snoop cycle one-hot and left
+# the binary names on the low bits.
+synth -top $top -flatten -noabc -nofsm -nordff -extra-map +/choices/kogge-stone.v
+setattr -unset init w:*
 
 # CLOCK GATES
 # The test enable is tied low here and taken over by the scan step.

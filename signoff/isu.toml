@@ -68,8 +68,8 @@ reason = "bits 7 and 31:16 of a notification are reserved and sent as zero"
 
 [[allow]]
 what = "constant_output"
-names = ["req_flit[0]", "req_flit[1]", "req_flit[5]"]
-reason = "REQ carries only ReadUnique (0x07) and WriteBackFull (0x1B), which share opcode bits 0, 1 and 5"
+names = ["req_flit[5]"]
+reason = "REQ carries only ReadUnique (0x07) and WriteBackFull (0x1B), whose opcode bit 5 is 0"
 
 [[allow]]
 what = "constant_output"
