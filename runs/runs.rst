@@ -197,3 +197,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 1 router; 36,259 sign-off rule markers, 22,245 deck
      - 10,415
      - r16
+   * - synthesis keeping register names, rtl check
+     - ``33d6fe2``
+     - placement
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - r17

@@ -43,7 +43,7 @@ test, named in its commit.
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
 | snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
-| cells | about 50,000 planned, 100,000 ceiling | 55,538 after synthesis | `signoff --only size`, commit `32381e0` |
+| cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis (55,538 before commit `33d6fe2`) | `signoff --only size`, runs/r17 |
 | starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
 | SLVT share | 28% of cells at most | 6.21% of 64,428 cells on the final database | runs/r16, `check_slvt.tcl` |
 | scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
@@ -101,9 +101,11 @@ Open, each in `signoff/pending` with its figure (runs/r16 unless named):
   at TT on 3 pins;
 - electrical: 241 pins over the slew limit at SS, and two scan inputs with
   no port buffer;
-- rtl: the netlist differs from the RTL in 36 outputs and 6,978 register
-  next states while equiv and gatesim pass; the points begin where synthesis
-  renamed registers, and the fix in synthesis is not yet made;
+- rtl: in r16 the netlist differed from the RTL in 36 outputs and 6,978
+  register next states, where synthesis had widened, recoded and renamed
+  registers; the synthesis of commit `33d6fe2` passes rtl with a full proof
+  on its placed database (runs/r17), and the next full run is the first on
+  that netlist;
 - the flow times the layout with `scan_en` and `test_mode` free and without a
   budget, so their fan-out is repaired for slew and load only; the `shift`
   mode of the sign-off run times them at 10 ns;
