@@ -47,7 +47,17 @@ Detailed routing, 14 threads, 17.5 minutes:
      - 5,221
 
 The pass cap of ``dada1ae`` stopped it one violation short; the antenna
-check found 0.
+check found 0. With the cap removed (commit ``3f9d988``) the route stage was
+run again on the same global route: passes 0 to 6 gave the same counts, and
+passes 7 and 8 ended at 1 and 0 violations, in 25 minutes with a sign-off
+run sharing the machine. That database is not the one signed off in this
+run. ``signoff run --only routing,drc,lvs,antenna`` on it, after fill and
+streaming, read the same rule markers as r16 within one (M4 corner spacing
+2,118), the same deck markers (22,245) and the same 20 wires missing from the
+GDS. So these markers are not violations that more routing passes remove.
+The 20 missing wires match the 20 warnings of the GDS stream ("Joining path
+(or parts of it) because of short-edged begin or end segments", on M2),
+which points at the DEF reader of the stream step.
 
 Sign-off verdict: ``SIGNOFF FAIL isu (not signed off)``, 20 passed; failed:
 sdc; open: rtl, routing, drc, lvs, slack, clocks, electrical.

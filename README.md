@@ -38,7 +38,7 @@ test, named in its commit.
 | core period, setup at SS | 1250 ps, no negative slack | func -52.1 ps WNS, -1.49 ns TNS, 94 endpoints (sign-off, extracted), met at TT and FF; shift met; -0.1 ps on global routes after setup repair there | runs/r16 (commits `6d5a38f`, `832a790`) |
 | hold | no negative slack | -45.6 ps at FF (414 endpoints, -6.5 ns), -34.8 ps at TT, -16.8 ps at SS in func and shift; shift removal -85.6 ps at SS at the port reset synchronizer; +15.0 ps at FF after the tree on placement parasitics | runs/r16 |
 | global route | no overflow | 0 after 5 iterations | runs/r16 |
-| detailed route | no violations | 1 after the sixth and last pass (30,690 after the first); sign-off's rule check 36,259 markers, deck 22,245, 20 wires missing from the GDS, no short; 0 antenna violations | runs/r16 |
+| detailed route | no violations | 1 after the sixth and last pass (30,690 after the first); 0 after 8 passes with the cap removed (route stage alone, commit `3f9d988`); sign-off's rule check 36,259 markers, deck 22,245, 20 wires missing from the GDS, no short; 0 antenna violations | runs/r16 |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
@@ -89,9 +89,10 @@ Open, each in `signoff/pending` with its figure (runs/r16 unless named):
   area 21,083, M3 corner spacing 6,809, M4 corner spacing 2,117) that the
   router does not report, and the deck 22,245 (V1 enclosure by M2 19,101,
   M3 corner spacing 2,619); the same kinds stood in r14, so they are not from
-  congestion, and their cause is not yet read; detailed routing stopped at
-  its six-pass cap with 1 violation;
-- lvs: 20 database wires missing from the GDS, no short;
+  congestion, and they stay the same on a route with no router violation
+  (runs/r16); their cause is not yet read;
+- lvs: 20 database wires missing from the GDS, no short; they match the 20
+  "short-edged segments" warnings of the GDS stream on M2;
 - slack: func setup -52.1 ps / -1.49 ns at SS; hold -45.6 ps at FF, -34.8 ps
   at TT, -16.8 ps at SS; shift removal -85.6 ps at the port reset
   synchronizer;
