@@ -170,8 +170,10 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# The database is written before extraction, which drops the router's minimum-area patches from the wires
+write_db $build/$::env(ECO_TO).odb
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$::env(ECO_TO).spef
 read_spef -corner ff $build/$::env(ECO_TO).spef
 report_stage $::env(ECO_TO) [list "$changed_cells new or changed cells" "[dict size $reroute] nets routed again"]
-write_db $build/$::env(ECO_TO).odb

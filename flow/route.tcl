@@ -15,9 +15,11 @@ if {[check_antennas -report_file $reports/4_antennas_first.rpt] > 0 && [repair_a
 }
 check_antennas -report_file $reports/4_antennas.rpt
 
+# The database is written before extraction, which drops the router's minimum-area patches from the wires
+write_db $build/4_route.odb
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/4_route.spef
 read_spef -corner ss $build/4_route.spef
 read_spef -corner ff $build/4_route.spef
 report_stage 4_route
-write_db $build/4_route.odb
