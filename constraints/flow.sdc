@@ -3,3 +3,13 @@
 # the shift paths together and gives the chains their hold buffers. Each sign-off mode holds both by case analysis.
 source constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# RESET RELEASE IN SHIFT
+# In shift, rst_n is an ordinary input with a minimum delay of 0 from the mean clock arrival (constraints/shift.sdc),
+# and its release must meet removal at the reset synchronizers that it clears. The functional constraints leave its
+# hold to the synchronizers, so the flow would repair none of it: on r16 removal missed by 85.6 ps at SS and 50.7 ps
+# at FF at u_reset_sync_port. The flow times that release as shift does, while the functional bound on its longest
+# delay stays; rst_n gets no latest arrival here, so that no setup path starts at it that the functional constraints
+# do not time either.
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]

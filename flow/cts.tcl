@@ -47,11 +47,88 @@ foreach inst $clock_gates {
   $inst setPlacementStatus PLACED
 }
 
+# UNGATED REGISTERS AGAINST THE MEAN
+# The tree builder puts a chain of delay buffers ahead of the subtree of the registers with no clock gate, to match
+# them with the gated subtrees. On r16 that subtree (1,791 registers) arrived 69 ps after the mean of all registers at
+# SS on placement parasitics and 45 ps after it once extracted, since extraction added 14 ps to it and 30 to 87 ps to
+# the large gated subtrees (558 registers each). Port registers and the reset synchronizers lie in it: they stood up
+# to 90 ps from the mean against the 62.5 ps allowed, the reset synchronizer missed removal in shift by 86 ps, and the
+# worst setup path (-52 ps, snoop head to DAT out) launched from it 142 ps after its capture. Buffers of that chain are
+# bypassed, one at a time, until the subtree arrives at most 20 ps after the mean on placement parasitics, which
+# leaves it about 10 ps ahead of the mean once extracted.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_root {inst} {
+  # The clock gate or port that a register's clock comes from, through buffers, and the delay buffers on the way
+  set net [[$inst findITerm CLK] getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list port $chain]
+    }
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+      return [list [$driver_inst getName] $chain]
+    }
+    if {[string match delaybuf* [$driver_inst getName]] && [llength [$net getITerms]] == 2} {
+      lappend chain $driver_inst
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  return [list port $chain]
+}
+proc ungated_offset {registers} {
+  set all_sum 0.0
+  set ungated_sum 0.0
+  set ungated_count 0
+  foreach inst $registers {
+    set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    set all_sum [expr {$all_sum + $arrival}]
+    if {[lindex [clock_root $inst] 0] eq "port"} {
+      set ungated_sum [expr {$ungated_sum + $arrival}]
+      incr ungated_count
+    }
+  }
+  return [expr {$ungated_sum / $ungated_count - $all_sum / [llength $registers]}]
+}
+set registers {}
+set chain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] ||
+      [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  lappend registers $inst
+  lassign [clock_root $inst] root inst_chain
+  if {$root eq "port" && [llength $inst_chain] > [llength $chain]} {
+    set chain $inst_chain
+  }
+}
+set offset [ungated_offset $registers]
+utl::info FLW 37 [format "Ungated registers %.1f ps from the mean, %d delay buffers ahead of them" $offset [llength $chain]]
+while {$offset > 20.0 && [llength $chain] > 0} {
+  set chain_buffer [lindex $chain end]
+  set chain [lrange $chain 0 end-1]
+  set input_net [[$chain_buffer findITerm A] getNet]
+  set output_net [[$chain_buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $chain_buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $chain_buffer
+  odb::dbNet_destroy $output_net
+  estimate_parasitics -placement
+  set offset [ungated_offset $registers]
+  utl::info FLW 38 [format "Delay buffer bypassed: ungated registers %.1f ps from the mean" $offset]
+}
+
 # TAPS ON THE TREE
 # Buffer outputs that reach the clock port through buffers alone, never behind a clock gate, with their arrival. The
 # delay chains that the tree builder adds are left out, because the register clock gate's chain goes below.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set register_sum 0.0
 set register_count 0
 foreach inst [$block getInsts] {

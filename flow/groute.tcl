@@ -26,7 +26,9 @@ global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_c
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+# With no margin, 241 pins stood over the 320 ps slew limit at SS once extracted (r16), worst 382 ps on the scan
+# enable net of the u_bank0 valid bits (93 loads on one BUFx24). Repair aims 20% under the limit.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -35,7 +37,8 @@ global_route -end_incremental -allow_congestion
 # On the routes of commit e8741c6, setup at SS read -193.3 ps / -281.4 ns against -108.1 ps / -5.6 ns on placement
 # parasitics: nets that the router took round the congested column grew long. The hold buffers stay (no removal).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_buffer_removal -verbose
+# Setup at SS fell from -0.1 ps on global routes to -52.1 ps once extracted in r16, so repair aims 20 ps above 0.
+repair_timing -setup -setup_margin 20 -repair_tns 50 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair.rpt -allow_congestion

@@ -102,6 +102,16 @@ global_placement -timing_driven -routability_driven -density $density
 
 # SCAN CHAINS
 scan_stitch
+# The scan inputs have no load until the chains are stitched, so buffer_ports gave them no buffer. Without one, the
+# first flop of a chain meets the port straight (scan_in[5] and scan_in[8] in r16, where repair left the others a
+# buffer for their wire length).
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    set net [$bterm getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name input_[string map {[ _ ] {}} [$bterm getName]]
+  }
+}
 write_db $build/2_1_global.odb
 
 # REPAIR AND LEGALIZATION
