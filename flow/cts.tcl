@@ -47,6 +47,57 @@ foreach inst $clock_gates {
   $inst setPlacementStatus PLACED
 }
 
+# REGISTERS ON BRANCH NETS
+# The tree builder left a few registers on a net that also feeds the next level's buffers. On r16 such a net ran
+# 60 um across the stash buffer (34 fF of wire), and u_stash.data[382] and two others saw 178.8 ps of clock slew at TT
+# against the 60 ps allowed. Each such register moves to the nearest leaf net below that branch net, where its
+# neighbours are clocked.
+set dbu [$block getDbUnitsPerMicron]
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend leaves [list [$output getNet] {*}[lrange [$output getAvgXY] 1 2]]
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $leaves] == 0 || [llength $registers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set best_leaf ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_leaf $leaf_net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best_leaf
+    incr moved_registers
+    utl::info FLW 39 [format "%s moved from branch net %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$best_leaf getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+utl::info FLW 39 "$moved_registers registers moved from branch nets to leaf nets"
+
 # UNGATED REGISTERS AGAINST THE MEAN
 # The tree builder puts a chain of delay buffers ahead of the subtree of the registers with no clock gate, to match
 # them with the gated subtrees. On r16 that subtree (1,791 registers) arrived 69 ps after the mean of all registers at
