@@ -155,10 +155,14 @@ dict for {name net} $reroute {
 utl::info FLW 51 "$changed_cells new or changed cells, [dict size $reroute] nets to route again ($destroyed wires removed)"
 
 # ROUTING
+# On r16 this route reached 1.8 million markers in its first pass. The wires of that database came from a route stage
+# that wrote it after extraction, which drops the router's minimum-area patches (sign-off's rule check read 21,083 M2
+# minimum-area markers on it), so the kept nets probably brought their misses into the round. The route stage now
+# writes its database before extraction; whether that cures the round is judged on the next routed block.
 global_route -end_incremental -allow_congestion
-# The router's passes are capped as in flow/route.tcl: the block still carries the violations that detailed routing
-# left, which the router would otherwise work on through all its passes
-detailed_route -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1 -droute_end_iter 3
+if {[dict size $reroute] > 0} {
+  detailed_route -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt
 
 # FILL
