@@ -815,6 +815,76 @@ The main sizes follow from the macros:
   segments under 14 um beside a macro get no taps.
 - Signals route on M1 to M7. M8 and M9 carry power only.
 
+Clock tree and closure
+======================
+
+The flow's stages, each a Tcl file in ``flow/`` and a database in
+``build/isu``, and what each does for timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - corner
+     - what it does
+   * - ``2_place``
+     - SS and FF
+     - timing-driven global placement at a density of 0.5, scan stitching,
+       port buffers (the scan inputs get theirs after stitching, since they
+       have no load before it), repair of slew and load on placement
+       parasitics
+   * - ``3_1_tree``
+     - SS and FF
+     - the SRAM clock pins are taken off, the tree is built, registers left
+       on a branch net move to the nearest leaf below it, the ungated
+       subtree's delay chain is trimmed until those registers arrive at most
+       20 ps after the mean, each SRAM gets its own buffer on the tap whose
+       arrival brings its pin 60 ps ahead of the registers' mean, and the
+       register clock gate moves to the tap that brings ``clk_reg`` to the
+       mean
+   * - ``3_2_setup`` to ``3_cts``
+     - SS, then FF, in turn
+     - setup at SS, hold at FF, setup at SS again, hold at FF again, each in
+       a session with one corner, on placement parasitics
+   * - ``4_1_groute``
+     - SS
+     - global route on M2 to M7, repair of slew (20% under the limit) and
+       load, then setup with a 20 ps margin on the global routes, antenna
+       diodes
+   * - ``4_2_hold``
+     - FF
+     - hold repaired again on the global routes
+   * - ``4_route``
+     - none
+     - detailed route, antenna check; the database is written before
+       extraction, which would drop the router's minimum-area patches
+   * - ``5_final``
+     - SS and FF
+     - fill cells and extraction
+
+Hold is repaired in sessions that load FF alone. With SS and FF loaded
+together the timer gave ``clk_reg`` the SS delays of the tree above its gate
+at FF as well, and every path into ``clk_reg`` registers seemed to miss hold
+by up to 362 ps, which sign-off, one corner at a time, does not see. Hold
+repair there judges setup with late data cell delays scaled by 2.0, the ratio
+of SS to FF delays, so that no delay cell breaks setup at SS.
+
+Why hold is repaired a second time on the global routes: in r16, hold read
++15.0 ps at FF after the tree on placement parasitics and -45.6 ps at sign-off
+(414 endpoints). The capture clock of the worst path (``u_stash.data[930]``)
+arrived 308 ps after the clock port on placement parasitics, 357 ps on the
+global routes and 372 ps once extracted, and hold on the global routes read
+-39.7 ps: the global routes show most of the loss. The large gated subtrees
+(557 registers each behind one gate) gained 30 to 87 ps from placement
+parasitics to extraction, and the ungated subtree 14 ps.
+
+The release of ``rst_n`` is timed in the flow as in shift: its minimum
+arrival is 0 from the mean clock arrival, and its hold exception of the
+functional constraints is taken off, so that hold repair meets removal at the
+reset synchronizers (-85.6 ps at SS in r16, where the flow did not time it).
+It gets no latest arrival in the flow, since the functional constraints time
+its assertion by a maximum delay alone.
+
 Budgets
 =======
 

@@ -207,3 +207,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 
      - r17
+   * - whole sign-off run: patches kept, hold on global routes, new synthesis
+     - ``399561a``
+     - sign-off
+     - -72.9 (extracted, func)
+     - -691
+     - -3.2
+     - 0 after 5 iterations
+     - 0 router; 0 sign-off rule markers, 0 deck
+     - 10,516
+     - r18

@@ -9,18 +9,19 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with about 55,000 standard cells, 13,160 of them scan flops in 16 chains, 18
 SRAM macros and a black-box thermal sensor.
 
-![isu routed, streamed GDS of run r16](runs/r16_routed.png)
+![isu routed, streamed GDS of run r18](runs/r18_routed.png)
 
-The block is **not signed off**. The latest whole sign-off run (runs/r16,
-commits `6d5a38f` and `832a790`, `make signoff` from synthesis to GDS) ends
-`SIGNOFF FAIL`: 20 checks pass, sdc failed on a shift bound that has since
-been removed (sdc passes without it on the same database), and rtl, routing, drc, lvs, slack, clocks and electrical are
-open, each in `signoff/pending` with its figure. With the tag macros moved to
-the ends of the banks (runs/r15), global routing has no overflow and detailed
-routing ends at one violation; func setup reads -52.1 ps at SS and hold
--45.6 ps at FF on the extracted layout. Sign-off's own rule check still reads
-36,259 markers, mostly M2 minimum area and M3 and M4 corner spacing, that the
-router does not report, and the deck 22,245.
+The block is **not signed off**. The latest whole sign-off run (runs/r18,
+commit `399561a`, `make signoff` from synthesis to GDS) ends `SIGNOFF FAIL`:
+21 checks pass; rtl, routing, drc and lvs now pass and failed only because
+their pending rows named nothing that still fails (the rows are removed);
+slack, clocks and electrical are open, each in `signoff/pending` with its
+figure. The layout is clean: global routing has no overflow, detailed
+routing ends at 0 violations, sign-off's rule check and the DRC deck read 0
+markers, and LVS is clean. Timing is not closed: func setup -72.9 ps at SS
+over 45 endpoints, all behind hold buffers; hold -3.2 ps at FF over 3
+endpoints; port register skew 65.7 ps at SS against 62.5; clock slew
+152.8 ps at TT on 6 pins; 29 to 72 pins over the slew limit.
 
 ## RTL freeze
 
@@ -35,22 +36,24 @@ test, named in its commit.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | func -52.1 ps WNS, -1.49 ns TNS, 94 endpoints (sign-off, extracted), met at TT and FF; shift met; -0.1 ps on global routes after setup repair there | runs/r16 (commits `6d5a38f`, `832a790`) |
-| hold | no negative slack | -45.6 ps at FF (414 endpoints, -6.5 ns), -34.8 ps at TT, -16.8 ps at SS in func and shift; shift removal -85.6 ps at SS at the port reset synchronizer; +15.0 ps at FF after the tree on placement parasitics | runs/r16 |
-| global route | no overflow | 0 after 5 iterations | runs/r16 |
-| detailed route | no violations | 1 after the sixth and last pass (30,690 after the first); 0 after 8 passes with the cap removed (route stage alone, commit `3f9d988`); sign-off's rule check 36,259 markers, deck 22,245, 20 wires missing from the GDS, no short; 0 antenna violations | runs/r16 |
+| core period, setup at SS | 1250 ps, no negative slack | func -72.9 ps WNS, -0.69 ns TNS, 45 endpoints (sign-off, extracted), +130.3 ps at TT, +197.2 ps at FF; shift +723.4 ps at SS | runs/r18 (commit `399561a`) |
+| hold | no negative slack | -3.2 ps at FF (3 endpoints, -7.3 ps), +2.7 ps at TT, +8.0 ps at SS in func and shift; shift removal +133.2 / +84.9 / +60.1 ps at SS / TT / FF | runs/r18 |
+| global route | no overflow | 0 after 5 iterations | runs/r18 |
+| detailed route | no violations | 0 after 7 passes (29,641 after the first); sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | runs/r18 |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
 | snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
 | cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis (55,538 before commit `33d6fe2`) | `signoff --only size`, runs/r17 |
 | starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
-| SLVT share | 28% of cells at most | 6.21% of 64,428 cells on the final database | runs/r16, `check_slvt.tcl` |
+| SLVT share | 28% of cells at most | 5.66% of 64,751 cells on the final database | runs/r18, `check_slvt.tcl` |
 | scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
-| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r16, `check_sensor_drop.py` |
+| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r18, `check_sensor_drop.py` |
 | RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, RTL of `dece32a` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, sdc failed, 7 open (rtl, routing, drc, lvs, slack, clocks, electrical) | runs/r16, runs/signoff.csv |
+| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 65.7 ps at SS (3 of 1,195 port registers over), met at TT and FF; 152.8 ps on 6 of 13,161 clock pins at TT | runs/r18 |
+| slew | 320 ps | 29 pins over at SS, 20 at TT, 72 at FF | runs/r18 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, routing, drc, lvs failed only on stale pending rows (removed); slack, clocks, electrical open | runs/r18, runs/signoff.csv |
 
 Bench figures rest on the project's behavioural SRAM models. Timing figures
 rest on the fakeram views, which are typical-only and carry a 10% derate, so
@@ -80,33 +83,33 @@ Closed:
   placed block's global-route overflow from 1,989 to 4 and the routed one to
   0 (runs/r15, r16);
 - the shift constraints no longer bound rst_n to the alarm synchronizer's
-  first stage below the shift period: `signoff run --only sdc,slack` on the
-  database of r16 passes sdc and meets shift setup (runs/r16).
+  first stage below the shift period (runs/r16);
+- rtl: the routed netlist is proved equal to the RTL in all 543 outputs and
+  13,230 registers, since synthesis keeps the RTL's register names and
+  encodings (commit `33d6fe2`, runs/r17, r18);
+- routing, drc, lvs: the route stage writes its database before extraction,
+  which drops the router's minimum-area patches; sign-off's rule check went
+  from 36,259 markers to 0, the deck from 22,245 to 0, and the 20 wires
+  missing from the GDS to 0 (runs/r18);
+- hold repaired again at FF on the global routes, and the release of rst_n
+  timed in the flow as in shift: hold at FF from -45.6 to -3.2 ps, removal
+  from -85.6 to +60.1 ps at its worst corner (runs/r18);
+- port buffers on the scan inputs (runs/r18).
 
-Open, each in `signoff/pending` with its figure (runs/r16 unless named):
+Open, each in `signoff/pending` with its figure (runs/r18):
 
-- routing and drc: sign-off's rule check reads 36,259 markers (M2 minimum
-  area 21,083, M3 corner spacing 6,809, M4 corner spacing 2,117) that the
-  router does not report, and the deck 22,245 (V1 enclosure by M2 19,101,
-  M3 corner spacing 2,619); the same kinds stood in r14, so they are not from
-  congestion, and they stay the same on a route with no router violation
-  (runs/r16); their cause is not yet read;
-- lvs: 20 database wires missing from the GDS, no short; they match the 20
-  "short-edged segments" warnings of the GDS stream on M2;
-- slack: func setup -52.1 ps / -1.49 ns at SS; hold -45.6 ps at FF, -34.8 ps
-  at TT, -16.8 ps at SS; shift removal -85.6 ps at the port reset
-  synchronizer;
-- the hold ECO stage (`make eco`) is outside the sign-off chain: its detailed
-  route has not completed on the routed block (runs/r16);
-- clocks: port register skew 89.6 ps at SS against 62.5, clock slew 178.8 ps
-  at TT on 3 pins;
-- electrical: 241 pins over the slew limit at SS, and two scan inputs with
-  no port buffer;
-- rtl: in r16 the netlist differed from the RTL in 36 outputs and 6,978
-  register next states, where synthesis had widened, recoded and renamed
-  registers; the synthesis of commit `33d6fe2` passes rtl with a full proof
-  on its placed database (runs/r17), and the next full run is the first on
-  that netlist;
+- slack: func setup -72.9 ps / -0.69 ns at SS over 45 endpoints, all behind
+  hold buffers on nets shared by many endpoints, 11 of the 13 from the hold
+  repair on global routes; hold -3.2 ps at FF over 3 endpoints;
+- clocks: port register skew 65.7 ps at SS against 62.5 (3 registers); clock
+  slew 152.8 ps at TT on 6 pins behind a register left on a branch net of the
+  tree (commit `05cfbb0` moves such registers to a leaf; not yet in a full
+  run);
+- electrical: 29 pins over the slew limit at SS, 20 at TT, 72 at FF (scan
+  enable pins); the flow repairs slew on SS parasitics alone;
+- the hold ECO stage (`make eco`) is outside the sign-off chain: on r18 its
+  detailed route stopped with DRT-1231 at a pin of an unchanged cell next to
+  new ones;
 - the flow times the layout with `scan_en` and `test_mode` free and without a
   budget, so their fan-out is repaired for slew and load only; the `shift`
   mode of the sign-off run times them at 10 ns;
