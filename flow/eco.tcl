@@ -144,6 +144,47 @@ foreach inst $moved {
     }
   }
 }
+# The nets of the cells beside a new or moved cell are routed again too. On r18 the round's detailed route stopped
+# after eight minutes with DRT-1231 at u_bank1.t_tag[18]$_DFF_P_/SE, a pin of an unchanged cell next to new ones,
+# whose kept wire left it no access point.
+set bin [expr {round(5.0 * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && ![[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+}
+set reach [expr {round(1.0 * $dbu)}]
+set neighbours 0
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach other [dict get $bins $bx,$by] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $reroute [$net getName]]} {
+            dict set reroute [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 55 "$neighbours nets of neighbouring cells added"
 set destroyed 0
 dict for {name net} $reroute {
   set wire [$net getWire]
@@ -160,8 +201,32 @@ utl::info FLW 51 "$changed_cells new or changed cells, [dict size $reroute] nets
 # minimum-area markers on it), so the kept nets probably brought their misses into the round. The route stage now
 # writes its database before extraction; whether that cures the round is judged on the next routed block.
 global_route -end_incremental -allow_congestion
+# Should a pin still have no access point (DRT-1231), its net's wire is removed as well and the route run again, three
+# times at most; the pin is read from the router's messages.
 if {[dict size $reroute] > 0} {
-  detailed_route -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    set messages $reports/$::env(ECO_TO)_route_$attempt.log
+    utl::teeFileBegin $messages
+    set failed [catch {detailed_route -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set handle [open $messages]
+    set text [read $handle]
+    close $handle
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      utl::error FLW 56 "Detailed route of the ECO failed: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      utl::error FLW 57 "Detailed route of the ECO failed at $pin, whose net has no wire to remove: $message"
+    }
+    utl::warn FLW 58 "No access point at $pin; its net's wire is removed and the route run again"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+  }
 }
 check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt
 

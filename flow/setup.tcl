@@ -59,10 +59,64 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # HOLD REPAIR
 # The delay cells are freed for hold repair alone. They are the cheapest fix in front of the SRAM inputs, but other
 # repairs would take them for ordinary buffers.
+#
+# The resizer puts a new hold buffer at its driver, so that the buffer, a weak delay cell, drives the wire to the load.
+# On r18, hold18068 (HB4xp67) drove 11.8 fF there and took 231 ps at SS, and 44 endpoints missed setup at SS by up to
+# 72.9 ps, the worst five each behind two such buffers. Each new buffer is therefore moved onto the centre of its
+# loads, so that the stronger driver takes the wire, and hold is repaired once more for what the move changed. The
+# callers legalize afterwards.
+proc place_new_buffers_at_loads {before} {
+  set block [ord::get_db_block]
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [string match {*BUF*} [[$inst getMaster] getName]] ||
+        ![dict exists $before [$inst getName]] && [string match {HB*} [[$inst getMaster] getName]]} {
+      lappend new $inst
+    }
+  }
+  # Twice, so that a chain of new buffers ends next to its load
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst $new {
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lassign [lrange [$iterm getAvgXY] 1 2] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+      if {$count > 0} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+      }
+    }
+  }
+  return [llength $new]
+}
+#
+# The callers scale late data cell delays by 2.0, the ratio of SS to FF delays of ordinary cells, so that hold repair
+# judges setup as at SS. The delay cells are slower at SS than that: HB4xp67 on a light load took 48 ps at FF and
+# 104 ps at SS on r18 (2.17), so their late delays are scaled by 2.3 while hold is repaired.
 proc repair_hold {} {
+  set_timing_derate -late -data -cell_delay 2.3 [get_lib_cells */HB*]
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
   unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 15 -setup_margin 20
+  utl::info FLW 70 "[place_new_buffers_at_loads $before] new hold buffers moved onto their loads"
+  repair_timing -hold -hold_margin 15 -setup_margin 20
+  utl::info FLW 70 "[place_new_buffers_at_loads $before] new hold buffers moved onto their loads"
   set_dont_use [get_lib_cells HB*]
+  set_timing_derate -late -data -cell_delay 1.05 [get_lib_cells */HB*]
 }
 
 # STAGE REPORT
