@@ -853,7 +853,8 @@ The flow's stages, each a Tcl file in ``flow/`` and a database in
        diodes
    * - ``4_2_hold``
      - FF
-     - hold repaired again on the global routes
+     - slew and load repaired at FF, then hold repaired again on the global
+       routes
    * - ``4_route``
      - none
      - detailed route, antenna check; the database is written before
@@ -868,6 +869,15 @@ at FF as well, and every path into ``clk_reg`` registers seemed to miss hold
 by up to 362 ps, which sign-off, one corner at a time, does not see. Hold
 repair there judges setup with late data cell delays scaled by 2.0, the ratio
 of SS to FF delays, so that no delay cell breaks setup at SS.
+
+Every hold repair keeps 20 ps of setup slack (``-setup_margin 20``), scales
+the late delays of the delay cells (HB*) by 2.3, since they slow down more
+than ordinary cells from FF to SS (2.17 on a light load), and then moves each
+new hold buffer onto the centre of its loads and repairs once more, because
+the resizer leaves a new buffer at its driver, where the weak delay cell
+drives the wire. In r18, without these, 44 endpoints missed setup at SS by
+up to 72.9 ps behind hold buffers; in r19, 40 endpoints missed by up to
+36.3 ps, the worst behind one hold buffer on a net shared by many endpoints.
 
 Why hold is repaired a second time on the global routes: in r16, hold read
 +15.0 ps at FF after the tree on placement parasitics and -45.6 ps at sign-off

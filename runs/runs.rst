@@ -217,3 +217,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0 router; 0 sign-off rule markers, 0 deck
      - 10,516
      - r18
+   * - whole sign-off run: hold repair keeping setup margin, buffers at loads
+     - ``50bc7ec``
+     - sign-off
+     - -36.3 (extracted, func)
+     - -433
+     - -0.1 (shift; func +4.2)
+     - 0 after 5 iterations
+     - 0 router; 0 sign-off rule markers, 0 deck
+     - 10,523
+     - r19

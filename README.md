@@ -9,26 +9,25 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with about 55,000 standard cells, 13,160 of them scan flops in 16 chains, 18
 SRAM macros and a black-box thermal sensor.
 
-![isu routed, streamed GDS of run r18](runs/r18_routed.png)
+![isu routed, streamed GDS of run r19](runs/r19_routed.png)
 
-The block is **not signed off**. The latest whole sign-off run (runs/r18,
-commit `399561a`, `make signoff` from synthesis to GDS) ends `SIGNOFF FAIL`:
-21 checks pass; rtl, routing, drc and lvs now pass and failed only because
-their pending rows named nothing that still fails (the rows are removed);
-slack, clocks and electrical are open, each in `signoff/pending` with its
-figure. The layout is clean: global routing has no overflow, detailed
-routing ends at 0 violations, sign-off's rule check and the DRC deck read 0
-markers, and LVS is clean. Timing is not closed: func setup -72.9 ps at SS
-over 45 endpoints, all behind hold buffers; hold -3.2 ps at FF over 3
-endpoints; port register skew 65.7 ps at SS against 62.5; clock slew
-152.8 ps at TT on 6 pins; 29 to 72 pins over the slew limit.
+The block is **not signed off**. The latest whole sign-off run (runs/r19,
+commit `50bc7ec`, `make signoff` from synthesis to GDS) ends `SIGNOFF OPEN`:
+25 checks pass, and slack, clocks and electrical are open, each in
+`signoff/pending` with its figure. The layout is clean: global routing has
+no overflow, detailed routing ends at 0 violations, sign-off's rule check
+and the DRC deck read 0 markers, LVS is clean, and the routed netlist is
+proved equal to the RTL. Timing is not closed: func setup -36.3 ps at SS
+over 40 endpoints, the worst five behind one hold buffer on a shared net; shift hold
+-0.1 ps at FF on 1 endpoint (func hold met); clock slew 60.8 ps at TT on 1
+pin against 60; 30 to 99 scan enable pins over the 320 ps slew limit.
 
 ## RTL freeze
 
 The RTL is frozen at commit `6c86bbc`: the files in `rtl/` are those of
 commit `dece32a`, unchanged since. No RTL change was made; the runs were
 answered by floorplan, placement, clock tree, repair and scan measures
-(runs/r06 to r16). The SNP input paths (runs/r12) may still call for one. A
+(runs/r06 to r19). The SNP input paths (runs/r12) may still call for one. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
@@ -36,24 +35,24 @@ test, named in its commit.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | func -72.9 ps WNS, -0.69 ns TNS, 45 endpoints (sign-off, extracted), +130.3 ps at TT, +197.2 ps at FF; shift +723.4 ps at SS | runs/r18 (commit `399561a`) |
-| hold | no negative slack | -3.2 ps at FF (3 endpoints, -7.3 ps), +2.7 ps at TT, +8.0 ps at SS in func and shift; shift removal +133.2 / +84.9 / +60.1 ps at SS / TT / FF | runs/r18 |
-| global route | no overflow | 0 after 5 iterations | runs/r18 |
-| detailed route | no violations | 0 after 7 passes (29,641 after the first); sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | runs/r18 |
+| core period, setup at SS | 1250 ps, no negative slack | func -36.3 ps WNS, -0.43 ns TNS, 40 endpoints (sign-off, extracted), +108.0 ps at TT, +165.0 ps at FF; shift +723.2 ps at SS | runs/r19 (commit `50bc7ec`) |
+| hold | no negative slack | func +35.5 / +21.4 / +4.2 ps at SS / TT / FF; shift +28.9 / +7.8 / -0.1 ps (1 endpoint at FF); shift removal +86.3 / +59.7 / +48.0 ps | runs/r19 |
+| global route | no overflow | 0 after 5 iterations | runs/r19 |
+| detailed route | no violations | 0 after 8 passes (29,459 after the first); sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | runs/r19 |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
 | snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
 | cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis (55,538 before commit `33d6fe2`) | `signoff --only size`, runs/r17 |
 | starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
-| SLVT share | 28% of cells at most | 5.66% of 64,751 cells on the final database | runs/r18, `check_slvt.tcl` |
+| SLVT share | 28% of cells at most | 5.47% of 64,827 cells on the final database | runs/r19, `check_slvt.tcl` |
 | scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
-| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r18, `check_sensor_drop.py` |
+| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r19, `check_sensor_drop.py` |
 | RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, RTL of `dece32a` |
-| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 65.7 ps at SS (3 of 1,195 port registers over), met at TT and FF; 152.8 ps on 6 of 13,161 clock pins at TT | runs/r18 |
-| slew | 320 ps | 29 pins over at SS, 20 at TT, 72 at FF | runs/r18 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, routing, drc, lvs failed only on stale pending rows (removed); slack, clocks, electrical open | runs/r18, runs/signoff.csv |
+| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 62.1 / 46.4 / 38.1 ps at SS / TT / FF, met; 60.8 ps on 1 of 13,161 clock pins at TT | runs/r19 |
+| slew | 320 ps | 30 pins over at SS, 30 at TT, 99 at FF, all scan enable pins | runs/r19 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical open | runs/r19, runs/signoff.csv |
 
 Bench figures rest on the project's behavioural SRAM models. Timing figures
 rest on the fakeram views, which are typical-only and carry a 10% derate, so
@@ -96,20 +95,23 @@ Closed:
   from -85.6 to +60.1 ps at its worst corner (runs/r18);
 - port buffers on the scan inputs (runs/r18).
 
-Open, each in `signoff/pending` with its figure (runs/r18):
+- hold repair that keeps 20 ps of setup and moves new hold buffers onto
+  their loads, and registers moved off the tree's branch nets: setup at SS
+  from -72.9 to -36.3 ps, func hold met, port register skew met at every
+  corner, clock slew from 152.8 ps on 6 pins to 60.8 ps on 1 (runs/r19).
 
-- slack: func setup -72.9 ps / -0.69 ns at SS over 45 endpoints, all behind
-  hold buffers on nets shared by many endpoints, 11 of the 13 from the hold
-  repair on global routes; hold -3.2 ps at FF over 3 endpoints;
-- clocks: port register skew 65.7 ps at SS against 62.5 (3 registers); clock
-  slew 152.8 ps at TT on 6 pins behind a register left on a branch net of the
-  tree (commit `05cfbb0` moves such registers to a leaf; not yet in a full
-  run);
-- electrical: 29 pins over the slew limit at SS, 20 at TT, 72 at FF (scan
-  enable pins); the flow repairs slew on SS parasitics alone;
-- the hold ECO stage (`make eco`) is outside the sign-off chain: on r18 its
-  detailed route stopped with DRT-1231 at a pin of an unchanged cell next to
-  new ones;
+Open, each in `signoff/pending` with its figure (runs/r19):
+
+- slack: func setup -36.3 ps / -0.43 ns at SS over 40 endpoints, the worst
+  behind one hold buffer on a net shared by many endpoints; shift hold
+  -0.1 ps at FF on one AXI address input;
+- clocks: clock slew 60.8 ps at TT against 60 on one stash buffer register;
+- electrical: 30 pins over the slew limit at SS, 30 at TT, 99 at FF, all
+  scan enable pins; why the repair at FF on global routes left them is not
+  read yet;
+- the hold ECO stage (`make eco`) is outside the sign-off chain: run by hand
+  on r18, its detailed route stopped once with DRT-1231 and, on the retry,
+  ended at 1,584 violations (runs/r19);
 - the flow times the layout with `scan_en` and `test_mode` free and without a
   budget, so their fan-out is repaired for slew and load only; the `shift`
   mode of the sign-off run times them at 10 ns;
