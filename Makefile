@@ -86,10 +86,13 @@ groute: cts
 	$(STAMP) $(BUILD)/4_2_hold.stamp --outputs $(BUILD)/4_2_hold.odb --log $(LOGS)/4_2_hold.log \
 	  --inputs $(BUILD)/4_1_groute.stamp $(SETUP) flow/groute_hold.tcl flow/report_corner.tcl --settings $(SETTINGS) \
 	  -- env CORNER=ff STAGE=flow/groute_hold.tcl $(STAGE_RUN)
+	$(STAMP) $(BUILD)/4_3_setup.stamp --outputs $(BUILD)/4_3_setup.odb --log $(LOGS)/4_3_setup.log \
+	  --inputs $(BUILD)/4_2_hold.stamp $(SETUP) flow/groute_setup.tcl flow/report_corner.tcl --settings $(SETTINGS) \
+	  -- env CORNER=ss STAGE=flow/groute_setup.tcl $(STAGE_RUN)
 
 route: groute
 	$(STAMP) $(BUILD)/4_route.stamp --outputs $(BUILD)/4_route.odb --log $(LOGS)/4_route.log \
-	  --inputs $(BUILD)/4_2_hold.stamp $(SETUP) flow/route.tcl --settings $(SETTINGS) \
+	  --inputs $(BUILD)/4_3_setup.stamp $(SETUP) flow/route.tcl --settings $(SETTINGS) \
 	  -- env STAGE=flow/route.tcl $(STAGE_RUN)
 
 final: route

@@ -1,4 +1,4 @@
-set input_db $::env(BUILD_DIR)/4_2_hold.odb
+set input_db $::env(BUILD_DIR)/4_3_setup.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 

@@ -1,0 +1,32 @@
+set input_db $::env(BUILD_DIR)/4_2_hold.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/report_corner.tcl
+
+# SETUP AGAIN ON GLOBAL ROUTES
+# The hold stage on global routes judges setup from FF with scaled late delays. On r19 setup at SS on the global routes
+# read +20.1 ps before that stage and -41.4 ps after it, at the endpoints (u_coalesce.state) that then missed by up to
+# 36.3 ps at sign-off, so setup is repaired once more here, with SS alone. Buffers are not removed, so the hold
+# buffers stay.
+if {$corners ne "ss"} {
+  utl::error FLW 62 "Setup is repaired with the SS corner alone; this session has $corners."
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
+if {![grt::have_routes]} {
+  utl::error FLW 63 "4_2_hold.odb has no global route guides."
+}
+estimate_parasitics -global_routing
+report_stage 4_3_setup_before
+repair_timing -setup -setup_margin 20 -repair_tns 50 -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/4_3_congestion.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 4_3_setup
+write_db $build/4_3_setup.odb
