@@ -855,6 +855,9 @@ The flow's stages, each a Tcl file in ``flow/`` and a database in
      - FF
      - slew and load repaired at FF, then hold repaired again on the global
        routes
+   * - ``4_3_setup``
+     - SS
+     - setup repaired again on the global routes, hold buffers kept
    * - ``4_route``
      - none
      - detailed route, antenna check; the database is written before
