@@ -227,3 +227,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0 router; 0 sign-off rule markers, 0 deck
      - 10,523
      - r19
+   * - setup repaired again on global routes after the hold stage
+     - ``f591fad``
+     - sign-off
+     - -13.4 (extracted, func)
+     - -216
+     - -0.25 (shift; func +3.0)
+     - 0 after 5 iterations
+     - 0 router; 0 sign-off rule markers, 0 deck
+     - 10,523
+     - r20

@@ -9,18 +9,20 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with about 55,000 standard cells, 13,160 of them scan flops in 16 chains, 18
 SRAM macros and a black-box thermal sensor.
 
-![isu routed, streamed GDS of run r19](runs/r19_routed.png)
+![isu routed, streamed GDS of run r20](runs/r20_routed.png)
 
-The block is **not signed off**. The latest whole sign-off run (runs/r19,
-commit `50bc7ec`, `make signoff` from synthesis to GDS) ends `SIGNOFF OPEN`:
-25 checks pass, and slack, clocks and electrical are open, each in
-`signoff/pending` with its figure. The layout is clean: global routing has
-no overflow, detailed routing ends at 0 violations, sign-off's rule check
-and the DRC deck read 0 markers, LVS is clean, and the routed netlist is
-proved equal to the RTL. Timing is not closed: func setup -36.3 ps at SS
-over 40 endpoints, the worst five behind one hold buffer on a shared net; shift hold
--0.1 ps at FF on 1 endpoint (func hold met); clock slew 60.8 ps at TT on 1
-pin against 60; 30 to 99 scan enable pins over the 320 ps slew limit.
+The block is **not signed off**. The latest whole sign-off run (runs/r20,
+commit `f591fad`, `make signoff`; stages up to the hold repair on global
+routes reused from r19's build of `50bc7ec` with the same inputs) ends
+`SIGNOFF OPEN`: 25 checks pass, and slack, clocks and electrical are open,
+each in `signoff/pending` with its figure. The layout is clean: global
+routing has no overflow, detailed routing ends at 0 violations, sign-off's
+rule check and the DRC deck read 0 markers, LVS is clean, and the routed
+netlist is proved equal to the RTL. Timing is not closed: func setup
+-13.4 ps at SS over 33 endpoints; shift hold -0.25 ps at FF on 1 endpoint
+(func hold met); port register skew 63.2 ps at SS against 62.5; clock slew
+61.3 ps at TT on 1 pin against 60; 83 to 91 scan enable pins over the 320 ps
+slew limit.
 
 ## RTL freeze
 
@@ -35,24 +37,24 @@ test, named in its commit.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | func -36.3 ps WNS, -0.43 ns TNS, 40 endpoints (sign-off, extracted), +108.0 ps at TT, +165.0 ps at FF; shift +723.2 ps at SS | runs/r19 (commit `50bc7ec`) |
-| hold | no negative slack | func +35.5 / +21.4 / +4.2 ps at SS / TT / FF; shift +28.9 / +7.8 / -0.1 ps (1 endpoint at FF); shift removal +86.3 / +59.7 / +48.0 ps | runs/r19 |
-| global route | no overflow | 0 after 5 iterations | runs/r19 |
-| detailed route | no violations | 0 after 8 passes (29,459 after the first); sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | runs/r19 |
+| core period, setup at SS | 1250 ps, no negative slack | func -13.4 ps WNS, -0.22 ns TNS, 33 endpoints (sign-off, extracted), +108.7 ps at TT, +167.3 ps at FF; shift +723.1 ps at SS | runs/r20 (commit `f591fad`) |
+| hold | no negative slack | func +35.6 / +21.9 / +3.0 ps at SS / TT / FF; shift +28.3 / +7.6 / -0.25 ps (1 endpoint at FF); shift removal +86.3 / +60.0 / +48.2 ps | runs/r20 |
+| global route | no overflow | 0 after 5 iterations | runs/r20 |
+| detailed route | no violations | 0 after 9 passes (29,967 after the first); sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | runs/r20 |
 | messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
 | snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
 | cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis (55,538 before commit `33d6fe2`) | `signoff --only size`, runs/r17 |
 | starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
-| SLVT share | 28% of cells at most | 5.47% of 64,827 cells on the final database | runs/r19, `check_slvt.tcl` |
+| SLVT share | 28% of cells at most | 5.47% of 64,827 cells on the final database | runs/r19, `check_slvt.tcl` (r20 passes too) |
 | scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
-| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r19, `check_sensor_drop.py` |
+| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r20, `check_sensor_drop.py` |
 | RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, RTL of `dece32a` |
-| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 62.1 / 46.4 / 38.1 ps at SS / TT / FF, met; 60.8 ps on 1 of 13,161 clock pins at TT | runs/r19 |
-| slew | 320 ps | 30 pins over at SS, 30 at TT, 99 at FF, all scan enable pins | runs/r19 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical open | runs/r19, runs/signoff.csv |
+| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 63.2 ps at SS (2 of 1,195 over), 47.3 ps at TT, 39.1 ps at FF; 61.3 ps on 1 of 13,161 clock pins at TT | runs/r20 |
+| slew | 320 ps | 84 pins over at SS, 83 at TT, 91 at FF, all scan enable pins | runs/r20 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical open | runs/r20, runs/signoff.csv |
 
 Bench figures rest on the project's behavioural SRAM models. Timing figures
 rest on the fakeram views, which are typical-only and carry a 10% derate, so
@@ -100,15 +102,19 @@ Closed:
   from -72.9 to -36.3 ps, func hold met, port register skew met at every
   corner, clock slew from 152.8 ps on 6 pins to 60.8 ps on 1 (runs/r19).
 
-Open, each in `signoff/pending` with its figure (runs/r19):
+- setup repaired again at SS on the global routes after the hold stage
+  there: setup at SS from -36.3 to -13.4 ps (runs/r20).
 
-- slack: func setup -36.3 ps / -0.43 ns at SS over 40 endpoints, the worst
-  behind one hold buffer on a net shared by many endpoints; shift hold
-  -0.1 ps at FF on one AXI address input;
-- clocks: clock slew 60.8 ps at TT against 60 on one stash buffer register;
-- electrical: 30 pins over the slew limit at SS, 30 at TT, 99 at FF, all
-  scan enable pins; why the repair at FF on global routes left them is not
-  read yet;
+Open, each in `signoff/pending` with its figure (runs/r20):
+
+- slack: func setup -13.4 ps / -0.22 ns at SS over 33 endpoints; shift hold
+  -0.25 ps at FF on one AXI address input;
+- clocks: port register skew 63.2 ps at SS against 62.5 on 2 registers
+  (met in r19 at 62.1 ps); clock slew 61.3 ps at TT against 60 on one stash
+  buffer register;
+- electrical: 84 pins over the slew limit at SS, 83 at TT, 91 at FF, all
+  scan enable pins (30, 30 and 99 in r19); the repairs on global routes at SS
+  and FF leave them, and the cause is not read yet;
 - the hold ECO stage (`make eco`) is outside the sign-off chain: run by hand
   on r18, its detailed route stopped once with DRT-1231 and, on the retry,
   ended at 1,584 violations (runs/r19);
