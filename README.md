@@ -47,7 +47,7 @@ test, named in its commit.
 | snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
 | cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis (55,538 before commit `33d6fe2`) | `signoff --only size`, runs/r17 |
 | starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
-| SLVT share | 28% of cells at most | 5.47% of 64,827 cells on the final database | runs/r19, `check_slvt.tcl` (r20 passes too) |
+| SLVT share | 28% of cells at most | 5.48% of 64,828 cells on the final database | runs/r20, `check_slvt.tcl` |
 | scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
 | static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r20, `check_sensor_drop.py` |
 | RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
