@@ -6,11 +6,11 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # SCAN FLOPS
-# The flops take their scan twins first, so that the core is sized for the netlist that is placed.
+# The flops take their scan twins first, so that the utilization reported is that of the netlist that is placed.
 source flow/scan.tcl
 scan_swap
 
-# CORE SIZE FROM THE NETLIST
+# CELL AND MACRO AREA OF THE NETLIST
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,8 +22,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.54
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline is frozen with the RTL. It was derived once from the frozen netlist: (9,025 um2 of cells + 14,468 um2
+# of macros and sensor) / 0.54 at an aspect ratio of 2:1, each edge rounded up to a whole step (see the plan's
+# floorplan section). The utilization that results is reported below and held to the 54% start by
+# scripts/check_floorplan.tcl.
+set core_width 293.76
+set core_height 149.04
 
 # Every edge and margin is a whole number of steps that hold rows, sites and the M1, M4 and M5 pitches, so that macros
 # flush with the core edges keep their pins on track.
@@ -41,8 +45,12 @@ foreach pitch [list [$site getWidth] [[$tech findLayer M1] getPitch] [[$tech fin
 set step [expr {$step_dbu / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $step) * $step}]
-set core_width [expr {ceil($core_area / $core_height / $step) * $step}]
+foreach {name size} [list width $core_width height $core_height] {
+  set steps [expr {$size / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    utl::error FLW 21 "The frozen core $name of $size um is not a whole number of $step um steps."
+  }
+}
 set margin $step
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
