@@ -1,4 +1,6 @@
-THREADS ?= 8
+# Every stage and the sign-off run use this thread count, and it is part of each stage's settings, so that a stage
+# built at another count is built again: results repeat exactly only at a fixed count.
+THREADS = 12
 BUILD ?= build/isu
 SYNTH_NETLIST = $(BUILD)/synth.v
 NETLIST ?= $(SYNTH_NETLIST)
@@ -19,6 +21,9 @@ export KLAYOUT
 export COALESCE_ENTRIES
 export TMPDIR = /tmp
 
+# At most this many rounds of each ECO on the routed database
+ECO_ROUNDS = 3
+
 OR = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 STAGE_RUN = $(OR) scripts/run_stage.tcl
 STAMP = $(PYTHON) scripts/stamp.py
@@ -32,7 +37,7 @@ endif
 
 # Every stage reads these, and the platform is named in the settings so that a new kit release reruns the flow
 SETUP = flow/setup.tcl $(SDC) constraints/func.sdc $(wildcard $(VIEWS)/thermal_sensor*)
-SETTINGS = platform=$(FLOW_HOME)/platforms/asap7 netlist=$(NETLIST) sdc=$(SDC) views=$(VIEWS)
+SETTINGS = platform=$(FLOW_HOME)/platforms/asap7 netlist=$(NETLIST) sdc=$(SDC) views=$(VIEWS) threads=$(THREADS)
 
 .PHONY: all ci synth floorplan pdn place cts groute route final vt gds eco views ci-place check-floorplan check-floorplan-fails \
 	signoff clean
@@ -43,7 +48,7 @@ all: gds
 synth:
 	$(STAMP) $(BUILD)/synth.stamp --outputs $(SYNTH_NETLIST) --log $(LOGS)/synth.log \
 	  --inputs design.json $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/synth.tcl $(VIEWS)/thermal_sensor_SS.lib \
-	  --settings platform=$(FLOW_HOME)/platforms/asap7 coalesce=$(COALESCE_ENTRIES) \
+	  --settings platform=$(FLOW_HOME)/platforms/asap7 coalesce=$(COALESCE_ENTRIES) threads=$(THREADS) \
 	  -- $(YOSYS) -c flow/synth.tcl
 
 # PHYSICAL STAGES
@@ -101,24 +106,23 @@ final: route
 	  -- env STAGE=flow/finish.tcl $(STAGE_RUN)
 
 # HOLD ECO ON THE ROUTED DATABASE
-# Hold buffers for the misses left after routing, placed among locked cells; only their nets and their neighbours'
-# nets are routed again
+# Rounds of hold buffers for the misses left after routing, placed among locked cells; only their nets and their
+# neighbours' nets are routed again, and each round is extracted afresh (flow/eco_rounds.sh)
 eco: final
 	$(STAMP) $(BUILD)/6_eco.stamp --outputs $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef --log $(LOGS)/6_eco.log \
-	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/eco.tcl flow/report_corner.tcl --settings $(SETTINGS) \
-	  -- env CORNER=ff ECO_FROM=5_final ECO_TO=6_eco STAGE=flow/eco.tcl $(STAGE_RUN)
+	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/eco_rounds.sh flow/eco.tcl flow/report_corner.tcl \
+	  --settings $(SETTINGS) max_rounds=$(ECO_ROUNDS) \
+	  -- env MAX_ROUNDS=$(ECO_ROUNDS) OPENROAD=$(OPENROAD) sh flow/eco_rounds.sh hold
 
 # THRESHOLD VOLTAGE ECO ON THE ROUTED DATABASE
-# Setup misses closed by faster flavours of the same cells, which change no wire; hold judged again at FF alone
+# Rounds of setup misses closed by faster flavours of the same cells, which change no wire, each with hold judged
+# again at FF alone and the block extracted afresh (flow/eco_rounds.sh)
 vt: eco
-	$(STAMP) $(BUILD)/6_1_vt_setup.stamp --outputs $(BUILD)/6_1_vt_setup.odb $(BUILD)/6_1_vt_swaps.txt \
-	  --log $(LOGS)/6_1_vt_setup.log \
-	  --inputs $(BUILD)/6_eco.stamp $(SETUP) flow/eco_vt.tcl flow/report_corner.tcl --settings $(SETTINGS) \
-	  -- env CORNER=ss ECO_PHASE=setup VT_FROM=6_eco STAGE=flow/eco_vt.tcl $(STAGE_RUN)
 	$(STAMP) $(BUILD)/6_1_vt.stamp --outputs $(BUILD)/6_1_vt.odb $(BUILD)/6_1_vt.spef $(BUILD)/6_1_vt_kept.txt \
 	  --log $(LOGS)/6_1_vt.log \
-	  --inputs $(BUILD)/6_1_vt_setup.stamp $(SETUP) flow/eco_vt.tcl flow/report_corner.tcl --settings $(SETTINGS) \
-	  -- env CORNER=ff ECO_PHASE=hold VT_FROM=6_eco STAGE=flow/eco_vt.tcl $(STAGE_RUN)
+	  --inputs $(BUILD)/6_eco.stamp $(SETUP) flow/eco_rounds.sh flow/eco_vt.tcl flow/report_corner.tcl \
+	  --settings $(SETTINGS) max_rounds=$(ECO_ROUNDS) \
+	  -- env MAX_ROUNDS=$(ECO_ROUNDS) OPENROAD=$(OPENROAD) sh flow/eco_rounds.sh vt
 
 # SIGN-OFF DATABASE AND GDS
 gds: vt
@@ -143,6 +147,30 @@ views: gds
 	$(STAMP) $(BUILD)/views_ff.stamp --outputs $(HANDOFF)/isu_ff.lib --log $(LOGS)/views_ff.log \
 	  --inputs $(BUILD)/final.stamp $(SETUP) flow/views.tcl --settings $(SETTINGS) \
 	  -- env CORNER=ff SDC_FILE=constraints/func.sdc STAGE=flow/views.tcl $(STAGE_RUN)
+
+# HAND-OFF TABLES AND PICTURES
+# Tables read from the hand-off views for the integration notes, and a placement picture coloured by unit
+.PHONY: views-summary views-summary-fails units-picture
+
+views-summary: views
+	$(PYTHON) scripts/views_summary.py $(HANDOFF) doc/handoff_views.rst
+
+# The same script must fail on a copy of the views whose SS Liberty is cut short
+views-summary-fails: views
+	rm -rf $(BUILD)/views_truncated
+	mkdir -p $(BUILD)/views_truncated $(LOGS)
+	for file in $(HANDOFF)/*; do ln -s "$$(realpath $$file)" $(BUILD)/views_truncated/; done
+	rm $(BUILD)/views_truncated/isu_ss.lib
+	head -c 400000 $(HANDOFF)/isu_ss.lib > $(BUILD)/views_truncated/isu_ss.lib
+	! $(PYTHON) scripts/views_summary.py $(BUILD)/views_truncated $(BUILD)/views_truncated.rst \
+	  2> $(LOGS)/views_summary_fails.log
+	grep 'cut short' $(LOGS)/views_summary_fails.log
+
+UNITS_PNG ?= $(BUILD)/units.png
+
+units-picture: gds
+	env DB=$(BUILD)/final.odb BOXES=$(BUILD)/units_boxes.txt $(OR) scripts/layout_boxes.tcl
+	$(PYTHON) scripts/units_png.py $(BUILD)/units_boxes.txt $(UNITS_PNG)
 
 # CI
 ci: unit xcheck xcheck-fails check-sensor-drop-fails ci-place
@@ -205,6 +233,22 @@ check-sensor-drop-fails:
 	! $(PYTHON) scripts/check_sensor_drop.py $(BUILD)/sensor_drop_case > $(LOGS)/check_sensor_drop_fails.log
 	grep '^FAIL sensor supply drop' $(LOGS)/check_sensor_drop_fails.log
 
+# SCAN ENABLE AND TEST MODE IN SHIFT
+# Sign-off's shift mode holds both ports by case analysis; this times every path from them at the shift budget, SS and
+# FF each in a session of its own
+.PHONY: check-scan-ports check-scan-ports-fails
+
+check-scan-ports:
+	env CORNER=ss $(OR) scripts/check_scan_ports.tcl
+	env CORNER=ff $(OR) scripts/check_scan_ports.tcl
+
+# The same check must fail when scan_en arrives 9.9 ns into the shift period
+check-scan-ports-fails:
+	mkdir -p $(LOGS)
+	! env CORNER=ss EXTRA_SDC=tests/cases/scan_en_late.sdc $(OR) scripts/check_scan_ports.tcl \
+	  > $(LOGS)/check_scan_ports_fails.log
+	grep '^FAIL scan_en setup at ss' $(LOGS)/check_scan_ports_fails.log
+
 # FOUR-STATE RESET CHECK
 # A netlist run replaces XCHECK_DESIGN with rtl/isu_pkg.sv and the netlist, and the
 # clock-gate model in XCHECK_MODELS with the kit's cell models.
@@ -247,6 +291,7 @@ signoff: views
 	env CHECK_DB=$(BUILD)/final.odb $(OR) scripts/check_floorplan.tcl || status=1; \
 	env CHECK_DB=$(BUILD)/final.odb $(OR) scripts/check_slvt.tcl || status=1; \
 	$(PYTHON) scripts/check_sensor_drop.py $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-scan-ports || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

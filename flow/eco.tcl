@@ -1,10 +1,11 @@
 # HOLD ECO ON THE ROUTED DATABASE
-# The round reads the routed database with the parasitics extracted from it, repairs hold with the FF corner alone,
-# places only the new cells and routes again only the nets whose pins changed. Sign-off times one corner at a time;
-# with both corners loaded the timer gives the register clock clk_reg the SS delays of the tree above its clock gate at
-# FF as well (see flow/cts_repair.tcl). Setup is not repaired here: on a routed database the resizer judges the nets it
-# touches by its own wire estimates, which read setup at SS 14 to 63 ps worse than the extracted parasitics on a test
-# block, so that its changes could not be trusted.
+# One round of the hold ECO; flow/eco_rounds.sh runs the rounds. The round reads the routed database with the
+# parasitics extracted from it, repairs hold with the FF corner alone, places only the new cells and routes again only
+# the nets whose pins changed. Sign-off times one corner at a time; with both corners loaded the timer gives the
+# register clock clk_reg the SS delays of the tree above its clock gate at FF as well (see flow/cts_repair.tcl). Setup
+# is not repaired here: on a routed database the resizer judges the nets it touches by its own wire estimates, which
+# read setup at SS 14 to 63 ps worse than the extracted parasitics on a test block, so that its changes could not be
+# trusted.
 set input_db $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -17,6 +18,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_spef -corner ff $build/$::env(ECO_FROM).spef
 report_stage $::env(ECO_TO)_before
+# Hold margin of the repair, in ps: the round mends the few misses left after routing, not the 15 ps margin of the
+# stages on global routes, which would touch every endpoint within it
+set hold_margin 5
+proc hold_wns {} {
+  return [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+}
+set hold_before [hold_wns]
 
 # STATE BEFORE THE EDITS
 # Each net's pins and each cell's master and place, so that the edits can be found afterwards
@@ -64,17 +72,16 @@ if {![grt::have_routes]} {
 set ss_ratio 2.0
 set_timing_derate -late -data -cell_delay $ss_ratio
 set_timing_derate -late -data -cell_delay [expr {$ss_ratio * 1.10 / 1.05}] [get_lib_cells */fakeram*]
-# As flow/setup.tcl's repair_hold, with a margin of 5 ps: the round mends the few misses left after routing, not the
-# 15 ps margin of the stages on global routes, which would touch every endpoint within it
+# As flow/setup.tcl's repair_hold, with the round's margin
 set_timing_derate -late -data -cell_delay 2.3 [get_lib_cells */HB*]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5 -setup_margin 20
+repair_timing -hold -hold_margin $hold_margin -setup_margin 20
 utl::info FLW 70 "[place_new_buffers_at_loads $before] new hold buffers moved onto their loads"
-repair_timing -hold -hold_margin 5 -setup_margin 20
+repair_timing -hold -hold_margin $hold_margin -setup_margin 20
 utl::info FLW 70 "[place_new_buffers_at_loads $before] new hold buffers moved onto their loads"
 set_dont_use [get_lib_cells HB*]
 set_timing_derate -late -data -cell_delay 1.05 [get_lib_cells */HB*]
@@ -209,10 +216,9 @@ dict for {name net} $reroute {
 utl::info FLW 51 "$changed_cells new or changed cells, [dict size $reroute] nets to route again ($destroyed wires removed)"
 
 # ROUTING
-# On r16 this route reached 1.8 million markers in its first pass. The wires of that database came from a route stage
-# that wrote it after extraction, which drops the router's minimum-area patches (sign-off's rule check read 21,083 M2
-# minimum-area markers on it), so the kept nets probably brought their misses into the round. The route stage now
-# writes its database before extraction; whether that cures the round is judged on the next routed block.
+# The kept wires must hold the router's minimum-area patches, so every stage writes its database before extraction,
+# which drops them. On r16, whose route stage wrote it after, this route reached 1.8 million markers in its first
+# pass; on r21 and r22 it ended at 0 violations after 4 passes.
 global_route -end_incremental -allow_congestion
 # Should a pin still have no access point (DRT-1231), its net's wire is removed as well and the route run again, three
 # times at most; the pin is read from the router's messages.
@@ -259,3 +265,18 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$::env(ECO_TO).spef
 read_spef -corner ff $build/$::env(ECO_TO).spef
 report_stage $::env(ECO_TO) [list "$changed_cells new or changed cells" "[dict size $reroute] nets routed again"]
+
+# ROUND STATUS
+# Endpoints still within the hold margin on the parasitics just extracted decide whether flow/eco_rounds.sh runs
+# another round
+set left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $hold_margin]]
+set handle [open $build/$::env(ECO_TO).status w]
+puts $handle "hold_before $hold_before"
+puts $handle "hold_after [hold_wns]"
+puts $handle "changed_cells $changed_cells"
+puts $handle "nets_routed [dict size $reroute]"
+puts $handle "endpoints_left $left"
+close $handle
+utl::info FLW 59 "Round $::env(ECO_TO): hold at FF $hold_before ps before, [hold_wns] ps after; $left endpoints within\
+  $hold_margin ps after extraction"
