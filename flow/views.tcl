@@ -31,7 +31,17 @@ read_spef $build/final.spef
 # CORNER-FREE VIEWS
 if {$corners eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/isu.lef
-  write_verilog $views/isu.v
+  # Fill, taps and decaps are left out of the netlist, so that a top's timer reads only the cells that carry signals
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} ||
+          [string match DECAP* [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views/isu.v
   file copy -force $build/final.spef $views/isu.spef
   file copy -force $build/final.gds $views/isu.gds
 
