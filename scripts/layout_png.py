@@ -15,8 +15,9 @@ scale = 4
 
 boxes = []
 for line in open(boxes_path):
-    kind, *numbers = line.split()
-    boxes.append((kind, *map(float, numbers)))
+    kind, *fields = line.split()
+    if kind in ("die", "cell", "macro", "blockage"):
+        boxes.append((kind, *map(float, fields[:4])))
 die = next(box for box in boxes if box[0] == "die")
 width = int((die[3] - die[1]) * scale) + 1
 height = int((die[4] - die[2]) * scale) + 1
