@@ -767,12 +767,16 @@ Floorplan
 
 The core area is (standard-cell area + macro area) / 0.54 at an aspect ratio
 of 2:1. With the planned 7,200 um2 of cells and 14,350 um2 of macros this
-gave about 283 x 141.5 um. The floorplan script sizes the core from the
-netlist after the scan flops have replaced the plain ones: 9,017 um2 of cells
-and 14,468 um2 of macros and sensor give a core of 293.76 x 149.04 um
-(43,782 um2) in a die of 298.08 x 153.36 um (45,713 um2), at 53.6%
-utilization. Each edge is a whole number of steps that hold rows, sites and
-the M1, M4 and M5 pitches.
+gave about 283 x 141.5 um. The outline was derived once from the frozen
+netlist, after the scan flops have replaced the plain ones: 9,025 um2 of
+cells and 14,468 um2 of macros and sensor need 43,506 um2 at 54%. At 2:1 that
+is a core height of 147.5 um, rounded up to 149.04 um, and a width of
+291.9 um, rounded up to 293.76 um, since each edge is a whole number of
+2.16 um steps that hold rows, sites and the M1, M4 and M5 pitches. The die
+adds one step on each side: 298.08 x 153.36 um (45,713 um2). The outline is
+frozen with the RTL, so the floorplan script takes these sizes as numbers and
+reports the utilization that results (53.7%), which ``make check-floorplan``
+holds to the 54% start within two points.
 
 The main sizes follow from the macros:
 
@@ -872,18 +876,25 @@ The flow's stages, each a Tcl file in ``flow/`` and a database in
      - fill cells and extraction
    * - ``6_eco``
      - FF
-     - the hold misses left after routing repaired to a 5 ps margin on the
-       extracted parasitics; the new buffers are legalized with every other
-       cell locked, and only their nets and their neighbours' nets are routed
-       again (r21: 4 buffers, 197 nets, 0 router violations)
-   * - ``6_1_vt_setup``, ``6_1_vt``
+     - rounds of hold repair on the routed block: the misses left after
+       routing are repaired to a 5 ps margin on the extracted parasitics, the
+       new buffers are legalized with every other cell locked, only their
+       nets and their neighbours' nets are routed again, and the block is
+       extracted afresh. Another round follows while an endpoint is within
+       the margin, up to three rounds
+   * - ``6_1_vt``
      - SS, then FF
-     - the last setup misses at SS closed on the routed database by swapping
-       the cells of each path within 5 ps of setup to a faster flavour (RVT
-       to LVT, LVT to SLVT; hold buffers never, flops only when nothing else
-       is left); then, at FF, each swapped cell on a path within 1 ps of hold
-       goes back. The flavours of a cell have the same outline, pins and
-       obstructions, so no wire changes
+     - rounds of flavour swaps on the routed block: each path within 5 ps of
+       setup at SS gets its cells swapped to a faster flavour (RVT to LVT,
+       LVT to SLVT; hold buffers never, flops only when nothing else is
+       left); then, at FF, each swapped cell on a path within 1 ps of hold
+       goes back and is not swapped again, and the block is extracted afresh.
+       Another round follows while swaps are kept, up to three rounds. The
+       flavours of a cell have the same outline, pins and obstructions, so
+       no wire changes
+
+Every stage runs at 12 threads, and the count is part of each stage's
+settings, because placement and routing repeat exactly only at a fixed count.
 
 Hold is repaired in sessions that load FF alone. With SS and FF loaded
 together the timer gave ``clk_reg`` the SS delays of the tree above its gate
