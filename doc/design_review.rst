@@ -15,10 +15,11 @@ plusargs. Every counterexample that the Murphi models of ``make model`` found
 is also replayed on the RTL by ``+test=model_cases``.
 
 Every bench run and ``make model`` named below has been run and passes. The
-runs that need a routed block (``signoff`` ir, the check of the drop at the
-sensor's supply pins, the scan shift simulation and the hold repair figures)
-have not been made yet: the block has been placed, not routed, and the scan
-chains are not stitched.
+runs that need a routed block were made on the run of record, r23 (``make
+signoff`` from a fresh clone of commit ``a9c0a5d``), and pass: ``signoff`` ir
+(0.91% on VDD and 1.46% on VSS), the check of the drop at the sensor's supply
+pins (0.37% and 0.33%), and the scan shift simulation through all 16 chains.
+The placement and hold repair figures are in runs/r08, r15 and r23.
 
 Findings
 ========
@@ -199,7 +200,7 @@ Findings
 Later findings
 ==============
 
-Reading the fixed plan turned up three more cases. They were worked through
+Reading the fixed plan turned up five more cases. They were worked through
 the plan in the same way.
 
 .. list-table::
@@ -244,3 +245,67 @@ the plan in the same way.
      - ``+test=workload`` at the stated round trips (500 a kilocycle), and
        its window with 60-cycle round trips, ``stashes_long_trip_per_kcycle``
        95 on commit ``4dffdc0``, limited by the six stash entries
+   * - P4
+     - A line is evicted while merges for it are in flight. A message for the
+       victim arrives while its WriteBackFull is outstanding, or a merge to
+       it is in C or W while an install fill of the same set chooses it as
+       victim. A merge that wrote the write-back buffer, fetched the line
+       before its copy-back completed or retired before the victim read
+       would lose a vector or give the home stale data.
+     - high
+     - Closed by the plan's pipeline and wait rules. The fill's C clears the
+       victim's valid flop, so a later merge misses and waits while the line
+       is in the fill's R or W stage or in the write-back buffer, and every
+       buffer free wakes it, also in the cycle in which it goes to wait. The
+       victim is read in the fill's R, after the W of any merge ahead of it.
+       In the runs the written-back data held every vector merged before
+       the victim read, the waiting merge fetched the line again only after
+       the second copy-back beat, and a snoop of the victim in the buffer
+       took the waiting merge into its data. The plan does not say whether a
+       C sees the pseudo-LRU update of a W in the same cycle. The RTL uses
+       the tree from before that W, and the bench accepts either victim.
+     - ``+test=model_cases`` (``case_write_back_merge``,
+       ``case_victim_merge``)
+   * - P5
+     - A tag row is written for one way over newer tags of the other ways. A
+       snoop invalidates a way while an install fill of the same set writes
+       the row, or a stash gives up its line after a snoop has changed
+       another way of the set. A row written from an old read would bring
+       the snooped line back, and merges would go to a line already given
+       up.
+     - high
+     - Closed by the plan's memory rules. The valid bits are kept in flops
+       and the macro's valid field is only written as one at a fill, so a
+       snoop never writes the row, and a stale tag that a fill writes back
+       has its flop clear. Only fills write the tag word, one install fill
+       at a time in a bank. No stash writes a tag or a valid flop, because
+       only a fill can owe a stash and a stash fill is never installed. In
+       the runs the snooped line missed and refilled its own way without a
+       write-back, every other line hit, and snoops found exactly the lines
+       that the plan leaves in the set. The fill's C never fell within the
+       snoop's cycles 1 to 6, because the RTL offers no install fill to a
+       bank while a snoop of that bank is in progress, which is stricter
+       than the plan.
+     - ``+test=model_cases`` (``case_snoop_and_install``,
+       ``case_snoop_and_stash``)
+
+P4 and P5 were run on the frozen RTL with ``signoff run --only bench``. All
+nine runs pass, and ``+test=model_cases`` now simulates 35 us in under a
+second. Each new case was also seen to fail on a copy of the RTL with one
+deliberate fault, which is not kept in the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - failing case and check
+   * - the write-back buffer keeps the victim with PIR cleared
+     - ``case_write_back_merge``, the line given back lacks vector 1
+   * - a merge's W is dropped when an install fill is in C
+     - ``case_victim_merge``, the merged vector is neither in the
+       written-back data nor fetched again
+   * - a fill's row write also sets the valid flops of the ways whose row
+       word is valid
+     - ``case_snoop_and_install``, the snooped line merges without a fetch
+   * - a stash move sets the valid flops of every way ever filled in its set
+     - ``case_snoop_and_stash``, the snooped line merges without a fetch

@@ -2060,6 +2060,489 @@ module isu_tb;
     $display("model case DATA_WAITS_FOR_ACCEPTANCE: owed notification accepted before the snoop data, ntf_ready in snoop cycles 0 to 6");
   endtask
 
+  // MERGES TO EVICTED LINES AND TAG ROWS
+  // The given line and three more of its set and bank with ON set
+  function automatic void set_lines(int slot, addr_t first, ref addr_t lines [$]);
+    lines.delete();
+    lines.push_back(first);
+    for (int way = 1; way < WAYS; way++) begin
+      lines.push_back(case_line(slot, 1, 0));
+    end
+  endfunction
+
+  // Installed in ways 0 to 3 in order, so that the pseudo-LRU victim is way 0.
+  // The line in way 0 takes vector 1, the others vector 2.
+  task automatic hold_set(addr_t lines [$]);
+    foreach (lines[way]) begin
+      install_with(lines[way], way == 0 ? 8'd1 : 8'd2);
+    end
+  endtask
+
+  function automatic longint event_after(addr_t addr, log_kind_t kind, longint after);
+    foreach (home.line_log[index]) begin
+      if (home.line_log[index].addr == addr && home.line_log[index].kind == kind && home.line_log[index].at >= after) begin
+        return home.line_log[index].at;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [2:0] copy_back_resp(addr_t addr, longint after);
+    foreach (home.line_log[index]) begin
+      if (home.line_log[index].addr == addr && home.line_log[index].kind == LOG_COPY_BACK && home.line_log[index].at >= after) begin
+        return home.line_log[index].resp;
+      end
+    end
+    return 3'bxxx;
+  endfunction
+
+  function automatic int write_backs_since(addr_t lines [$], longint after);
+    int count = 0;
+    foreach (lines[index]) begin
+      count += home.count_events(lines[index], LOG_WRITE_BACK_FULL, after);
+    end
+    return count;
+  endfunction
+
+  // The memory image is taken as the copy-back completes, because a later
+  // stash of the same line overwrites it
+  task automatic wait_copy_back(addr_t lines [$], longint after, output addr_t done, output line_t image);
+    longint start = cycle;
+    forever begin
+      foreach (lines[index]) begin
+        if (event_after(lines[index], LOG_COPY_BACK_DONE, after) >= 0) begin
+          done = lines[index];
+          image = home.memory[done];
+          return;
+        end
+      end
+      @(posedge clk);
+      if (cycle - start > 300) begin
+        fail($sformatf("no copy-back of line %012h or its set completes within 300 cycles", lines[0]));
+      end
+    end
+  endtask
+
+  // Messages to lines that the set must hold: merged with no fetch
+  task automatic expect_hits(addr_t lines [$], logic [VECTOR_W-1:0] vector, string name);
+    longint start = cycle;
+    foreach (lines[index]) begin
+      send(lines[index], vector);
+    end
+    settle();
+    foreach (lines[index]) begin
+      if (home.count_events(lines[index], LOG_READ_UNIQUE, start) != 0) begin
+        fail($sformatf("%s: a message for line %012h, which the set must hold, fetches it", name, lines[index]));
+      end
+    end
+  endtask
+
+  // A message to a line whose way must be invalid: fetched once
+  task automatic expect_miss(addr_t addr, logic [VECTOR_W-1:0] vector, string name);
+    longint start = cycle;
+    send(addr, vector);
+    settle();
+    if (home.count_events(addr, LOG_READ_UNIQUE, start) != 1) begin
+      fail($sformatf("%s: a message for line %012h, whose way must be invalid, sends %0d ReadUnique, expected 1", name, addr,
+                     home.count_events(addr, LOG_READ_UNIQUE, start)));
+    end
+  endtask
+
+  // Every line of the set snooped: the held ones answer with data, the others with SnpResp_I
+  task automatic expect_snoop_answers(addr_t held [$], addr_t gone [$], string name);
+    longint start = cycle;
+    int unsigned answered = home.snoops_answered;
+    foreach (held[index]) begin
+      home.guest(held[index], GUEST_READ);
+    end
+    foreach (gone[index]) begin
+      home.guest(gone[index], GUEST_READ);
+    end
+    wait_snoops(answered + held.size() + gone.size());
+    settle();
+    foreach (held[index]) begin
+      if (home.count_events(held[index], LOG_SNOOP_DATA, start) != 1) begin
+        fail($sformatf("%s: line %012h, which the set must hold, answers its snoop without data", name, held[index]));
+      end
+    end
+    foreach (gone[index]) begin
+      if (home.count_events(gone[index], LOG_SNOOP_RESP, start) != 1) begin
+        fail($sformatf("%s: line %012h, which the set must not hold, answers its snoop with data", name, gone[index]));
+      end
+    end
+  endtask
+
+  // P4, WRITE-BACK OUTSTANDING: a set of four held lines, an install fill that
+  // evicts the line in way 0, whose CompDBIDResp the home holds until 6 cycles
+  // after its WriteBackFull, and a message for the victim from 1 to 9 cycles
+  // after the WriteBackFull, the last one in the cycle before the second
+  // copy-back beat is at the port. In the second variant the victim has SN
+  // set and a guest clears it with a snoop 2 cycles after the WriteBackFull,
+  // so a waiting merge goes out with the snoop data and a later fetch is a
+  // stash fill.
+  task automatic case_write_back_merge();
+    int captured = 0;
+    int refetched = 0;
+    int first_gap = 0;
+    int last_gap = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int offset = 1; offset <= 9; offset++) begin
+        int slot = next_slot();
+        addr_t lines [$];
+        addr_t filled = case_line(slot, 1, 0);
+        addr_t victim = case_line(slot, variant == 0, variant == 1);
+        addr_t done;
+        line_t created = home.memory[victim];
+        line_t image;
+        logic [VECTOR_W-1:0] vector = VECTOR_W'(140 + offset);
+        logic [2:0] resp;
+        string kind = variant ? "snooped" : "plain";
+        string name = $sformatf("%s write-back, message %0d cycles after WriteBackFull", kind, offset);
+        longint anchor;
+        longint done_at;
+        longint fetched_at;
+        longint notified_at;
+        int fetches;
+        int notices;
+
+        set_lines(slot, victim, lines);
+
+        start_trial();
+        hold_set(lines);
+        home.write_back_held[victim] = 1;
+        send(filled, 8'd3);
+        wait_event(victim, LOG_WRITE_BACK_FULL);
+        anchor = cycle;
+        home.write_back_held.delete(victim);
+        home.write_back_release[victim] = anchor + 6;
+        if (variant == 1) begin
+          home.guest(victim, GUEST_CLEAR_SN, 2);
+        end
+        send(victim, vector, offset);
+        wait_copy_back('{victim}, anchor, done, image);
+        settle();
+        expect_event(victim, LOG_COMP_DBID_RESP, anchor + 6);
+        expect_accepted(anchor + offset);
+        if (variant == 1) begin
+          expect_event(victim, LOG_SNOOP, anchor + 2);
+        end
+
+        // copy-back and the line given back
+        resp = copy_back_resp(victim, anchor);
+        if (resp !== (variant ? RESP_I : RESP_UD_PD)) begin
+          fail($sformatf("%s: copy-back of line %012h with resp %03b, expected %03b", name, victim, resp,
+                         variant ? RESP_I : RESP_UD_PD));
+        end
+        if (!image[1]) begin
+          fail($sformatf("%s: line %012h is given back without vector 1, merged before its eviction", name, victim));
+        end
+
+        // the message either went out with the snoop data or fetched the line again
+        done_at = event_after(victim, LOG_COPY_BACK_DONE, anchor);
+        fetches = home.count_events(victim, LOG_READ_UNIQUE, anchor);
+        fetched_at = event_after(victim, LOG_READ_UNIQUE, anchor);
+        if (fetches > 1 || image[vector] == (fetches == 1)) begin
+          fail($sformatf("%s: vector %0d of line %012h is %s the line given back, and the line is fetched %0d times after it",
+                         name, vector, victim, image[vector] ? "in" : "missing from", fetches));
+        end
+        if (fetches == 1 && fetched_at <= done_at) begin
+          fail($sformatf("%s: line %012h is fetched in cycle %0d, before its copy-back completes in cycle %0d", name, victim,
+                         fetched_at, done_at));
+        end
+        if ((variant == 0 || offset >= 6) && fetches != 1) begin
+          fail($sformatf("%s: vector %0d of line %012h, accepted after the line was read out, is in the line given back",
+                         name, vector, victim));
+        end
+        if (variant == 1 && offset <= 1 && !image[vector]) begin
+          fail($sformatf("%s: vector %0d of line %012h, accepted before the snoop, is missing from the snoop data", name,
+                         vector, victim));
+        end
+
+        // only a stash fill owes a notification
+        notices = notices_for(created, notified_at);
+        if (notices != (variant == 1 && fetches == 1 ? 1 : 0)) begin
+          fail($sformatf("%s: %0d notifications for line %012h, expected %0d", name, notices, victim,
+                         variant == 1 && fetches == 1 ? 1 : 0));
+        end
+
+        if (variant == 1) begin
+          if (image[vector]) begin
+            captured++;
+          end else begin
+            refetched++;
+          end
+        end else begin
+          if (offset == 1) begin
+            first_gap = int'(done_at - (anchor + offset));
+          end
+          last_gap = int'(done_at - (anchor + offset));
+        end
+        flush();
+        expect_vectors(victim, 8'd1, vector, name);
+      end
+    end
+    if (captured == 0 || refetched == 0) begin
+      fail($sformatf("snooped write-back: %0d messages went out with the snoop data and %0d fetched again, expected some of each",
+                     captured, refetched));
+    end
+    $display("review case P4: a message %0d to %0d cycles before the victim's second copy-back beat waits and fetches it again",
+             first_gap, last_gap);
+    $display("review case P4: with a snoop of the victim, %0d messages taken by the snoop data and %0d fetched", captured, refetched);
+  endtask
+
+  // P4, VICTIM UNDER A MERGE: a set of four held lines, an install fill whose
+  // last beat is at anchor + 8, so that its stage I is at anchor + 10 and its
+  // C at anchor + 12, and a message for the way-0 line from anchor + 4 to
+  // anchor + 14. A message is at I two cycles after ing. A merge whose W comes
+  // before the fill's C moves the pseudo-LRU victim to way 2, and a merge
+  // issued after the fill misses and waits for the write-back.
+  task automatic case_victim_merge();
+    int carried = 0;
+    for (int offset = -6; offset <= 4; offset++) begin
+      int slot = next_slot();
+      addr_t lines [$];
+      addr_t filled = case_line(slot, 0, 1);
+      addr_t victim = case_line(slot, 1, 0);
+      addr_t evicted;
+      line_t created = home.memory[victim];
+      line_t image;
+      logic [VECTOR_W-1:0] vector = VECTOR_W'(170 + offset);
+      string name = $sformatf("victim under a merge, message %0d cycles from the fill's stage I", offset);
+      longint anchor;
+      longint done_at;
+      longint fetched_at;
+      longint notified_at;
+      int fetches;
+
+      set_lines(slot, victim, lines);
+
+      start_trial();
+      hold_set(lines);
+      start_fetch(filled, 8'd3);
+      anchor = cycle;
+      release_fill(filled, anchor + 7);
+      send(victim, vector, 10 + offset);
+      wait_copy_back(lines, anchor, evicted, image);
+      settle();
+      expect_event(filled, LOG_COMP_DATA, anchor + 8);
+      expect_accepted(anchor + 10 + offset);
+
+      if (offset <= -5 && evicted != lines[2]) begin
+        fail($sformatf("%s: line %012h is evicted, expected %012h in way 2 after the merge's W", name, evicted, lines[2]));
+      end
+      if (offset >= -2 && evicted != victim) begin
+        fail($sformatf("%s: line %012h is evicted, expected %012h in way 0", name, evicted, victim));
+      end
+      if (!board.holds(filled)) begin
+        fail($sformatf("%s: the filled line %012h is not held", name, filled));
+      end
+
+      // the written-back data carries every merge applied before the victim was read
+      fetches = home.count_events(victim, LOG_READ_UNIQUE, anchor);
+      if (evicted == victim) begin
+        done_at = event_after(victim, LOG_COPY_BACK_DONE, anchor);
+        fetched_at = event_after(victim, LOG_READ_UNIQUE, anchor);
+        if (!image[1]) begin
+          fail($sformatf("%s: written-back data of line %012h lacks vector 1, merged at its install", name, victim));
+        end
+        if (fetches > 1 || image[vector] == (fetches == 1)) begin
+          fail($sformatf("%s: vector %0d of line %012h is %s its written-back data, and the line is fetched %0d times after it",
+                         name, vector, victim, image[vector] ? "in" : "missing from", fetches));
+        end
+        if (fetches == 1 && fetched_at <= done_at) begin
+          fail($sformatf("%s: line %012h is fetched in cycle %0d, before its write-back completes in cycle %0d", name, victim,
+                         fetched_at, done_at));
+        end
+        if (offset >= -2 && fetches != 1) begin
+          fail($sformatf("%s: a merge issued behind the fill reaches the evicted line %012h", name, victim));
+        end
+        if (image[vector]) begin
+          carried++;
+        end
+      end else begin
+        if (!image[2]) begin
+          fail($sformatf("%s: written-back data of line %012h lacks vector 2, merged at its install", name, evicted));
+        end
+        if (fetches != 0 || !board.holds(victim)) begin
+          fail($sformatf("%s: line %012h is fetched %0d times though it was not evicted", name, victim, fetches));
+        end
+      end
+      if (notices_for(created, notified_at) != 0) begin
+        fail($sformatf("%s: a notification for line %012h, which has ON set", name, victim));
+      end
+      flush();
+      expect_vectors(victim, 8'd1, vector, name);
+    end
+    if (carried == 0) begin
+      fail("victim under a merge: no trial evicted the line with a merge in flight");
+    end
+    $display("review case P4: victim chosen under a merge, %0d trials write back the merged vector, none lost", carried);
+  endtask
+
+  // P5, SNOOP AND INSTALL IN ONE SET: way 0 is emptied by a snoop first. A
+  // snoop of way 1, 2 or 3 is at SNP in anchor + 12, and the last beat of an
+  // install fill for the set from 7 cycles before it to 4 after, so that the
+  // fill's C, which writes the tag row, comes before the snoop or after the
+  // snoop has cleared its way's valid flop. In either order the fill takes
+  // way 0 and the snooped way stays invalid, though the row written by the
+  // fill still holds the snooped line's tag.
+  task automatic case_snoop_and_install();
+    for (int offset = -7; offset <= 4; offset++) begin
+      int slot = next_slot();
+      int way = 1 + (offset + 7) % 3;
+      addr_t lines [$];
+      addr_t kept [$];
+      addr_t filled = case_line(slot, 0, 1);
+      addr_t snooped;
+      string name = $sformatf("snoop of way %0d and install, CompData %0d cycles from the snoop", way, offset);
+      longint anchor;
+      longint start;
+
+      set_lines(slot, case_line(slot, 1, 0), lines);
+      snooped = lines[way];
+      for (int index = 1; index < WAYS; index++) begin
+        if (index != way) begin
+          kept.push_back(lines[index]);
+        end
+      end
+      kept.push_back(filled);
+
+      start_trial();
+      hold_set(lines);
+      uncontended_snoop(lines[0], GUEST_READ);
+      start_fetch(filled, 8'd3);
+      anchor = cycle;
+      home.guest(snooped, GUEST_READ, 12);
+      release_fill(filled, anchor + 11 + offset);
+      settle();
+      expect_event(snooped, LOG_SNOOP, anchor + 12);
+      expect_event(filled, LOG_COMP_DATA, anchor + 12 + offset);
+
+      if (home.count_events(snooped, LOG_SNOOP_DATA) != 1 || home.count_events(snooped, LOG_SNOOP_RESP) != 0) begin
+        fail($sformatf("%s: line %012h answered %0d times with data and %0d without", name, snooped,
+                       home.count_events(snooped, LOG_SNOOP_DATA), home.count_events(snooped, LOG_SNOOP_RESP)));
+      end
+      if (write_backs_since(lines, anchor) != 0) begin
+        fail($sformatf("%s: the install evicts a line though way 0 was free", name));
+      end
+      foreach (kept[index]) begin
+        if (!board.holds(kept[index])) begin
+          fail($sformatf("%s: line %012h is not held", name, kept[index]));
+        end
+      end
+
+      // every way's tag: hits, one miss that refills the snooped way, snoops
+      expect_hits(kept, 8'd4, name);
+      start = cycle;
+      expect_miss(snooped, 8'd5, name);
+      if (write_backs_since(kept, start) != 0) begin
+        fail($sformatf("%s: the fetched line %012h evicts another, so way %0d was not left invalid", name, snooped, way));
+      end
+      kept.push_back(snooped);
+      expect_snoop_answers(kept, '{lines[0]}, name);
+      foreach (kept[index]) begin
+        if (!home.memory[kept[index]][index == kept.size() - 1 ? 5 : 4]) begin
+          fail($sformatf("%s: line %012h at the home lacks the vector merged after the race", name, kept[index]));
+        end
+      end
+    end
+    $display("review case P5: snoop and install in one set, CompData 7 cycles before to 4 after the snoop, every way's tag as planned");
+  endtask
+
+  // P5, SNOOP AND STASH IN ONE SET: a set of four held lines, a snoop of one
+  // of them at SNP in anchor + 8, and a stash fill of another line of the set
+  // whose last beat is at anchor + 2 to anchor + 13, so that it moves to the
+  // stash buffer from 5 cycles before the snoop's cycle 0 to 6 after. The
+  // stash fill takes no way, so the snooped way is left the only invalid one
+  // and the stashed line is fetched again by its next message.
+  task automatic case_snoop_and_stash();
+    for (int offset = -6; offset <= 5; offset++) begin
+      int slot = next_slot();
+      int way = (offset + 6) % WAYS;
+      addr_t lines [$];
+      addr_t kept [$];
+      addr_t held [$];
+      addr_t gone [$];
+      addr_t stashed = case_line(slot, 0, 0);
+      addr_t snooped;
+      line_t created = home.memory[stashed];
+      string name = $sformatf("snoop of way %0d and stash, CompData %0d cycles from the snoop", way, offset);
+      longint anchor;
+      longint start;
+      longint notified_at;
+      longint copied_at;
+
+      set_lines(slot, case_line(slot, 1, 0), lines);
+      snooped = lines[way];
+      foreach (lines[index]) begin
+        if (index != way) begin
+          kept.push_back(lines[index]);
+        end
+      end
+
+      start_trial();
+      hold_set(lines);
+      start_fetch(stashed, 8'd6);
+      anchor = cycle;
+      home.guest(snooped, GUEST_READ, 8);
+      release_fill(stashed, anchor + 7 + offset);
+      settle();
+      expect_event(snooped, LOG_SNOOP, anchor + 8);
+      expect_event(stashed, LOG_COMP_DATA, anchor + 8 + offset);
+
+      if (home.count_events(snooped, LOG_SNOOP_DATA) != 1 || home.count_events(snooped, LOG_SNOOP_RESP) != 0) begin
+        fail($sformatf("%s: line %012h answered %0d times with data and %0d without", name, snooped,
+                       home.count_events(snooped, LOG_SNOOP_DATA), home.count_events(snooped, LOG_SNOOP_RESP)));
+      end
+      if (write_backs_since(lines, anchor) != 0) begin
+        fail($sformatf("%s: a held line of the set is evicted", name));
+      end
+      foreach (kept[index]) begin
+        if (!board.holds(kept[index])) begin
+          fail($sformatf("%s: line %012h is not held", name, kept[index]));
+        end
+      end
+
+      // the stash copy-back, after its notification
+      copied_at = event_after(stashed, LOG_COPY_BACK, anchor);
+      if (home.count_events(stashed, LOG_WRITE_BACK_FULL, anchor) != 1 || copy_back_resp(stashed, anchor) !== RESP_UD_PD) begin
+        fail($sformatf("%s: line %012h is not stashed once with resp UD_PD", name, stashed));
+      end
+      if (notices_for(created, notified_at) != 1 || notified_at >= copied_at) begin
+        fail($sformatf("%s: %0d notifications for line %012h, the first in cycle %0d, stash data in cycle %0d", name,
+                       notices_for(created, notified_at), stashed, notified_at, copied_at));
+      end
+
+      // every way's tag: the snooped line misses and refills its own way, the
+      // others hit, and the stashed line misses and evicts one of the full set
+      start = cycle;
+      expect_miss(snooped, 8'd5, name);
+      if (write_backs_since(kept, start) != 0) begin
+        fail($sformatf("%s: the fetched line %012h evicts another, so way %0d was not left invalid", name, snooped, way));
+      end
+      expect_hits(kept, 8'd4, name);
+      kept.push_back(snooped);
+      start = cycle;
+      expect_miss(stashed, 8'd7, name);
+      foreach (kept[index]) begin
+        if (home.count_events(kept[index], LOG_WRITE_BACK_FULL, start) != 0) begin
+          gone.push_back(kept[index]);
+        end else begin
+          held.push_back(kept[index]);
+        end
+      end
+      if (gone.size() != 1) begin
+        fail($sformatf("%s: the install of line %012h evicts %0d lines of the full set, expected 1", name, stashed, gone.size()));
+      end
+      held.push_back(stashed);
+      expect_snoop_answers(held, gone, name);
+      if (!home.memory[stashed][6] || !home.memory[stashed][7] || !home.memory[snooped][5]) begin
+        fail($sformatf("%s: line %012h or %012h at the home lacks a vector merged after the race", name, stashed, snooped));
+      end
+    end
+    $display("review case P5: snoop and stash in one set, CompData 6 cycles before to 5 after the snoop, every way's tag as planned");
+  endtask
+
   task automatic run_model_cases();
     setup();
     home.keep_log = 1;
@@ -2069,6 +2552,10 @@ module isu_tb;
     case_fill_arrival();
     case_wait_at_free();
     case_owed_notification();
+    case_write_back_merge();
+    case_victim_merge();
+    case_snoop_and_install();
+    case_snoop_and_stash();
     home.keep_log = 0;
     finish_run();
   endtask
