@@ -257,3 +257,14 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 0 router, 0 after the ECO; 0 sign-off rule markers, 0 deck
      - 10,598
      - r22
+   * - run of record: clean rebuild from a fresh clone, 12 threads, ECO
+       stages in rounds
+     - ``a9c0a5d``
+     - sign-off, SIGNOFF PASS
+     - +7.0 (extracted, func)
+     - 0
+     - +7.8 (func and shift)
+     - 0 after 5 iterations
+     - 0 router, 0 after the ECO; 0 sign-off rule markers, 0 deck
+     - 10,598
+     - r23
