@@ -9,56 +9,71 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with about 55,000 standard cells, 13,160 of them scan flops in 16 chains, 18
 SRAM macros and a black-box thermal sensor.
 
-![isu routed, streamed GDS of run r22](runs/r22_routed.png)
+![isu routed, streamed GDS of run r23, the run of record](runs/r23_routed.png)
 
-The block is **signed off**: the latest whole sign-off run (runs/r22,
-`make signoff` on the flow of commit `f064d4e`, sign-off run again on
-commit `5342802` once the pending rows that no longer failed were removed)
-ends `SIGNOFF PASS isu: 28 passed`, with every project check passing. Func
-setup +7.0 ps at SS, hold +7.8 ps at FF in both modes, no pin over the slew
-limit, port register skew 52.4 ps against 62.5, clock slew 53.0 ps against
-60; global routing has no overflow, detailed routing and the hold ECO's
-route end at 0 violations, sign-off's rule check and the DRC deck read 0
-markers, LVS is clean, and the routed netlist is proved equal to the RTL.
-One architectural item stays open (review case P3, below).
+The block is **signed off**. The run of record, r23, is `make signoff` from a
+fresh clone of commit `a9c0a5d` with an empty `build/`, run in one go at the
+pinned 12 threads. It ends `SIGNOFF PASS isu: 27 passed` with every project
+check passing. Func setup is +7.0 ps at SS and hold +7.8 ps at FF in both
+modes, no pin is over the slew limit, port register skew is 52.4 ps against
+62.5 and clock slew 53.0 ps against 60. Global routing has no overflow,
+detailed routing and the hold ECO's route end at 0 violations, sign-off's
+rule check and the DRC deck read 0 markers, LVS is clean, and the routed
+netlist is proved equal to the RTL. The rebuild gave the same block as the
+earlier run r22, down to the DEF. One architectural item stays open (review
+case P3, below).
+
+The placement of r23 with its cells coloured by unit is in the plan's
+floorplan section (runs/r23_units.png).
 
 ## RTL freeze
 
 The RTL is frozen at commit `6c86bbc`: the files in `rtl/` are those of
 commit `dece32a`, unchanged since. No RTL change was made; the runs were
 answered by floorplan, placement, clock tree, repair, scan and ECO measures
-(runs/r06 to r22), and setup is met without one, the SNP input paths of
-runs/r12 included (r22). A
-later RTL change needs a reason from a report, a review finding or a failing
+(runs/r06 to r23), and setup is met without one, the SNP input paths of
+runs/r12 included (r23). A later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
 ## Targets and results
 
+Every figure below is from release 1.0 (git tag `v1.0`), whose flow is that
+of commit `a9c0a5d`, and its run of record r23 unless a row names another
+run.
+
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | func +7.0 ps WNS at SS, TNS 0 (sign-off, extracted), +132.4 ps at TT, +180.0 ps at FF; shift +726.1 ps at SS | runs/r22 (flow of commit `f064d4e`) |
-| hold | no negative slack | func and shift +42.7 / +22.4 / +7.8 ps at SS / TT / FF; shift removal +136.1 / +96.8 / +74.8 ps | runs/r22 |
-| global route | no overflow | 0 after 5 iterations | runs/r22 |
-| detailed route | no violations | 0 after 8 passes (29,654 after the first), and 0 after the hold ECO's 4 passes; sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | runs/r22 |
-| messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a` |
+| core period, setup at SS | 1250 ps, no negative slack | func +7.0 ps WNS at SS, TNS 0 (sign-off, extracted), +132.4 ps at TT, +180.0 ps at FF; shift +726.1 ps at SS | runs/r23 |
+| hold | no negative slack | func and shift +42.7 / +22.4 / +7.8 ps at SS / TT / FF; shift removal +136.1 / +96.8 / +74.8 ps | runs/r23 |
+| global route | no overflow | 0 after 5 iterations | runs/r23 |
+| detailed route | no violations | 0 after 8 passes (29,654 after the first), and 0 after the hold ECO's 4 passes; sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | runs/r23 |
+| messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a`, runs/r23 |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
-| snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, RTL of `dece32a` |
-| cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis (55,538 before commit `33d6fe2`) | `signoff --only size`, runs/r17 |
-| starting utilization | 54% | 53.6%, core 293.76 x 149.04 um with the scan flops | floorplan, runs/r08 |
-| SLVT share | 28% of cells at most | 6.31% of 66,102 cells on the final database | runs/r22, `check_slvt.tcl` |
-| scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes | runs/r08, `make scan-sim` |
-| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS (SRAM power from Liberty alone, an estimate) | runs/r22, `check_sensor_drop.py` |
-| RTL coverage | 90% of lines and branches | passed | `make ci`, commit `6c86bbc` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants`, RTL of `dece32a` |
-| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 52.4 ps at SS, 42.5 ps at TT, 37.6 ps at FF; 53.0 ps at TT | runs/r22 |
-| slew | 320 ps | 0 pins over; worst 289 ps at SS | runs/r22 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | runs/r22, runs/signoff.csv |
+| snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, runs/r23 |
+| cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis, 66,102 placed | runs/r23 |
+| outline | die at most 45,714 um2 | die 298.08 x 153.36 um (45,713.5 um2), core 293.76 x 149.04 um | runs/r23 |
+| starting utilization | 54% | 53.7% | runs/r23, `check_floorplan.tcl` |
+| SLVT share | 28% of cells at most | 6.31% of 66,102 cells on the final database | runs/r23, `check_slvt.tcl` |
+| scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes; every path from `scan_en` and `test_mode` timed and met at the shift budget | runs/r23, `make scan-sim`, `make check-scan-ports` |
+| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS; an overestimate, since the locked macro power is added to each macro's own Liberty power (below) | runs/r23, `check_sensor_drop.py` |
+| RTL coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | runs/r23 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/r23 |
+| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 52.4 ps at SS, 42.5 ps at TT, 37.6 ps at FF; 53.0 ps at TT | runs/r23 |
+| slew | 320 ps | 0 pins over; worst 289 ps at SS | runs/r23 |
+| sign-off | SIGNOFF PASS | run of record: SIGNOFF PASS, 27 checks pass; release 1.0: `signoff run --release`, see runs/r23 | runs/r23, runs/signoff.csv |
+
+The ir check adds the locked macro power (3 mW for each fakeram_256x64,
+4 mW for each fakeram7_64x256 and 0.3 mW for the sensor) to each instance's
+own Liberty power. In r23 each data macro therefore draws 5.29 mW, each tag
+macro 6.37 mW and the sensor 0.60 mW, 98.0 mW in the macros in place of the
+56.3 mW that the specification's figures give, so the drop figures are an
+overestimate.
 
 Bench figures rest on the project's behavioural SRAM models. Timing figures
 rest on the fakeram views, which are typical-only and carry a 10% derate, so
-they are estimates. The block is flat, so flat timing across a hierarchy does
-not apply.
+they are estimates. Within the block no hierarchy is timed apart, but a
+chip that holds it should time it flat (see Open).
 
 ## Status
 
@@ -116,23 +131,43 @@ Closed:
   voltage ECO (on r22 nothing was left for it; on r21 it took setup at SS
   from -27.1 to +9.0 ps with 52 swaps).
 
+- reproducible sign-off (runs/r23): the outline is frozen as numbers in the
+  floorplan, every stage and the sign-off run use a pinned 12 threads that
+  are part of each stage's settings, and a fresh clone's `make signoff` in
+  one go ends SIGNOFF PASS on commit `a9c0a5d`, with r22's block rebuilt
+  exactly;
+- the hold ECO and the threshold voltage ECO run in rounds on parasitics
+  extracted afresh, up to three each (r23 needed one hold round and no
+  flavour swap; on r21's block the flavour rounds took setup at SS from
+  -27.1 to +9.0 ps and stopped in round 2);
+- `scan_en` and `test_mode`: sign-off's shift mode holds both by case
+  analysis, so `make check-scan-ports` times every path from them at the
+  shift budget with both free, SS and FF alone. On r23 every endpoint that
+  they reach (13,216 and 1,010) is timed from them and met, the worst hold
+  +117.1 ps at FF;
+- review cases P4 (merges to a line being evicted) and P5 (a tag row written
+  over newer tags of the other ways): four directed cases in
+  `+test=model_cases` pass on the frozen RTL (doc/design_review.rst).
+
 Open:
 
-- the flow times the layout with `scan_en` and `test_mode` free and without a
-  budget, so their fan-out is repaired for slew and load only; the `shift`
-  mode of the sign-off run times them at 10 ns;
 - the margins are thin: func setup +7.0 ps at SS and hold +7.8 ps at FF
-  (r22). 'signoff help closing' reports a block's hold reading 4 to 6 ps
+  (r23). 'signoff help closing' reports a block's hold reading 4 to 6 ps
   worse in flat timing at a top than alone; the top's integration should
   time this block flat before relying on its Liberty views;
-- the late misses come from what the estimates on global routes under-read
-  once routed (the lower metals' resistance, the gated subtrees' clock
-  wires); the two ECO stages mend them on the routed block, and a run whose
-  misses exceed what 3 to 4 hold buffers or one round of flavour swaps can
-  mend would need more rounds, which the stages do not yet loop over;
+- the Liberty views carry no arc for the AXI4-Lite ports, because their
+  budgets are set on `clk_reg`, a clock made inside the block, which the
+  timing model does not hold; the register interface must be timed flat with
+  the hand-off netlist, SPEF and SDC. The views also give `VDD` and `VSS` as
+  plain pins without `pg_pin` groups (doc/integration.rst);
+- the placement does not keep the channels between the data macros to the
+  banks' read-modify-write logic that the plan gives them: the east channels
+  hold mostly DAT out multiplexer logic (runs/r23_units.png);
+- the ECO rounds have been seen to stop after a second round on saved
+  databases, not yet on a block that needed three;
 - the stash rate (in `signoff/pending`) holds only for the home round trips
-  stated in the integration notes: with 60-cycle round trips the bench measures 95 stashes
-  a kilocycle (review case P3).
+  stated in the integration notes: with 60-cycle round trips the bench
+  measures 95 stashes a kilocycle (review case P3, r23).
 
 ## Tools
 
@@ -146,11 +181,13 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 20 minutes on 8 threads): unit benches, the four-state reset check and its failing case, the sensor drop check's failing case, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks of constraints, macros and supplies, `signoff run --early` on the placed database, the floorplan and scan chain check with a cut chain that must fail, and the SLVT share |
+| `make ci` | the test command (about 10 minutes): unit benches, the four-state reset check and its failing case, the sensor drop check's failing case, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks of constraints, macros and supplies, `signoff run --early` on the placed database, the floorplan and scan chain check with a cut chain that must fail, and the SLVT share |
 | `make synth` | synthesis into `build/isu/synth.v` |
-| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `vt`, `gds` | the physical stages, each redone only when its inputs' content changes; `place` stitches the scan chains and builds the scan enable tree by location; `cts` builds the tree, then repairs setup at SS and hold at FF twice in turn; `groute` routes globally and repairs slew and setup at SS on the global routes, then slew and hold at FF on them in a session of its own, then setup at SS on them once more; `route` writes its database before extraction, which drops the router's minimum-area patches; `final` fills and extracts; `eco` repairs the hold misses left after routing at FF alone, with the other cells locked, and routes again only the changed nets and their neighbours'; `vt` swaps the cells of the paths still within 5 ps of setup at SS to a faster flavour of the same outline, which changes no wire, and undoes any swap on a path within 1 ps of hold at FF; `gds` writes the sign-off database and `build/isu/final.gds` |
-| `make views` | hand-off views in `build/isu/views`: GDS, LEF abstract, Liberty at SS and FF (one session each, from an SDC without port drivers), netlist, SPEF, SDC, scan chain description, and the sensor's LEF, Liberty and model |
+| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `vt`, `gds` | the physical stages, each redone only when its inputs' content changes; `place` stitches the scan chains and builds the scan enable tree by location; `cts` builds the tree, then repairs setup at SS and hold at FF twice in turn; `groute` routes globally and repairs slew and setup at SS on the global routes, then slew and hold at FF on them in a session of its own, then setup at SS on them once more; `route` writes its database before extraction, which drops the router's minimum-area patches; `final` fills and extracts; `eco` repairs the hold misses left after routing at FF alone, with the other cells locked, routes again only the changed nets and their neighbours', and extracts, in rounds until no endpoint is within 5 ps of hold, at most three; `vt` swaps the cells of the paths still within 5 ps of setup at SS to a faster flavour of the same outline, which changes no wire, undoes any swap on a path within 1 ps of hold at FF and extracts, in rounds while swaps are kept, at most three; `gds` writes the sign-off database and `build/isu/final.gds` |
+| `make views` | hand-off views in `build/isu/views`: GDS, LEF abstract, Liberty at SS and FF (one session each, from an SDC without port drivers), netlist without fill and taps, SPEF, SDC, scan chain description, and the sensor's LEF, Liberty and model; part of `make signoff` (doc/integration.rst, Hand-off) |
 | `make signoff` | from a clean checkout, the whole flow to GDS and the views, then `signoff run` and every project check below; fails if any of them fails; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make views-summary` | tables read from the hand-off views into `doc/handoff_views.rst` (pins by side and layer, port arcs against the budgets, scan chains) |
+| `make units-picture` | placement picture of `final.odb` with the cells coloured by unit and the macros named |
 | `make model` | the Murphi protocol models (outside CI) |
 
 The project's own checks, for what the sign-off command does not measure.
@@ -163,8 +200,14 @@ Each has a `-fails` target that shows it rejecting a bad input.
 | `make check-floorplan` | utilization against the 54% start, sensor position, halo and blockage, pin sides and layers, macro orientation and channels, taps, routing layers and the scan chains, on a placed or final database (`CHECK_DB`) |
 | `make check-slvt` | SLVT share, at most 28% of cells |
 | `make check-sensor-drop` | static drop at the sensor's supply pins, at most 2%, read from the sign-off run's ir results |
+| `make check-scan-ports` | every path from `scan_en` and `test_mode` timed and met at the shift budget with both ports free, SS and FF each alone |
+| `make views-summary-fails` | (the tables' script) fails on a Liberty view cut short |
 
-`build/` holds every result and is not committed.
+Every stage and the sign-off run use 12 threads (`THREADS` in the
+Makefile). The count is part of each stage's settings, so a stage built at
+another count is built again, and `make signoff` is run as it stands, with no
+`THREADS` on the command line. `build/` holds every result and is not
+committed.
 
 ## Layout of the repository
 
