@@ -2,21 +2,115 @@
 trowbridge-isu integration notes
 ================================
 
-The ISU is delivered as one flat hard block, ``isu``. The chip carries four
-identical copies, one per I/O quadrant, and each is told its own node ID and
-its home's through CTRL after reset. The CHI pins are on the north edge,
-which faces the mesh stop. Ingress is on the west edge, notification,
-AXI4-Lite and ``reg_clken`` on the south-east, ``clk_sensor`` and the
-power-controller outputs on the east, and reset and test on the south-west.
-Port behaviour, formats and registers are in the interface specification.
+The ISU is delivered as one flat hard block, ``isu``, with an outline of
+298.08 x 153.36 um and its long edge to the north, which faces the mesh stop.
+The chip carries four identical copies, one per I/O quadrant, and they differ
+only in CTRL. After reset, software writes each copy's NODE_ID (CTRL[6:0],
+the SrcID of every flit it sends) and HOME_NID (CTRL[14:8], the TgtID of its
+requests) over AXI4-Lite, before the first message is sent to it. CTRL resets
+to 0, must not change while transactions are outstanding, and is not checked
+by the block. Port behaviour, formats and registers are in the interface
+specification.
 
-Reset
-=====
+Pins
+====
 
-``rst_n`` is asserted asynchronously and released through synchronizers
-inside the block, so it needs no synchronizer outside. A reset of the ISU
-loses every line it holds and every transaction in flight. The following must
-therefore be reset with ``rst_n``:
+Signal pins are on M5 on the north and south edges and on M4 on the east and
+west edges. Each interface has its own span of an edge, measured from the
+block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span (um)
+     - ports
+   * - north
+     - M5
+     - 0 to 106.76
+     - ``datin_*``, ``req_*``, ``rspin_*``
+   * - north
+     - M5
+     - 106.76 to 203.64
+     - ``snp_*``, ``rspout_*``, ``link_*``, ``clk``
+   * - north
+     - M5
+     - 203.64 to 298.08
+     - ``datout_*``
+   * - south
+     - M5
+     - 0 to 58.32
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+   * - south
+     - M5
+     - 252.08 to 298.08
+     - ``ntf_*``, ``axi_*``, ``reg_clken``
+   * - west
+     - M4
+     - whole edge
+     - ``ing_*``
+   * - east
+     - M4
+     - whole edge
+     - ``clk_sensor``, ``pmc_*``
+
+The middle north span lies over the two middle data macro pairs, where the SNP
+capture flops and the RSP-out register sit. The south spans are the parts of
+the edge on either side of the data macros, which stand flush with the south
+edge.
+
+Within its span, each pin is placed after a global placement of the logic
+without pins, next to the logic it connects to, at least two tracks from its
+neighbour and at least 2 um from a corner. The order along an edge is
+therefore not fixed by name or bit, and it can change from one run to the
+next. The chip's routes to the block must be planned from the pin places in
+the LEF abstract of the run of record.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk``
+     - port
+     - 1250 ps, and 10 ns in scan shift
+     - core clock and scan shift clock
+   * - ``clk_reg``
+     - made inside from ``clk`` and ``reg_clken``
+     - 2500 ps
+     - AXI4-Lite port and registers
+   * - ``clk_sensor``
+     - port
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - the sensor macro only
+
+The block has one clock tree, that of ``clk``. ``clk_reg`` is made inside the
+block by gating ``clk`` with ``reg_clken`` in the register clock gate, and
+there is no port for it. ``reg_clken`` must be high in every other ``clk``
+cycle, so that ``clk_reg`` rises at every second rising edge of ``clk`` and is
+high for half a ``clk`` period (edges 1, 2 and 5 of ``clk``). It must keep
+alternating during reset, or the register domain stays in reset. The
+AXI4-Lite master must run on a clock of the same phase, which is best made by
+gating the chip's ``clk`` with the same enable. The AXI4-Lite budgets of
+1000 ps count from ``clk_reg``.
+
+``clk_sensor`` drives no flop of the block. It should run whenever
+temperature codes are wanted, including during reset.
+
+``rst_n`` is active low. It is asserted asynchronously and released through
+a synchronizer in each of ``clk`` and ``clk_reg``, so it needs no synchronizer
+outside. ``test_mode`` bypasses these synchronizers, so that scan shift never
+resets the chains. It is high in shift, with ``rst_n`` held high, and must be
+low in functional mode, as must ``scan_en``.
+
+A reset of the ISU loses every line it holds and every transaction in
+flight. The following must therefore be reset with ``rst_n``:
 
 - the mesh stop's link to the ISU, with its credits
 - the home's state for this requester, which is its outstanding transactions
@@ -24,7 +118,41 @@ therefore be reset with ``rst_n``:
 - the ingress source, the notification sink and the AXI4-Lite master, which
   see their handshakes drop at once
 
-Software writes CTRL before the first message is sent to the ISU.
+Clock tree and port timing
+==========================
+
+Port budgets count from the mean arrival of ``clk`` at the block's
+registers, not from the ``clk`` pin, and the hand-off SDC states them that
+way. The chip's tree must therefore balance the block's ``clk`` pin with the
+block's insertion delay from its Liberty model, so that the block's
+registers, not its pin, are balanced with the chip's registers at the other
+end of each port path. A tree balanced to the pin alone leaves the block's
+registers late by the whole insertion delay, which no budget covers.
+
+The Liberty models of the run of record (r23) give this clock tree path
+from the ``clk`` pin to the registers (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - min_clock_tree_path, rise / fall
+     - max_clock_tree_path, rise / fall
+     - midpoint of the rise values
+   * - SS, 0.63 V, 100 C
+     - 329.1 / 365.0
+     - 492.2 / 532.6
+     - 410.6
+   * - FF, 0.77 V, 0 C
+     - 203.1 / 211.4
+     - 323.9 / 345.5
+     - 263.5
+
+The registers on port paths are held within 62.5 ps of their mean arrival at
+every corner. In r23 the block measured 52.4 ps at SS, 42.5 ps at TT and
+37.6 ps at FF. The chip's own skew at the block's ``clk`` pin adds
+to this. The budgets assume a BUFx2_ASAP7_75t_R driving each input and 10 fF
+on each output.
 
 Home rules
 ==========
@@ -53,6 +181,36 @@ moves NDST of a descriptor whose ON is set. The ISU sent that notification to
 the old core and sends no other while ON stays set, so without this step a
 vector can be stranded behind ON (a case found by the protocol model).
 
+Home round trips
+================
+
+The stash rate depends on how fast the home answers. We measured it in the
+testbench of the sign-off run r23 at two settings of its home, with round trips counted in ``clk``
+cycles at the ISU's ports from the cycle in which the request flit is valid.
+The short round trips are the testbench's settings for the stated rate, not
+the figures of a mesh that exists. With round trips of 60 cycles the rate is
+limited by the six stash buffer entries, each held for about a round trip
+(design review, finding P3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round trips
+     - ReadUnique to first CompData beat
+     - WriteBackFull to CompDBIDResp
+     - stashes a kilocycle, DAT out carrying only stashes
+   * - short
+     - 4 cycles
+     - 3 cycles
+     - 500, one every two cycles
+   * - 60 cycles
+     - 60 cycles
+     - 60 cycles
+     - 95
+
+The mesh stop must also grant enough REQ, RSP-out and DAT-out credits to
+cover its own credit loop, so that each channel can carry one flit a cycle.
+
 Notification port
 =================
 
@@ -66,74 +224,119 @@ are slowed only when they queue behind one that does. A longer low
 ``ntf_ready`` delays the home's snoops of this ISU for as long, and with them
 the transactions of other requesters that wait on those snoops.
 
-Home round trips
-================
+Power
+=====
 
-The stash rate of one every two cycles holds for these round trips, counted
-in ``clk`` cycles at the ISU's ports from the cycle in which the request flit
-is valid. It falls with longer round trips (design review, finding P3).
+The block's supply pins are its M9 straps of VDD and VSS. They run north and
+south, alternate between the nets, with each net on a pitch of 8.64 um, and
+are 1.92 um wide over the data macros (x 58.32 to 252.08 um) and 1.6 um
+elsewhere. The LEF's obstruction on M9 covers them as well.
+
+The static drop was judged with the block fed from a model of the chip's
+bumps, and not over its pins. VDD and VSS pads of 16 um stand on a 50 um
+pitch for each rail, staggered so that the VSS array is offset from the VDD
+array by half a pitch in both directions. Each pad is a set of source points,
+2 um apart, on every M9 strap of its net under it.
 
 .. list-table::
    :header-rows: 1
 
-   * - request
-     - answer
-     - cycles
-   * - ReadUnique
-     - first CompData beat
-     - 4
-   * - WriteBackFull
-     - CompDBIDResp
-     - 3
+   * - rail
+     - pad centres (um from the south-west corner)
+     - pads
+     - source points
+   * - VDD
+     - (25 + 50i, 25 + 50j)
+     - 18
+     - 264
+   * - VSS
+     - (50 + 50i, 50 + 50j)
+     - 15
+     - 210
 
-The mesh stop must also grant enough REQ, RSP-out and DAT-out credits to
-cover its own credit loop, so that each channel can carry one flit a cycle.
+The chip's bumps over the block must be at least this dense and as near the
+sensor, or the analysis must be run again with the real bump map.
 
-Clocks
+The drop of r23 is taken at the workload's power at TT, 109.8 mW. The
+analysis adds 3 mW for each fakeram_256x64, 4 mW for each fakeram7_64x256 and
+0.3 mW for the sensor to each instance's own Liberty power, so a data macro
+draws 5.29 mW, a tag macro 6.37 mW and the sensor 0.60 mW, 98.0 mW in the
+macros against 56.3 mW at the specification's figures. The drops below are
+therefore an overestimate, and the SRAMs' Liberty power, which is
+typical-only, makes them an estimate as well.
+
+In the chip, the drop of the chip's grid up to the bumps adds to the block's
+own. The limits hold for the sum, and the block leaves the chip's grid the
+rest (r23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - limit
+     - block's own drop
+     - left for the chip's grid
+   * - VDD, worst point
+     - 3%
+     - 0.91%
+     - 2.09%
+   * - VSS, worst point
+     - 3%
+     - 1.46%
+     - 1.54%
+   * - VDD, sensor supply pin
+     - 2%
+     - 0.37%
+     - 1.63%
+   * - VSS, sensor supply pin
+     - 2%
+     - 0.33%
+     - 1.67%
+
+The chip's drop at the bumps reaches every point of the block, so the smaller
+share of each rail binds: 1.63% on VDD and 1.54% on VSS.
+
+Sensor
 ======
 
-``clk`` is the 800 MHz core clock and also the 100 MHz scan shift clock. The
-block has one clock tree.
+The thermal sensor ``thermal_sensor`` (12 x 10 um, instance ``u_sensor``) is
+fixed inside the block for hotspot coverage. Its east side is 30 um from the
+block's east edge, less the 0.012 um that puts its M5 signal pins on track,
+and its centre is at one third of the block's height. It has a 3 um halo free
+of cells, and a placement blockage and a routing blockage on M1 to M4 over the
+sensor and halo. The blockages are rounded out to the middle of a row.
 
-``clk_reg`` is made inside the block by gating ``clk`` with ``reg_clken`` in
-the register clock gate, and there is no port for it. ``reg_clken`` must be
-high in every other ``clk`` cycle, so that ``clk_reg`` rises at every second
-rising edge of ``clk`` and is high for half a ``clk`` period (edges 1, 2 and
-5 of ``clk``). It must keep alternating during reset. The AXI4-Lite master
-must run on a clock of the same phase, which is best made by gating the
-chip's ``clk`` with the same enable.
+.. list-table::
+   :header-rows: 1
 
-``clk_sensor`` is 25 MHz, asynchronous to ``clk``, and goes only to the
-sensor macro. It should run whenever temperature codes are wanted, including
-during reset.
+   * - item
+     - x (um)
+     - y (um)
+   * - sensor, orientation R0
+     - 256.092 to 268.092
+     - 46.120 to 56.120
+   * - halo
+     - 253.092 to 271.092
+     - 43.120 to 59.120
+   * - placement blockage, routing blockage on M1 to M4
+     - 253.092 to 271.092
+     - 43.065 to 59.265
 
-Sensor and power
-================
+The halo ends 1.01 um east of bank 1's macros. The coordinates are in the
+block's own frame and move with the block, so a copy placed mirrored or
+rotated carries the sensor with it.
 
-The sensor draws on the block's VDD and VSS through its own M6 pins, fed by
-their own straps from the nearest pad, and needs no separate supply. Its
-accuracy needs at most 2% static drop at those pins, which the block meets
-from the modelled pads with 0.3 mW for the sensor. The code and alarm reach
-the power controller on ``pmc_*``, registered on ``clk``. A power controller
-on another clock must synchronize them.
+The sensor draws on the block's VDD and VSS through its own M6 pins and needs
+no separate supply. The core's M5 and M6 straps stay off the sensor and its
+halo, which leaves those layers to the routes to its pins. Instead the sensor
+has its own M7 straps, 0.544 um wide on a 2.4 um pitch for each net, over the
+sensor and halo, tied down to its pins and up to the M8 mesh. The nearest
+modelled pads are the VSS pad at (250, 50) and the VDD pads at (275, 25) and
+(275, 75). The chip needs no keep-out of its own over the sensor, because the
+abstract obstructs every metal over the whole outline.
 
-The IR analysis feeds the block from a model of the chip's bumps. VDD and VSS
-pads of 16 um are placed on a 50 um pitch for each rail, staggered so that the
-VSS array is offset from the VDD array by half a pitch in both directions.
-Each pad is a set of source points on the M9 straps under it, and the block's
-supply pins are on M9. The chip's bumps over the block must be at least this
-dense, or the analysis must be run again with the real bump map. The 3% limit
-per rail is the block's own drop from the pads, and the chip's drop up to the
-bumps adds to it.
-
-Port timing
-===========
-
-Port budgets count from the mean arrival of ``clk`` at the block's
-registers, not from the ``clk`` pin, and the hand-off SDC states them that
-way. The chip's timing must use the block's clock insertion delay from its
-Liberty model. The budgets assume a BUFx2_ASAP7_75t_R driving each input and
-10 fF on each output.
+The code and alarm reach the power controller on ``pmc_*``, registered on
+``clk``. A power controller on another clock must synchronize them.
 
 Test
 ====
@@ -141,44 +344,56 @@ Test
 The block has 16 scan chains of 822 or 823 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, shifted at 100 MHz on ``clk`` with ``scan_en`` and
 ``test_mode`` high. Every stage inverts (the scan flop has only a QN output),
-so a bit reaches ``scan_out[i]`` inverted when the chain's length is odd; the
-chain description gives each flop's position and parity. In shift every clock gate is on and the reset
-synchronizers are bypassed, so ``rst_n`` must be held high. In functional mode
-``scan_en`` and ``test_mode`` must be low. The sensor is a black box and is
-not covered by scan.
+so a bit reaches ``scan_out[i]`` inverted when the chain's length is odd. The
+chain description gives each flop's position and parity. In shift every
+clock gate is on and the reset synchronizers are bypassed, so ``rst_n`` must
+be held high. The sensor is a black box and is not covered by scan.
+
+The hand-off has no timing model of shift. The chip times the scan ports with
+the shift constraints (``constraints/shift.sdc``), 4000 ps of input and output
+delay against the mean arrival of ``clk``, with the block's netlist and SPEF.
 
 Hand-off
 ========
 
-The hand-off is built from a checkout by ``make views`` into
-``build/isu/views``, and holds the following views. The Liberty models are
-written one corner a session, from the functional SDC without its port
-drivers, and the hand-off SDC is the functional one with the drivers.
+``make views`` writes the hand-off from the final database into
+``build/isu/views``, and ``make signoff`` runs it first. The Liberty models at
+SS and FF are each written in a session of their own, from a copy of the
+functional SDC without ``set_driving_cell``, because the timing model would
+otherwise count the input drivers into every arc. The hand-off SDC is the
+functional SDC with those drivers. The views are the routed GDS with fill,
+the LEF abstract, the two Liberty models, the netlist without fill, tap and
+decap cells, the SPEF, the SDC, the scan chain description and the sensor
+views (LEF, Liberty at SS, TT and FF, Verilog model and the package it
+reads).
 
-.. list-table::
-   :header-rows: 1
+Note these properties of the views:
 
-   * - view
-     - contents
-   * - GDS
-     - the routed block with fill
-   * - LEF abstract
-     - outline, pins, obstructions on M1 to M7, supply pins on M9
-   * - Liberty
-     - timing model of the block, one for each sign-off corner (SS at 0.63 V
-       and 100 C, and FF)
-   * - netlist
-     - final Verilog netlist, scan included
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints of the functional mode; ``constraints/shift.sdc`` gives
-       the shift mode
-   * - scan chain description
-     - each chain's ports, length and flop order
-   * - sensor views
-     - LEF, Liberty (SS, TT and FF) and Verilog model of ``thermal_sensor``
+- The AXI4-Lite ports have no timing arcs in the Liberty models. Their budgets
+  are set on ``clk_reg``, which is generated inside the block, and
+  ``write_timing_model`` does not model it. The chip must time the AXI4-Lite
+  interface flat, with the hand-off SDC and the block's netlist and SPEF.
+- ``scan_in[0]`` has no arc either, because the first flop of chain 0 is an
+  AXI4-Lite address flop on ``clk_reg``.
+- ``scan_en`` and ``test_mode`` have no arcs, since the functional SDC holds
+  both at 0.
+- Output bits that are always zero (reserved bits of ``ntf_data``, unused
+  opcode, TxnID, DBID, DataID and resp bits of the flits) and input bits that
+  are never read (TgtID, SrcID and resp of RSP in and DAT in, the low DataID bit
+  and BE of CompData) have no arcs. The interface specification gives these
+  fields under Messages and notifications and under CHI flits.
+- ``rst_n`` has a setup arc to ``clk`` but no hold arc, and the SDC bounds it
+  by a maximum delay, not an input delay.
+- The Liberty models list ``VDD`` and ``VSS`` as plain pins, without pg_pin
+  groups.
+- The LEF obstructs M1 to M9 and the threshold voltage layers over the whole
+  outline, and the supply pins are on M9.
 
 The SRAM views of the kit are typical-only, so their timing carries a 10%
-derate, and every timing figure of the hand-off that rests on them is an
-estimate.
+derate in the SDC. Every timing figure of the hand-off that runs through an
+SRAM arc is an estimate, and so are the power and the static drop, which rest
+on the SRAMs' Liberty power. The block's margins are thin (setup
++7.0 ps at SS, hold +7.8 ps at FF in r23), so the chip should time
+the block flat before relying on its Liberty models.
+
+.. include:: handoff_views.rst
