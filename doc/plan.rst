@@ -817,6 +817,25 @@ The main sizes follow from the macros:
   halo and a routing blockage on M1 to M4 over sensor and halo.
 - No vertical channel between macros is narrower than 15 um, because row
   segments under 14 um beside a macro get no taps.
+
+.. figure:: ../runs/r23_units.png
+   :width: 100%
+
+   Placement of the run of record r23 (``make units-picture``), cells
+   coloured by unit and macros named.
+
+The picture follows the data flow. Messages enter on the west edge into the
+ingress queue and the coalescing buffer, which fill the west region. Merges
+go to the banks, whose tag macros stand at the two ends of the north band
+and whose data macros form the pairs along the south edge. Most bank logic sits
+in the north band beside its tag macro. The coherence engine's fetch table
+and snoop logic sit in the north band under the CHI pins, and the stash
+engine spreads along the top of the data rows to the east region beside the
+registers and the sensor interface. The channels between the pairs do not
+hold only the slices' read-modify-write logic: write-back flops fill much of
+them, and the east two hold mostly the DAT out multiplexer, which feeds the
+DAT out pins of the north edge. A cell whose name does not show its unit takes the unit
+of the cells it drives, so single cells near a boundary can be off.
 - Signals route on M1 to M7. M8 and M9 carry power only.
 
 Clock tree and closure
