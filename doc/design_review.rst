@@ -19,7 +19,8 @@ runs that need a routed block were made on the run of record, r23 (``make
 signoff`` from a fresh clone of commit ``a9c0a5d``), and pass: ``signoff`` ir
 (0.91% on VDD and 1.46% on VSS), the check of the drop at the sensor's supply
 pins (0.37% and 0.33%), and the scan shift simulation through all 16 chains.
-The placement and hold repair figures are in runs/r08, r15 and r23.
+The placement and hold repair figures are in the run records r08, r15 and
+r23.
 
 Findings
 ========
@@ -73,8 +74,9 @@ Findings
        line that has been given up.
      - high
      - A snoop register per bank holds the line from cycle 1, and the
-       coalescing buffer sends nothing for that line meanwhile. The plan cancels a T of the bank and a C of the
-       same line in cycle 1, returning their entries to ready, lets a merge
+       coalescing buffer sends nothing for that line meanwhile. The plan
+       cancels a T of the bank and a C of the same line in cycle 1,
+       returning their entries to ready, lets a merge
        already in R write in cycle 2 before the snoop reads, and slips a W
        booked for cycle 3 to cycle 4 from the holding register.
      - ``make model`` (pipeline model), ``+test=snoop`` at full merge rate
@@ -114,9 +116,9 @@ Findings
        the same cycle, starts T in cycle 2, hits the tag before it is
        invalidated and writes the line after it was given up.
      - high
-     - Snoop register and the hold on the line, as O4. The plan keeps the valid bits in
-       flops, clears the hit way's bit in cycle 3, and cancels a C of the line
-       in cycle 1.
+     - Snoop register and the hold on the line, as O4. The plan keeps the
+       valid bits in flops, clears the hit way's bit in cycle 3, and cancels
+       a C of the line in cycle 1.
      - ``make model`` (pipeline model), ``+test=ordering`` (a message to the
        snooped line in each cycle around the snoop)
    * - L4
@@ -244,7 +246,7 @@ the plan in the same way.
        about 32 fetch table and 32 stash buffer entries.
      - ``+test=workload`` at the stated round trips (500 a kilocycle), and
        its window with 60-cycle round trips, ``stashes_long_trip_per_kcycle``
-       95 on commit ``4dffdc0``, limited by the six stash entries
+       95 in r23, limited by the six stash entries
    * - P4
      - A line is evicted while merges for it are in flight. A message for the
        victim arrives while its WriteBackFull is outstanding, or a merge to
@@ -290,7 +292,7 @@ the plan in the same way.
        ``case_snoop_and_stash``)
 
 P4 and P5 were run on the frozen RTL with ``signoff run --only bench``. All
-nine runs pass, and ``+test=model_cases`` now simulates 35 us in under a
+nine runs pass, and ``+test=model_cases`` simulates 35 us in under a
 second. Each new case was also seen to fail on a copy of the RTL with one
 deliberate fault, which is not kept in the repository:
 

@@ -150,9 +150,9 @@ from the ``clk`` pin to the registers (ps).
 
 The registers on port paths are held within 62.5 ps of their mean arrival at
 every corner. In r23 the block measured 52.4 ps at SS, 42.5 ps at TT and
-37.6 ps at FF. The chip's own skew at the block's ``clk`` pin adds
-to this. The budgets assume a BUFx2_ASAP7_75t_R driving each input and 10 fF
-on each output.
+37.6 ps at FF. The chip's own skew at the block's ``clk`` pin adds to this.
+The budgets assume a BUFx2_ASAP7_75t_R driving each input and 10 fF on each
+output.
 
 Home rules
 ==========
@@ -185,8 +185,9 @@ Home round trips
 ================
 
 The stash rate depends on how fast the home answers. We measured it in the
-testbench of the sign-off run r23 at two settings of its home, with round trips counted in ``clk``
-cycles at the ISU's ports from the cycle in which the request flit is valid.
+testbench of the sign-off run r23 at two settings of its home, with round
+trips counted in ``clk`` cycles at the ISU's ports from the cycle in which
+the request flit is valid.
 The short round trips are the testbench's settings for the stated rate, not
 the figures of a mesh that exists. With round trips of 60 cycles the rate is
 limited by the six stash buffer entries, each held for about a round trip
@@ -391,9 +392,10 @@ Note these properties of the views:
 
 The SRAM views of the kit are typical-only, so their timing carries a 10%
 derate in the SDC. Every timing figure of the hand-off that runs through an
-SRAM arc is an estimate, and so are the power and the static drop, which rest
-on the SRAMs' Liberty power. The block's margins are thin (setup
-+7.0 ps at SS, hold +7.8 ps at FF in r23), so the chip should time
-the block flat before relying on its Liberty models.
+SRAM arc is an estimate, and so is the power, which rests on the SRAMs'
+Liberty power. The static drop adds the locked macro power to that Liberty
+power, so it is an overestimate (see Power). The block's margins are thin
+(setup +7.0 ps at SS, hold +7.8 ps at FF in r23), so the chip should time the
+block flat before relying on its Liberty models.
 
 .. include:: handoff_views.rst

@@ -10,9 +10,10 @@ notification is due, stashes the line into the target core's cache over the
 mesh and sends that core a notification. The chip carries four copies, one per
 I/O quadrant, and nothing in the block depends on which copy it is.
 
-The block is one flat ASAP7 design, ``isu``, at 800 MHz (1250 ps). It holds
-about 50,000 standard cells, 18 SRAM macros and a black-box thermal sensor
-from the power-management team.
+The block is one flat ASAP7 design, ``isu``, at 800 MHz (1250 ps). It was
+planned at about 50,000 standard cells (55,277 after synthesis in r23), and
+it holds 18 SRAM macros and a black-box thermal sensor from the
+power-management team.
 
 This document is the specification. Ports, flit formats, registers and the
 outcome of every collision are tabulated in the interface specification, the
@@ -151,12 +152,13 @@ bank), and the macro's valid field is only written as one at fill. An
 invalidate then clears a flop at once and never needs a read-modify-write of
 the tag word. The tag word is written only by a fill, and only one fill may be
 in a bank's pipeline for a given set, so the word that the fill read at T is
-still current at its W. The pseudo-LRU tree (3 bits a set) is in flops too. Bit 0 names the half
-that holds the next victim (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1
-the victim within ways 0 and 1, and bit 2 the victim within ways 2 and 3. The
-W of every merge and install points the bits on its way's path away from that
-way. An install takes the lowest invalid way, and only when all four are
-valid the way that the tree names. The tree is not reset.
+still current at its W. The pseudo-LRU tree (3 bits a set) is in flops too.
+Bit 0 names the half that holds the next victim (0 for ways 0 and 1, 1 for
+ways 2 and 3), bit 1 the victim within ways 0 and 1, and bit 2 the victim
+within ways 2 and 3. The W of every merge and install points the bits on its
+way's path away from that way. An install takes the lowest invalid way, and
+only when all four are valid the way that the tree names. The tree is not
+reset.
 
 The fakeram views are typical-only. Their timing carries a 10% derate and
 every figure that rests on them is an estimate.
@@ -257,15 +259,14 @@ ON and SN are in the upper beat, so the fill buffer knows the line's kind
 once both beats are in:
 
 - Both clear: a stash fill. In one cycle the line, with the entry's mask ORed
-  into PIR and ON set, moves into a stash buffer entry together with its
-  core and NV, the coalescing entry retires (keeping only bits that arrive in
-  that cycle), and CompAck is queued. This is
-  the W that owes a stash. A stash fill waits for a free stash buffer entry.
-  When no complete line is waiting, the move happens in the cycle in which
-  the last beat is still in the DAT-in register, taking that beat from the
-  register, and the line's credits are granted again in the same cycle. The
-  DAT-in credit loop is then six cycles for three lines, which keeps DAT in
-  busy in every cycle of a stash stream.
+  into PIR and ON set, moves into a stash buffer entry together with its core
+  and NV, the coalescing entry retires (keeping only bits that arrive in that
+  cycle), and CompAck is queued. This is the W that owes a stash. A stash fill
+  waits for a free stash buffer entry. When no complete line is waiting, the
+  move happens in the cycle in which the last beat is still in the DAT-in
+  register, taking that beat from the register, and the line's credits are
+  granted again in the same cycle. The DAT-in credit loop is then six cycles
+  for three lines, which keeps DAT in busy in every cycle of a stash stream.
 - Otherwise: an install fill through the bank pipeline as above. It waits for
   a free write-back buffer entry, since its victim may be valid.
 
@@ -688,11 +689,12 @@ pattern generation and read by the shift simulation.
   clock-gate subtree follow each other: the subtrees are taken in order of
   their centres from south to north, the flops of each from the nearest to
   the last one taken, and the whole sequence is cut into 16 chains. A shift
-  step then crosses from one gated subtree to another only 63 times in all.
-  Ordered by location alone, nearly every step crossed subtrees whose
-  arrivals differ by up to 220 ps, and the tree stage found 4,800 hold misses
-  at the scan inputs (runs/r08). The order costs wire: 52 mm between flops
-  against 27 mm.
+  step then crosses from one gated subtree to another only 63 times in all
+  (r08, on an earlier placement). The order is kept because the subtrees'
+  arrivals differ by up to 220 ps, and a chain ordered by location alone
+  crosses them at nearly every step (4,800 hold misses at the scan inputs
+  after the tree in r08). It costs wire: 52 mm between flops against 27 mm
+  (r08).
 - SDFH has only a QN output, so every stage inverts. A bit shifted in reaches
   the flop at position p inverted when p is odd, and reaches ``scan_out``
   inverted when the chain length is odd. The description gives this parity
@@ -766,17 +768,16 @@ Floorplan
     south: reset, test          (covered by data macros)           AXI, ntf, reg_clken
 
 The core area is (standard-cell area + macro area) / 0.54 at an aspect ratio
-of 2:1. With the planned 7,200 um2 of cells and 14,350 um2 of macros this
-gave about 283 x 141.5 um. The outline was derived once from the frozen
-netlist, after the scan flops have replaced the plain ones: 9,025 um2 of
-cells and 14,468 um2 of macros and sensor need 43,506 um2 at 54%. At 2:1 that
-is a core height of 147.5 um, rounded up to 149.04 um, and a width of
-291.9 um, rounded up to 293.76 um, since each edge is a whole number of
-2.16 um steps that hold rows, sites and the M1, M4 and M5 pitches. The die
-adds one step on each side: 298.08 x 153.36 um (45,713 um2). The outline is
-frozen with the RTL, so the floorplan script takes these sizes as numbers and
-reports the utilization that results (53.7%), which ``make check-floorplan``
-holds to the 54% start within two points.
+of 2:1, taken from the frozen netlist after the scan flops have replaced the
+plain ones. Its 9,025 um2 of cells and 14,468 um2 of macros and sensor need
+43,506 um2 at 54%. At 2:1 that is a core height of 147.5 um, rounded up to
+149.04 um, and at that height a width of 291.9 um, rounded up to 293.76 um,
+since each edge is a whole number of 2.16 um steps that hold rows, sites and
+the M1, M4 and M5 pitches. The die adds one step on each side, which gives
+298.08 x 153.36 um (45,713.5 um2). The outline is frozen with the RTL, so the
+floorplan script takes these sizes as numbers and reports the utilization
+that results (53.7% in r23), which ``make check-floorplan`` holds to the 54%
+start within two points.
 
 The main sizes follow from the macros:
 
@@ -789,34 +790,32 @@ The main sizes follow from the macros:
   18.14 um of rows remain between the data rows and the tags.
 - The tag macros stand at the two ends of the banks, which leaves 127 um of
   ordinary rows between them in the north band.
-
 - Each pair holds one slice of the line in both banks: bank 0's macro MY on
   the west, bank 1's R0 on the east, pins facing a 15 um channel that holds
   both banks' read-modify-write logic of that slice, the snoop multiplexer's
   slice and the macro hold buffers. Pair ``p`` holds slices ``2p`` (lower
   row) and ``2p + 1`` (upper row). Each channel runs the height of the data
   rows (2 x 42 um). Macros sit flush with the south edge.
-- The plan first gave each bank a half of the row, bank 0 in the west and
-  bank 1 in the east. Every bit of both banks' read lines, victim lines and
-  the fill line then crossed the macro band, where only M6 runs
-  horizontally: the repaired tree's global route ended with 78,408 of
-  overflow over the middle macro columns (runs/r10). With slices paired
-  across the banks the same placement probe fell from 13,599 to 1,923
-  (runs/r11).
+- The slices are paired across the banks so that the read lines, victim
+  lines and fill line of a slice stay in their pair's channel. Only M6 runs
+  horizontally over the macro band. With a half of the row for each bank,
+  every bit of them crossed it, and the repaired tree's global route ended
+  with 78,408 of overflow (r10). Pairing the slices took the same placement
+  probe from 13,599 to 1,923 (r11).
 - The tag macros sit flush with the north edge, tag 0 (MY) over the west
   end of the banks and tag 1 (R0) over the east end, pins facing the middle
-  of the north band, where the SNP and RSP-out pins enter. The plan first
-  stood them 30 um apart around the middle, with the snoop channel between
-  them. Both banks' tag pipelines were then placed next to the coalescing
-  buffer, west of tag 0, so that the tag words and the requester flits
-  crossed tag 0, where only M6 runs east and west, and the placed block's
-  global-route probe overflowed by 1,989, chiefly there. With the tags at the
-  ends the same probe gave 4 (runs/r15).
+  of the north band, where the SNP and RSP-out pins enter. At the ends they
+  keep the tag words and the requester flits from crossing a tag macro, over
+  which only M6 runs east and west. With the tags 30 um apart around the
+  middle, the placed block's global-route probe overflowed by 1,989, and with
+  the tags at the ends by 4 (r15).
 - The sensor's east side is 30 um from the die's east edge, its centre one
   third of the die height up from the south edge. It has a 3 um cell-free
   halo and a routing blockage on M1 to M4 over sensor and halo.
 - No vertical channel between macros is narrower than 15 um, because row
   segments under 14 um beside a macro get no taps.
+- Signals route on M2 to M7, and M1 serves pin access only. M8 and M9 carry
+  power only.
 
 .. figure:: ../runs/r23_units.png
    :width: 100%
@@ -834,9 +833,9 @@ engine spreads along the top of the data rows to the east region beside the
 registers and the sensor interface. The channels between the pairs do not
 hold only the slices' read-modify-write logic: write-back flops fill much of
 them, and the east two hold mostly the DAT out multiplexer, which feeds the
-DAT out pins of the north edge. A cell whose name does not show its unit takes the unit
-of the cells it drives, so single cells near a boundary can be off.
-- Signals route on M1 to M7. M8 and M9 carry power only.
+DAT out pins of the north edge. A cell whose name does not show its unit
+takes the unit of the cells it drives, so single cells near a boundary can be
+off.
 
 Clock tree and closure
 ======================
@@ -875,7 +874,7 @@ The flow's stages, each a Tcl file in ``flow/`` and a database in
        a session with one corner, on placement parasitics
    * - ``4_1_groute``
      - SS
-     - global route on M2 to M7, repair of slew (20% under the limit) and
+     - global route on M2 to M7, repair of slew (35% under the limit) and
        load, then setup with a 20 ps margin on the global routes, antenna
        diodes
    * - ``4_2_hold``
@@ -912,8 +911,10 @@ The flow's stages, each a Tcl file in ``flow/`` and a database in
        flavours of a cell have the same outline, pins and obstructions, so
        no wire changes
 
-Every stage runs at 12 threads, and the count is part of each stage's
-settings, because placement and routing repeat exactly only at a fixed count.
+Every stage and the sign-off run use 12 threads, and the count is part of
+each stage's settings, so a stage built at another count is built again. On
+this block the count did not change the result: r23 at 12 threads rebuilt
+exactly the block that r22 had made at 8 and 14.
 
 Hold is repaired in sessions that load FF alone. With SS and FF loaded
 together the timer gave ``clk_reg`` the SS delays of the tree above its gate
@@ -927,18 +928,18 @@ the late delays of the delay cells (HB*) by 2.3, since they slow down more
 than ordinary cells from FF to SS (2.17 on a light load), and then moves each
 new hold buffer onto the centre of its loads and repairs once more, because
 the resizer leaves a new buffer at its driver, where the weak delay cell
-drives the wire. In r18, without these, 44 endpoints missed setup at SS by
-up to 72.9 ps behind hold buffers; in r19, 40 endpoints missed by up to
-36.3 ps, the worst behind one hold buffer on a net shared by many endpoints.
+drives the wire. Without these, 44 endpoints missed setup at SS by up to
+72.9 ps behind hold buffers (r18).
 
-Why hold is repaired a second time on the global routes: in r16, hold read
-+15.0 ps at FF after the tree on placement parasitics and -45.6 ps at sign-off
-(414 endpoints). The capture clock of the worst path (``u_stash.data[930]``)
+Hold is repaired a second time on the global routes, because they show most
+of the clock delay that extraction adds. In r16, hold read +15.0 ps at FF
+after the tree on placement parasitics and -45.6 ps at sign-off (414
+endpoints). The capture clock of the worst path (``u_stash.data[930]``)
 arrived 308 ps after the clock port on placement parasitics, 357 ps on the
 global routes and 372 ps once extracted, and hold on the global routes read
--39.7 ps: the global routes show most of the loss. The large gated subtrees
-(557 registers each behind one gate) gained 30 to 87 ps from placement
-parasitics to extraction, and the ungated subtree 14 ps.
+-39.7 ps. The large gated subtrees (557 registers each behind one gate)
+gained 30 to 87 ps from placement parasitics to extraction, and the ungated
+subtree 14 ps.
 
 The release of ``rst_n`` is timed in the flow as in shift: its minimum
 arrival is 0 from the mean clock arrival, and its hold exception of the
@@ -965,10 +966,16 @@ those pins. Other CHI channels leave 690 ps, ingress 750 ps, notification
 625 ps, power-controller outputs 750 ps and AXI4-Lite 1500 ps of its 2.5 ns.
 
 Static IR drop is at most 3% per rail across the block and 2% at the sensor's
-supply pins. The analysis uses 3 mW for each fakeram_256x64, 4 mW for each
-fakeram7_64x256 and 0.3 mW for the sensor. The data macros alone put 48 mW on
-the two banks' footprint of about 2 x 97 x 84 um (16,300 um2, 2.9 W/mm2), so
-M8 and M9 are widest over the banks and the
+supply pins. The specification gives 3 mW for each fakeram_256x64, 4 mW for
+each fakeram7_64x256 and 0.3 mW for the sensor. At these figures the data
+macros alone put 48 mW on the two banks' footprint of about 2 x 97 x 84 um
+(16,300 um2, 2.9 W/mm2), so M8 and M9 are widest over the banks and the
 sensor gets its own straps and the nearest pad. The block is fed from the
 chip's bumps, modelled as VDD and VSS pads of 16 um on a 50 um pitch per rail,
 staggered, each a set of source points on the M9 straps under it.
+
+The ir check of sign-off adds the locked macro power (the same 3, 4 and
+0.3 mW) to each instance's own Liberty power. In r23 a data macro then draws
+5.29 mW, a tag macro 6.37 mW and the sensor 0.60 mW, 98.0 mW in the macros
+against 56.3 mW at the specification's figures, so the drop that it reports
+is an overestimate.

@@ -72,7 +72,7 @@ beat 4 cycles after the request and WriteBackFull with CompDBIDResp 3 cycles
 after it, and returns each link credit in the next cycle. These are the round
 trips that the rate targets assume.
 
-.. list-table:: Figures of commit ``3482779`` (the CI run, ``signoff run --only lock,design,bench,mutants``)
+.. list-table:: Figures of r23 (``make signoff``)
    :header-rows: 1
 
    * - figure
@@ -97,9 +97,9 @@ trips that the rate targets assume.
      - 95
      - none
 
-The nine runs take about 2 s of simulation together. Line and branch
-coverage is above 90%, and the mutant runs catch 30 of 30 mutants over all
-modules and 20 of 20 in control logic.
+The nine runs take about 2 s of simulation together. In r23 line coverage
+was 99.9% and branch coverage 99.4% against a bar of 90%, and the mutant runs
+caught 30 of 30 mutants over all modules and 20 of 20 in control logic.
 
 Other checks
 ============
@@ -119,16 +119,22 @@ Other checks
 - ``make scan-sim`` shifts zeros and then random bits through all 16 chains
   of a stitched netlist in Icarus, with the kit's cell models read from the
   platform at run time, and checks every ``scan_out`` bit and every flop's QN
-  against the chain description. It takes about four minutes; it passed on
-  the netlists of the placements of runs r08 and of the subtree-ordered
-  stitch.
+  against the chain description. It takes about four minutes, and it passes
+  on the final netlist of r23.
 - ``make check-sensor-drop`` reads the sign-off run's ir results and holds
   the drop at the sensor's supply pins to 2%.
+- ``make check-scan-ports`` times the final block with the shift constraints
+  and both ``scan_en`` and ``test_mode`` free, SS and FF each in a session of
+  its own, and requires every endpoint that they reach to be timed from them
+  and met. In r23 they reached 13,216 and 1,010 endpoints.
 
 Each of the project's own checks has a ``-fails`` target that runs it on a
 damaged copy and requires the failure: a moved sensor and a chain cut open
 (floorplan), 30% of cells swapped to SLVT, two neighbouring flops swapped in
 the chain description (scan-sim), a generated ir result with 2.5% at the
-sensor, and an AXI write response valid without reset (xcheck). CI runs the
-chain, sensor drop and four-state cases. Not run yet: the four-state run on
-the netlist, and the scan and sensor drop checks on a routed block.
+sensor, an AXI write response valid without reset (xcheck), ``scan_en``
+arriving 9.9 ns into the shift period (scan ports) and a Liberty view cut
+short (hand-off tables). CI runs the chain, sensor drop and four-state cases.
+The scan shift simulation, the sensor drop check and the scan port check pass
+on the routed block of r23. The four-state run has not been made on the
+netlist.

@@ -29,11 +29,11 @@ floorplan section (runs/r23_units.png).
 ## RTL freeze
 
 The RTL is frozen at commit `6c86bbc`: the files in `rtl/` are those of
-commit `dece32a`, unchanged since. No RTL change was made; the runs were
+commit `dece32a`, unchanged since. No RTL change was made. The runs were
 answered by floorplan, placement, clock tree, repair, scan and ECO measures
-(runs/r06 to r23), and setup is met without one, the SNP input paths of
-runs/r12 included (r23). A later RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit.
+(r06 to r23), and setup is met without one, the SNP input paths of r12
+included (r23). A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -43,25 +43,25 @@ run.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core period, setup at SS | 1250 ps, no negative slack | func +7.0 ps WNS at SS, TNS 0 (sign-off, extracted), +132.4 ps at TT, +180.0 ps at FF; shift +726.1 ps at SS | runs/r23 |
-| hold | no negative slack | func and shift +42.7 / +22.4 / +7.8 ps at SS / TT / FF; shift removal +136.1 / +96.8 / +74.8 ps | runs/r23 |
-| global route | no overflow | 0 after 5 iterations | runs/r23 |
-| detailed route | no violations | 0 after 8 passes (29,654 after the first), and 0 after the hold ECO's 4 passes; sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | runs/r23 |
-| messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a`, runs/r23 |
+| core period, setup at SS | 1250 ps, no negative slack | func +7.0 ps WNS at SS, TNS 0 (sign-off, extracted), +132.4 ps at TT, +180.0 ps at FF; shift +726.1 ps at SS | r23 |
+| hold | no negative slack | func and shift +42.7 / +22.4 / +7.8 ps at SS / TT / FF; shift removal +136.1 / +96.8 / +74.8 ps | r23 |
+| global route | no overflow | 0 after 5 iterations | r23 |
+| detailed route | no violations | 0 after 8 passes (29,654 after the first), and 0 after the hold ECO's 4 passes; sign-off's rule check 0 markers, DRC deck 0 (96 of 480 windows), LVS clean, no wire missing from the GDS | r23 |
+| messages accepted | 1000 a kilocycle | 1000 | bench `+test=workload`, RTL of `dece32a`, r23 |
 | merges, traffic over both banks | 1000 a kilocycle | 1000 | same run |
 | stashes, DAT out carrying only stashes | 500 a kilocycle | 500 | same run |
-| snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, runs/r23 |
-| cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis, 66,102 placed | runs/r23 |
-| outline | die at most 45,714 um2 | die 298.08 x 153.36 um (45,713.5 um2), core 293.76 x 149.04 um | runs/r23 |
-| starting utilization | 54% | 53.7% | runs/r23, `check_floorplan.tcl` |
-| SLVT share | 28% of cells at most | 6.31% of 66,102 cells on the final database | runs/r23, `check_slvt.tcl` |
-| scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes; every path from `scan_en` and `test_mode` timed and met at the shift budget | runs/r23, `make scan-sim`, `make check-scan-ports` |
-| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS; an overestimate, since the locked macro power is added to each macro's own Liberty power (below) | runs/r23, `check_sensor_drop.py` |
-| RTL coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | runs/r23 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/r23 |
-| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 52.4 ps at SS, 42.5 ps at TT, 37.6 ps at FF; 53.0 ps at TT | runs/r23 |
-| slew | 320 ps | 0 pins over; worst 289 ps at SS | runs/r23 |
-| sign-off | SIGNOFF PASS | run of record: SIGNOFF PASS, 27 checks pass; release 1.0: `signoff run --release`, see runs/r23 | runs/r23, runs/signoff.csv |
+| snoop latency, uncontended, port to port | 5 cycles at most | 5 | bench `+test=snoop`, r23 |
+| cells | about 50,000 planned, 100,000 ceiling | 55,277 after synthesis, 66,102 placed | r23 |
+| outline | die at most 45,714 um2 | die 298.08 x 153.36 um (45,713.5 um2), core 293.76 x 149.04 um | r23 |
+| starting utilization | 54% | 53.7% | r23, `check_floorplan.tcl` |
+| SLVT share | 28% of cells at most | 6.31% of 66,102 cells on the final database | r23, `check_slvt.tcl` |
+| scan | 16 balanced chains | 16 chains of 822 or 823 flops; shift simulation passes; every path from `scan_en` and `test_mode` timed and met at the shift budget | r23, `make scan-sim`, `make check-scan-ports` |
+| static IR drop | 3% a rail, 2% at the sensor | 0.91% VDD, 1.46% VSS; at the sensor 0.37% VDD, 0.33% VSS; an overestimate, since the locked macro power is added to each macro's own Liberty power (below) | r23, `check_sensor_drop.py` |
+| RTL coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | r23 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r23 |
+| port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 52.4 ps at SS, 42.5 ps at TT, 37.6 ps at FF; 53.0 ps at TT | r23 |
+| slew | 320 ps | 0 pins over; worst 289 ps at SS | r23 |
+| sign-off | SIGNOFF PASS | run of record: SIGNOFF PASS, 27 checks pass; release 1.0: `signoff run --release`, see r23 | r23, runs/signoff.csv |
 
 The ir check adds the locked macro power (3 mW for each fakeram_256x64,
 4 mW for each fakeram7_64x256 and 0.3 mW for the sensor) to each instance's
@@ -79,11 +79,10 @@ chip that holds it should time it flat (see Open).
 
 Closed:
 
-- specification (doc/plan.rst), interface specification (doc/interface.rst),
-  design review table (doc/design_review.rst), integration notes
-  (doc/integration.rst);
+- the block plan (the specification), the interface specification, the
+  design review table and the integration notes, all in `doc/`;
 - two Murphi models (`make model`), whose five findings are rules of the plan;
-- RTL of all units at full size with `COALESCE_ENTRIES = 8` (runs/r01 gives
+- RTL of all units at full size with `COALESCE_ENTRIES = 8` (r01 gives
   why not fewer), frozen;
 - the self-checking testbench with its reference model, nine runs, and its
   coverage and mutant bars (coverage runs in CI);
@@ -92,34 +91,32 @@ Closed:
   scripts, the hand-off views target and the sign-off target;
 - timing repair after the tree in bounded time: setup at SS and hold at FF
   in sessions of their own, in turn, hold repair judging setup with late
-  data cell delays scaled to SS (runs/r09, r12, r13);
-- setup repair on the global routes, in a session with SS alone (runs/r13);
+  data cell delays scaled to SS (r09, r12, r13);
+- setup repair on the global routes, in a session with SS alone (r13);
 - floorplan with the tag macros at the two ends of the banks, which took the
   placed block's global-route overflow from 1,989 to 4 and the routed one to
-  0 (runs/r15, r16);
-- the shift constraints no longer bound rst_n to the alarm synchronizer's
-  first stage below the shift period (runs/r16);
+  0 (r15, r16);
+- the shift constraints leave the alarm synchronizer's first stage at the
+  shift period, so that rst_n, which reaches it in shift, is not bounded
+  below that period (r16);
 - rtl: the routed netlist is proved equal to the RTL in all 543 outputs and
   13,230 registers, since synthesis keeps the RTL's register names and
-  encodings (commit `33d6fe2`, runs/r17, r18);
+  encodings (commit `33d6fe2`, r17, r18);
 - routing, drc, lvs: the route stage writes its database before extraction,
   which drops the router's minimum-area patches; sign-off's rule check went
   from 36,259 markers to 0, the deck from 22,245 to 0, and the 20 wires
-  missing from the GDS to 0 (runs/r18);
+  missing from the GDS to 0 (r18);
 - hold repaired again at FF on the global routes, and the release of rst_n
   timed in the flow as in shift: hold at FF from -45.6 to -3.2 ps, removal
-  from -85.6 to +60.1 ps at its worst corner (runs/r18);
-- port buffers on the scan inputs (runs/r18).
-
+  from -85.6 to +60.1 ps at its worst corner (r18);
+- port buffers on the scan inputs (r18);
 - hold repair that keeps 20 ps of setup and moves new hold buffers onto
   their loads, and registers moved off the tree's branch nets: setup at SS
   from -72.9 to -36.3 ps, func hold met, port register skew met at every
-  corner, clock slew from 152.8 ps on 6 pins to 60.8 ps on 1 (runs/r19).
-
+  corner, clock slew from 152.8 ps on 6 pins to 60.8 ps on 1 (r19);
 - setup repaired again at SS on the global routes after the hold stage
-  there: setup at SS from -36.3 to -13.4 ps (runs/r20).
-
-- slack, clocks, electrical (runs/r21, r22): the scan enable tree built by
+  there: setup at SS from -36.3 to -13.4 ps (r20);
+- slack, clocks, electrical (r21, r22): the scan enable tree built by
   location (84 SE pins over the slew limit at SS to none); registers far
   from their leaf moved to a nearer leaf of their gate and the ungated
   subtree brought to the mean (port register skew 63.2 to 52.4 ps at SS,
@@ -129,9 +126,8 @@ Closed:
   margin on the global routes; and, on the routed block, the hold ECO
   (3 hold buffers, hold at FF from -17.9 to +5.0 ps) and the threshold
   voltage ECO (on r22 nothing was left for it; on r21 it took setup at SS
-  from -27.1 to +9.0 ps with 52 swaps).
-
-- reproducible sign-off (runs/r23): the outline is frozen as numbers in the
+  from -27.1 to +9.0 ps with 52 swaps);
+- reproducible sign-off (r23): the outline is frozen as numbers in the
   floorplan, every stage and the sign-off run use a pinned 12 threads that
   are part of each stage's settings, and a fresh clone's `make signoff` in
   one go ends SIGNOFF PASS on commit `a9c0a5d`, with r22's block rebuilt
@@ -147,7 +143,8 @@ Closed:
   +117.1 ps at FF;
 - review cases P4 (merges to a line being evicted) and P5 (a tag row written
   over newer tags of the other ways): four directed cases in
-  `+test=model_cases` pass on the frozen RTL (doc/design_review.rst).
+  `+test=model_cases` pass on the frozen RTL (design review, Later
+  findings).
 
 Open:
 
@@ -159,10 +156,15 @@ Open:
   budgets are set on `clk_reg`, a clock made inside the block, which the
   timing model does not hold; the register interface must be timed flat with
   the hand-off netlist, SPEF and SDC. The views also give `VDD` and `VSS` as
-  plain pins without `pg_pin` groups (doc/integration.rst);
+  plain pins without `pg_pin` groups (integration notes, Hand-off);
 - the placement does not keep the channels between the data macros to the
   banks' read-modify-write logic that the plan gives them: the east channels
   hold mostly DAT out multiplexer logic (runs/r23_units.png);
+- comments in the flow scripts and the flow constraints still quote the
+  runs in which a measure was found (r09 to r22) and a few figures of the
+  earlier floorplan with the tags in the middle. They were left as they stand
+  so that the flow of release 1.0 is byte for byte that of its run of
+  record, since every stage hashes its scripts;
 - the ECO rounds have been seen to stop after a second round on saved
   databases, not yet on a block that needed three;
 - the stash rate (in `signoff/pending`) holds only for the home round trips
@@ -184,7 +186,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command (about 10 minutes): unit benches, the four-state reset check and its failing case, the sensor drop check's failing case, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks of constraints, macros and supplies, `signoff run --early` on the placed database, the floorplan and scan chain check with a cut chain that must fail, and the SLVT share |
 | `make synth` | synthesis into `build/isu/synth.v` |
 | `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `vt`, `gds` | the physical stages, each redone only when its inputs' content changes; `place` stitches the scan chains and builds the scan enable tree by location; `cts` builds the tree, then repairs setup at SS and hold at FF twice in turn; `groute` routes globally and repairs slew and setup at SS on the global routes, then slew and hold at FF on them in a session of its own, then setup at SS on them once more; `route` writes its database before extraction, which drops the router's minimum-area patches; `final` fills and extracts; `eco` repairs the hold misses left after routing at FF alone, with the other cells locked, routes again only the changed nets and their neighbours', and extracts, in rounds until no endpoint is within 5 ps of hold, at most three; `vt` swaps the cells of the paths still within 5 ps of setup at SS to a faster flavour of the same outline, which changes no wire, undoes any swap on a path within 1 ps of hold at FF and extracts, in rounds while swaps are kept, at most three; `gds` writes the sign-off database and `build/isu/final.gds` |
-| `make views` | hand-off views in `build/isu/views`: GDS, LEF abstract, Liberty at SS and FF (one session each, from an SDC without port drivers), netlist without fill and taps, SPEF, SDC, scan chain description, and the sensor's LEF, Liberty and model; part of `make signoff` (doc/integration.rst, Hand-off) |
+| `make views` | hand-off views in `build/isu/views`: GDS, LEF abstract, Liberty at SS and FF (one session each, from an SDC without port drivers), netlist without fill and taps, SPEF, SDC, scan chain description, and the sensor's LEF, Liberty and model; part of `make signoff` (integration notes, Hand-off) |
 | `make signoff` | from a clean checkout, the whole flow to GDS and the views, then `signoff run` and every project check below; fails if any of them fails; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make views-summary` | tables read from the hand-off views into `doc/handoff_views.rst` (pins by side and layer, port arcs against the budgets, scan chains) |
 | `make units-picture` | placement picture of `final.odb` with the cells coloured by unit and the macros named |
