@@ -148,5 +148,21 @@ mode, the scan shift simulation and the four-state reset simulation.
 Not run here: the bench cases P4 and P5, which were added after this commit
 and change no file of the flow. They are in the release run below.
 
+Release 1.0
+-----------
+
+``signoff run signoff/isu.toml --release -j 12`` in the project checkout on
+commit ``28649fb``, on this run's build (the same ``build/isu``), ended::
+
+    PASS  record       21 of 21 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF PASS isu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its bench held the cases P4 and P5, and lock and record passed. From
+``a9c0a5d`` to the release tag ``v1.0`` no file of the flow, the constraints,
+the Makefile or the sign-off configuration changed. The commits in between
+changed documents, records, the testbench and the script that writes the
+hand-off tables.
+
 The pictures are ``runs/r23_routed.png`` (``scripts/gds_png.py``) and
 ``runs/r23_units.png`` (``make units-picture``).

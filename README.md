@@ -11,9 +11,10 @@ SRAM macros and a black-box thermal sensor.
 
 ![isu routed, streamed GDS of run r23, the run of record](runs/r23_routed.png)
 
-The block is **signed off**. The run of record, r23, is `make signoff` from a
-fresh clone of commit `a9c0a5d` with an empty `build/`, run in one go at the
-pinned 12 threads. It ends `SIGNOFF PASS isu: 27 passed` with every project
+The block is **signed off** as release 1.0 (tag `v1.0`), whose
+`signoff run --release` ends `SIGNOFF PASS isu: 29 passed`. Its run of
+record, r23, is `make signoff` from a fresh clone of commit `a9c0a5d` with
+an empty `build/`, run in one go at the pinned 12 threads. It ends `SIGNOFF PASS isu: 27 passed` with every project
 check passing. Func setup is +7.0 ps at SS and hold +7.8 ps at FF in both
 modes, no pin is over the slew limit, port register skew is 52.4 ps against
 62.5 and clock slew 53.0 ps against 60. Global routing has no overflow,
@@ -61,7 +62,7 @@ run.
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r23 |
 | port register skew, clock slew | 62.5 ps at every corner; 60 ps at TT | 52.4 ps at SS, 42.5 ps at TT, 37.6 ps at FF; 53.0 ps at TT | r23 |
 | slew | 320 ps | 0 pins over; worst 289 ps at SS | r23 |
-| sign-off | SIGNOFF PASS | run of record: SIGNOFF PASS, 27 checks pass; release 1.0: `signoff run --release`, see r23 | r23, runs/signoff.csv |
+| sign-off | SIGNOFF PASS | run of record: SIGNOFF PASS, 27 checks pass; release 1.0, `signoff run --release` on its build: SIGNOFF PASS, 29 checks pass, record and lock included | r23, runs/signoff.csv |
 
 The ir check adds the locked macro power (3 mW for each fakeram_256x64,
 4 mW for each fakeram7_64x256 and 0.3 mW for the sensor) to each instance's
