@@ -377,6 +377,7 @@ module isu
   logic [NODE_W-1:0]        node_id;
   logic [NODE_W-1:0]        home_nid;
   logic                     copy_f_room;
+  logic [1:0]               copy_settling;
   logic                     copy_req_valid;
   logic [INDEX_W-1:0]       copy_req_index;
   logic                     copy_req_stash;
@@ -484,6 +485,7 @@ module isu
     .bank_hit           (bank_hit),
     .bank_line          (bank_line),
     .copy_room          (copy_f_room),
+    .copy_settling      (copy_settling),
     .copy_req_valid     (copy_req_valid),
     .copy_req_index     (copy_req_index),
     .copy_req_stash     (copy_req_stash),
@@ -538,6 +540,7 @@ module isu
     .c_way              (copy_way[c_bank]),
     .c_fetch            (fetch_index),
     .c_room             (copy_c_room),
+    .c_pending          (copy_settling),
     .f_want             ((|fill_pending) && fill_stash),
     .f_alloc            ((|fill_write) && fill_stash),
     .f_addr             (fill_addr),

@@ -178,20 +178,22 @@ module isu_bank
   end
 
   // TAG LOOKUP
-  // Stage C and snoop cycle 2 share the compare, since a snoop cancels the
-  // operation that would reach C in its second cycle. Stage C sees a line in
-  // any present state; a snoop misses a line that is already leaving.
-  logic [SET_W-1:0]               lookup_set;
-  logic [TAG_W-1:0]               lookup_tag;
-  logic [WAYS*3-1:0]              set_state;
+  // Stage C and snoop cycle 2 never fall in one cycle, since a snoop cancels
+  // the operation that would reach C in its second cycle, and both read the
+  // tag row and state row of the cycle before. Each has its own compare, so
+  // that no path runs from the snoop's set into stage C's victim choice.
+  // Stage C sees a line in any present state; a snoop misses a line that is
+  // already leaving.
+  logic [WAYS*3-1:0]              set_state;      // stage C's view of the set
+  logic [WAYS*3-1:0]              snoop_state;    // snoop cycle 2's view of the set
   logic [WAYS-1:0][TAG_W-1:0]     way_tag;
   logic [WAYS-1:0]                lookup_ways;
   logic                           lookup_hit;
   logic [WAY_W-1:0]               lookup_way;
   logic [2:0]                     hit_state;
-
-  assign lookup_set = s2_valid ? s2_set : c_set;
-  assign lookup_tag = s2_valid ? s2_tag : c_tag;
+  logic [WAYS-1:0]                snoop_ways;
+  logic                           snoop_lookup_hit;
+  logic [WAY_W-1:0]               snoop_way;
 
   // STATE ROW
   // The way states of the set are read in the cycle of the tag read, T or
@@ -226,24 +228,24 @@ module isu_bank
     end
   end
 
+  // Stage C's compare
   always_comb begin
     lookup_way = '0;
     for (int w = 0; w < WAYS; w++) begin
       set_state[w*3 +: 3] = row_q[w];
-      if (event_take && event_take_slot == {lookup_set, WAY_W'(w)}) begin
+      if (event_take && event_take_slot == {c_set, WAY_W'(w)}) begin
         set_state[w*3 +: 3] = event_take_state;
-      end else if (event_fill && event_fill_slot == {lookup_set, WAY_W'(w)}) begin
+      end else if (event_fill && event_fill_slot == {c_set, WAY_W'(w)}) begin
         set_state[w*3 +: 3] = event_fill_state;
-      end else if (event_grant && event_grant_slot == {lookup_set, WAY_W'(w)}) begin
+      end else if (event_grant && event_grant_slot == {c_set, WAY_W'(w)}) begin
         set_state[w*3 +: 3] = WAY_COPYING;
-      end else if (event_snoop && event_snoop_slot == {lookup_set, WAY_W'(w)}) begin
+      end else if (event_snoop && event_snoop_slot == {c_set, WAY_W'(w)}) begin
         set_state[w*3 +: 3] = event_snoop_state;
-      end else if (event_done && event_done_slot == {lookup_set, WAY_W'(w)}) begin
+      end else if (event_done && event_done_slot == {c_set, WAY_W'(w)}) begin
         set_state[w*3 +: 3] = event_done_state;
       end
       way_tag[w] = tag_rdata[w*TAG_WORD_W+TW_TAG_LSB +: TAG_W];
-      lookup_ways[w] = set_state[w*3+2] && !(s2_valid && set_state[w*3 +: 3] == WAY_COPYING)
-                    && way_tag[w] == lookup_tag;
+      lookup_ways[w] = set_state[w*3+2] && way_tag[w] == c_tag;
       if (lookup_ways[w]) begin
         lookup_way = lookup_way | WAY_W'(w);
       end
@@ -252,6 +254,32 @@ module isu_bank
 
   assign lookup_hit = |lookup_ways;
   assign hit_state = set_state[lookup_way*3 +: 3];
+
+  // Snoop cycle 2's compare
+  always_comb begin
+    snoop_way = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      snoop_state[w*3 +: 3] = row_q[w];
+      if (event_take && event_take_slot == {s2_set, WAY_W'(w)}) begin
+        snoop_state[w*3 +: 3] = event_take_state;
+      end else if (event_fill && event_fill_slot == {s2_set, WAY_W'(w)}) begin
+        snoop_state[w*3 +: 3] = event_fill_state;
+      end else if (event_grant && event_grant_slot == {s2_set, WAY_W'(w)}) begin
+        snoop_state[w*3 +: 3] = WAY_COPYING;
+      end else if (event_snoop && event_snoop_slot == {s2_set, WAY_W'(w)}) begin
+        snoop_state[w*3 +: 3] = event_snoop_state;
+      end else if (event_done && event_done_slot == {s2_set, WAY_W'(w)}) begin
+        snoop_state[w*3 +: 3] = event_done_state;
+      end
+      snoop_ways[w] = snoop_state[w*3+2] && snoop_state[w*3 +: 3] != WAY_COPYING
+                   && tag_rdata[w*TAG_WORD_W+TW_TAG_LSB +: TAG_W] == s2_tag;
+      if (snoop_ways[w]) begin
+        snoop_way = snoop_way | WAY_W'(w);
+      end
+    end
+  end
+
+  assign snoop_lookup_hit = |snoop_ways;
 
   // STAGE C, HIT
   // Every fill that carries vectors and finds ON and SN clear sets ON and
@@ -427,7 +455,7 @@ module isu_bank
       s3_valid <= 1'b0;
     end else begin
       s2_valid <= snoop_start;
-      s3_valid <= s2_valid && lookup_hit;
+      s3_valid <= s2_valid && snoop_lookup_hit;
     end
   end
 
@@ -441,11 +469,11 @@ module isu_bank
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_set <= s2_set;
-      s3_way <= lookup_way;
+      s3_way <= snoop_way;
     end
   end
 
-  assign snoop_hit = s2_valid && lookup_hit;
+  assign snoop_hit = s2_valid && snoop_lookup_hit;
   assign line_out = data_rdata;
 
   // DATA PORT

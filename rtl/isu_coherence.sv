@@ -87,6 +87,7 @@ module isu_coherence
 
   // STASH ENGINE
   input  logic                          copy_room,
+  input  logic [1:0]                    copy_settling,
   input  logic                          copy_req_valid,
   input  logic [INDEX_W-1:0]            copy_req_index,
   input  logic                          copy_req_stash,
@@ -353,6 +354,7 @@ module isu_coherence
     .fill_busy         (fill_room ? fill_pending : 2'b00),
     .credits_ready     (credits_ready),
     .copy_in_progress  (copy_dat_second),
+    .copy_settling     (copy_settling),
     .start             (snoop_start),
     .ready             (snoop_ready),
     .fill_hit          (fill_hit),

@@ -194,10 +194,17 @@ module isu_coherence_fetch
   assign room = free_count_q > (INDEX_W+1)'(pending);
 
   // PARKING
-  // An entry takes parked vectors until its fill write starts. The closing
-  // entry is matched no more in that cycle, so a message arriving then takes
-  // a coalescing entry and hits once the line is written.
-  logic [FETCHES-1:0] closing;
+  // An entry takes parked vectors until the fill writer picks its line, a
+  // cycle or more ahead of the line's row read. A message for the line of a
+  // picked entry takes a coalescing entry that waits for the fill, as for a
+  // request still in the registers, so that parking depends only on
+  // registers and not on whether the row read happens in this cycle. The
+  // parked vectors are read at the row read, which always falls in a cycle
+  // in which the line is picked.
+  logic [FETCHES-1:0] closing;        // row read of the entry's line now
+  logic [FETCHES-1:0] picked;         // the entry's line is in the fill writer's pick register
+  logic [FETCHES-1:0] open_hit;
+  logic               closed_hit;
   logic [FETCHES-1:0] park_hit;
   logic [1:0]         match_count;
   logic [1:0][VECTOR_W-1:0] match_vectors;
@@ -207,8 +214,8 @@ module isu_coherence_fetch
     match_count = '0;
     match_vectors = '0;
     for (int e = 0; e < FETCHES; e++) begin
-      park_hit[e] = (fetch_state[e] == REQUEST || fetch_state[e] == SENT) && !closing[e]
-                 && fetch_addr[e] == park_addr;
+      open_hit[e] = (fetch_state[e] == REQUEST || fetch_state[e] == SENT) && fetch_addr[e] == park_addr;
+      park_hit[e] = open_hit[e] && !picked[e];
       if (park_hit[e]) begin
         match_count = match_count | fetch_count[e];
         match_vectors = match_vectors | {fetch_second[e], fetch_first[e]};
@@ -223,8 +230,9 @@ module isu_coherence_fetch
   logic pending_hit;
 
   assign pending_hit = pending && pending_addr == park_addr;
-  assign park_match = (|park_hit) || pending_hit;
-  assign park_room = !pending_hit && (match_count < 2'd2 || match_repeat);
+  assign closed_hit = |(open_hit & picked);
+  assign park_match = (|open_hit) || pending_hit;
+  assign park_room = !pending_hit && !closed_hit && (match_count < 2'd2 || match_repeat);
 
   // READUNIQUE REQUESTS, LOWEST INDEX FIRST
   logic [FETCHES-1:0] request_waiting;
@@ -359,6 +367,15 @@ module isu_coherence_fetch
     closing = '0;
     if (reading) begin
       closing[pick_fetch] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    picked = '0;
+    for (int l = 0; l < FILL_LINES; l++) begin
+      if (read_pick[l]) begin
+        picked[line_fetch[l]] = 1'b1;
+      end
     end
   end
 
@@ -652,6 +669,10 @@ module isu_coherence_fetch
     (fill_write & ~fill_pending) == '0);
 
   a_one_fetch_a_line: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !pending || !(|park_hit) || park_addr != pending_addr);
+    !pending || !(|open_hit) || park_addr != pending_addr);
+
+  // The row read takes the parked vectors, so nothing parks in its cycle.
+  a_no_park_at_row_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (closing & ~picked) == '0);
 
 endmodule

@@ -19,6 +19,7 @@ module isu_coherence_snoop
   input  logic [1:0]                fill_busy,
   input  logic                      credits_ready,
   input  logic                      copy_in_progress,
+  input  logic [1:0]                copy_settling,  // a victim's copy-back entry of the bank is written this cycle
   output logic [1:0]                start,
   output logic [1:0]                ready,          // a snoop of the bank may start this cycle
 
@@ -140,7 +141,12 @@ module isu_coherence_snoop
   logic       finish;
   logic       notification_owed;
 
-  assign go = head_valid && !active && !fill_busy[head_bank] && credits_ready && !copy_in_progress;
+  // A snoop does not start while a victim of its bank waits in the copy-back
+  // table's allocation registers: stage C chose the victim before the snoop
+  // reached the snoop register, and the start cycle's copy-back lookup would
+  // not find its entry yet. A bank takes a victim at most every other cycle.
+  assign go = head_valid && !active && !fill_busy[head_bank] && !copy_settling[head_bank] && credits_ready
+           && !copy_in_progress;
   assign ready[0] = head_valid && !active && !head_bank;
   assign ready[1] = head_valid && !active && head_bank;
   assign start[0] = go && !head_bank;

@@ -12,6 +12,7 @@ module isu_stash
   input  logic [1:0]                    c_way,
   input  logic [INDEX_W-1:0]            c_fetch,
   output logic                          c_room,
+  output logic [1:0]                    c_pending,      // the bank whose victim is in the allocation registers
 
   // ALLOCATION AT A FILL WRITE
   input  logic                          f_want,         // the fill writer holds a fill that owes a stash
@@ -157,6 +158,11 @@ module isu_stash
     end
   end
 
+  // A snoop's copy-back lookup would miss the entry in these registers, so
+  // no snoop of that bank starts in this cycle.
+  assign c_pending[0] = pending && !pending_addr[0];
+  assign c_pending[1] = pending && pending_addr[0];
+
   logic [INDEX_W:0] free_count;
   logic [INDEX_W:0] free_count_q;
 
@@ -184,37 +190,44 @@ module isu_stash
 
   // WRITEBACKFULL REQUESTS, LOWEST INDEX FIRST
   // The next request waits in a register beside REQ and is loaded from the
-  // table when the last one leaves.
+  // table when the last one leaves. The register holds only the entry; its
+  // address, kind and core are read out of the table a cycle after the pick,
+  // since they stay unchanged while the request waits.
   logic [COPIES-1:0]  req_pick;
-  logic [COPIES-1:0]  req_onehot;
+  logic [COPIES-1:0]  req_sel;
   logic [INDEX_W-1:0] req_next;
   logic               req_load;
 
-  always_comb begin
-    req_onehot = '0;
-    if (req_valid) begin
-      req_onehot[req_index] = 1'b1;
-    end
-  end
-
-  assign req_pick = lowest(valid & req_pending & ~req_onehot);
+  assign req_pick = lowest(valid & req_pending & ~req_sel);
   assign req_next = encode(req_pick);
   assign req_load = !req_valid || req_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
+      req_sel <= '0;
     end else if (req_load) begin
       req_valid <= |req_pick;
+      req_sel <= req_pick;
     end
   end
 
   always_ff @(posedge clk) begin
     if (req_load) begin
       req_index <= req_next;
-      req_stash <= stash[req_next];
-      req_addr <= addr[req_next];
-      req_core <= core[req_next];
+    end
+  end
+
+  always_comb begin
+    req_stash = 1'b0;
+    req_addr = '0;
+    req_core = '0;
+    for (int e = 0; e < COPIES; e++) begin
+      if (req_sel[e]) begin
+        req_stash = req_stash | stash[e];
+        req_addr = req_addr | addr[e];
+        req_core = req_core | core[e];
+      end
     end
   end
 

@@ -2898,6 +2898,46 @@ module isu_tb;
     $display("way case: snoop of an evicting line 1 to 9 cycles after its WriteBackFull, answered with data, copy-back resp I");
   endtask
 
+  // SNOOP AROUND THE VICTIM CHOICE: a message for a line of a full set makes
+  // stage C choose the pseudo-LRU line as its victim, and the home snoops that
+  // line d cycles after the message, d = 0 to 12, with the victim's
+  // CompDBIDResp held. Whichever comes first, the line is answered once with
+  // data, and a WriteBackFull sent for it afterwards copies back with resp I
+  // and no data. A snoop that reaches the snoop register in the cycle after
+  // stage C must find the victim's copy-back entry although the entry is
+  // written into the table a cycle after stage C.
+  task automatic case_snoop_at_victim_choice();
+    for (int delay = 0; delay <= 12; delay++) begin
+      int slot = next_slot();
+      addr_t lines [$];
+      addr_t victim = case_line(slot, 1, 0);
+      addr_t filled = case_line(slot, 1, 0);
+      string name = $sformatf("snoop of the victim %0d cycles after the message that evicts it", delay);
+      longint anchor;
+      logic [2:0] resp;
+
+      set_lines(slot, victim, lines);
+      start_trial();
+      hold_set(lines);
+      home.write_back_held[victim] = 1;
+      anchor = cycle;
+      send(filled, 8'd3);
+      home.guest(victim, GUEST_READ, delay);
+      cycles(delay + 30);
+      home.write_back_held.delete(victim);
+      settle();
+
+      expect_snooped_once(victim, name);
+      resp = copy_back_resp(victim, anchor);
+      if (event_after(victim, LOG_WRITE_BACK_FULL, anchor) >= 0 && resp !== RESP_I) begin
+        fail($sformatf("%s: copy-back with resp %03b, expected I", name, resp));
+      end
+      flush();
+      expect_vectors(filled, 8'd3, 8'd3, name);
+    end
+    $display("way case: snoop of the victim 0 to 12 cycles after the message that evicts it, answered once with data");
+  endtask
+
   // SNOOP OF A STASH-PENDING LINE: the stash's CompDBIDResp is held and the
   // hypervisor moves the vCPU d cycles after the stash's WriteBackFull, with a
   // message for the line a cycle earlier. In the second variant ntf_ready is
@@ -3265,6 +3305,7 @@ module isu_tb;
     setup();
     home.keep_log = 1;
     case_snoop_evicting();
+    case_snoop_at_victim_choice();
     case_snoop_stash_pending();
     case_merge_at_grant();
     case_message_at_fill();
