@@ -369,15 +369,16 @@ specification of release 1.0, and hunted faults across the whole change.
        stays open until CompAck leaves. A message in the next cycle parks in
        it and is lost when the entry is freed.
      - high
-     - Parking closes at the fill's tag row read, the first of its two
-       cycles, which is one cycle earlier than the write cycle first
-       planned. The tag macro has no write mask, so the fill write is a
-       read-modify-write of the tag row and the parked vectors are taken at
-       the row read. A message in that cycle or later takes a ready
-       coalescing entry, which hits because the bank takes no issue until
-       the write. A fill of a line with ON and SN clear owes the stash when
-       a vector waits for it, parked or in a FETCHING entry, so the merge
-       after the write owes nothing.
+     - Parking closes when the fill writer picks the line, at least one
+       cycle before the fill's tag row read. The tag macro has no write
+       mask, so the fill write is a read-modify-write of the tag row and the
+       parked vectors are taken at the row read. A message for a picked line
+       takes a FETCHING coalescing entry, which the write makes ready. A
+       message after the row read takes a ready coalescing entry, which hits
+       because the bank takes no issue until the write. A fill of a line
+       with ON and SN clear owes the stash when a vector waits for it,
+       parked or in a FETCHING entry, so the merge after the write owes
+       nothing.
      - ``+test=way_states`` (``case_message_at_fill``)
    * - R4
      - A victim's copy-back completes and its way becomes invalid while the

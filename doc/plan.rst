@@ -465,13 +465,17 @@ entry for it parks its vector there while there is room. A vector already
 parked takes no room. A message that finds no room takes a coalescing entry
 in the FETCHING state, and later messages for the line join that entry.
 
-Parking closes at the fill's row read, the first of its two cycles. A message
-that arrives in that cycle or later takes a ready coalescing entry. Its T
-comes after the tag write, since the bank takes no issue while its fill write
-is in progress, so it hits. The change was first planned to close parking in
-the fill's write cycle. It closes one cycle earlier because the tag macro has
-no write mask: the fill write is a read-modify-write of the tag row, and the
-parked vectors are ORed into the line at the row read.
+Parking closes when the fill writer picks the line, a cycle or more before
+the fill's row read. The tag macro has no write mask, so the fill write is a
+read-modify-write of the tag row, and the parked vectors are ORed into the
+line at the row read. A message for a picked line finds no room and takes a
+FETCHING coalescing entry, which the fill's write makes ready. A message that
+arrives after the row read finds the fetch entry writing and takes a ready
+coalescing entry. Its T comes after the tag write, since the bank takes no
+issue while its fill write is in progress, so it hits. The change was first
+planned to close parking in the fill's write cycle, and then at the row read.
+Closing it at the pick keeps the parking decision on registers, because
+whether the row read happens in a cycle depends on the copy-back table's room.
 
 CompAck is sent after the fill's tag write, lowest index first when several
 wait, and the fetch entry is then freed.
@@ -701,6 +705,11 @@ below. Port-level outcomes are in the interface specification.
    * - miss in C while the snoop register holds a line of the same set
      - the set's HELD ways are not choosable. The miss takes an INVALID way,
        or returns to ready and tries again.
+   * - snoop reaching the snoop register in the cycle after C chose its line
+       as a victim
+     - C's copy-back entry is written into the table a cycle after C, so the
+       snoop's cycle-1 CAM would miss it. The snoop starts a cycle later and
+       finds the entry, which it marks snooped.
    * - miss in a set with HELD ways but none choosable
      - the entry returns to ready and tries again.
    * - miss in a set with no INVALID or HELD way, or with no free fetch
@@ -725,9 +734,10 @@ flit's cycle at the port.
      - action
    * - 0
      - SNP flit at the port, captured in flops beside the tag macros. It goes
-       on only if no fill write is in progress in its bank. A snoop that
-       waits starts in the cycle after the write, ahead of the writer's next
-       row read in that bank
+       on only if no fill write is in progress in its bank and no victim of
+       its bank waits in the copy-back table's allocation registers. A snoop
+       that waits for a fill starts in the cycle after the write, ahead of
+       the writer's next row read in that bank
    * - 1
      - snoop register holds the line and its bank; the coalescing buffer
        issues nothing for that line and the bank's I starts nothing; set
@@ -849,6 +859,12 @@ text of the change, and the RTL closes each of them:
 - A miss whose HELD ways are none choosable returns to ready and tries again
   instead of waiting.
 
+The models close parking at the fill's row read. The RTL closes it earlier,
+when the fill writer picks the line, which sends more messages to FETCHING
+entries; the models have not been run with that change. They also do not
+hold a snoop's start while a victim of its bank waits in the copy-back
+table's allocation registers, since they write C's entry in C's own cycle.
+
 The models also let a stash fill start its row read only with a copy-back
 entry free. The RTL instead holds such a fill in the write register, which
 keeps the bank's issue and snoops stopped until an entry is free.
@@ -866,8 +882,8 @@ follows.
    * - ``TAG_PORT_HOLD``
      - becomes the bank's issue hold from a fill's row read to its write
    * - ``FILL_KEEPS_ARRIVALS``
-     - becomes parking closing at the row read, with that cycle's arrivals
-       taking a ready entry that hits after the write
+     - becomes parking closing at the fill writer's pick, with later
+       arrivals taking a FETCHING or ready entry that hits after the write
    * - ``WAKE_ENTERING_WAIT``
      - kept, for copy-back completions, fill writes and CompAcks
    * - ``DATA_WAITS_FOR_ACCEPTANCE``
