@@ -206,25 +206,25 @@ module isu_coherence_fetch
   logic [FETCHES-1:0] open_hit;
   logic               closed_hit;
   logic [FETCHES-1:0] park_hit;
-  logic [1:0]         match_count;
-  logic [1:0][VECTOR_W-1:0] match_vectors;
+  logic [FETCHES-1:0] entry_full;
+  logic [FETCHES-1:0] entry_repeat;
+  logic               match_full;
   logic               match_repeat;
 
+  // Each entry compares the message's vector with its own parked vectors in
+  // parallel with the address compare, so that no vector is muxed out first.
   always_comb begin
-    match_count = '0;
-    match_vectors = '0;
     for (int e = 0; e < FETCHES; e++) begin
       open_hit[e] = (fetch_state[e] == REQUEST || fetch_state[e] == SENT) && fetch_addr[e] == park_addr;
       park_hit[e] = open_hit[e] && !picked[e];
-      if (park_hit[e]) begin
-        match_count = match_count | fetch_count[e];
-        match_vectors = match_vectors | {fetch_second[e], fetch_first[e]};
-      end
+      entry_full[e] = fetch_count[e] >= 2'd2;
+      entry_repeat[e] = (fetch_count[e] >= 2'd1 && fetch_first[e] == park_vector)
+                     || (fetch_count[e] == 2'd2 && fetch_second[e] == park_vector);
     end
   end
 
-  assign match_repeat = (match_count >= 2'd1 && match_vectors[0] == park_vector)
-                     || (match_count == 2'd2 && match_vectors[1] == park_vector);
+  assign match_full = |(park_hit & entry_full);
+  assign match_repeat = |(park_hit & entry_repeat);
   // A message for the line of the request still in the registers cannot park
   // yet, so it takes a coalescing entry that waits for the fill.
   logic pending_hit;
@@ -232,7 +232,7 @@ module isu_coherence_fetch
   assign pending_hit = pending && pending_addr == park_addr;
   assign closed_hit = |(open_hit & picked);
   assign park_match = (|open_hit) || pending_hit;
-  assign park_room = !pending_hit && !closed_hit && (match_count < 2'd2 || match_repeat);
+  assign park_room = !pending_hit && !closed_hit && (!match_full || match_repeat);
 
   // READUNIQUE REQUESTS, LOWEST INDEX FIRST
   logic [FETCHES-1:0] request_waiting;

@@ -20,6 +20,9 @@ module isu_ingress
   logic [LINE_ADDR_W-1:0] entry_addr [DEPTH];
   logic [VECTOR_W-1:0]    entry_vector [DEPTH];
   logic [1:0]             head;
+  logic [1:0]             head_next;
+  logic [LINE_ADDR_W-1:0] head_addr;
+  logic [VECTOR_W-1:0]    head_vector;
   logic [1:0]             tail;
   logic [2:0]             count;
   logic [2:0]             count_next;
@@ -78,9 +81,25 @@ module isu_ingress
     end
   end
 
+  // HEAD REGISTER
+  // A copy of the head entry drives the coalescing and fetch table CAMs, so
+  // that their compares do not wait for the queue's read mux. A message
+  // written into an empty queue is bypassed into it.
+  assign head_next = pop ? head + 2'd1 : head;
+
+  always_ff @(posedge clk) begin
+    if (take && tail == head_next) begin
+      head_addr <= ing_data[ING_ADDR_LSB +: LINE_ADDR_W];
+      head_vector <= ing_data[ING_VECTOR_LSB +: VECTOR_W];
+    end else begin
+      head_addr <= entry_addr[head_next];
+      head_vector <= entry_vector[head_next];
+    end
+  end
+
   // OUTPUT
   assign out_valid = count != 3'd0;
-  assign out_addr = entry_addr[head];
-  assign out_vector = entry_vector[head];
+  assign out_addr = head_addr;
+  assign out_vector = head_vector;
 
 endmodule

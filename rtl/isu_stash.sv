@@ -159,16 +159,24 @@ module isu_stash
   end
 
   // A snoop's copy-back lookup would miss the entry in these registers, so
-  // no snoop of that bank starts in this cycle.
-  assign c_pending[0] = pending && !pending_addr[0];
-  assign c_pending[1] = pending && pending_addr[0];
+  // no snoop of that bank starts in this cycle. The bank has flops of its
+  // own, apart from the widely loaded pending flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_pending <= '0;
+    end else begin
+      c_pending[0] <= c_alloc && !c_addr[0];
+      c_pending[1] <= c_alloc && c_addr[0];
+    end
+  end
 
   logic [INDEX_W:0] free_count;
   logic [INDEX_W:0] free_count_q;
 
   assign c_take = pending ? lowest(~valid) : '0;
   assign fill_first = highest(~valid & ~c_take);
-  assign f_room = |(~valid & ~c_take);
+  logic f_room_q;
+
   assign f_take = f_alloc ? fill_first : '0;
 
   always_comb begin
@@ -187,6 +195,19 @@ module isu_stash
   end
 
   assign c_room = free_count_q > (INDEX_W+1)'(pending) + (INDEX_W+1)'(f_want);
+
+  // A stash fill's room is also counted a cycle ahead, less the entry that
+  // stage C's victim takes next, because it gates the fill writer and, through
+  // it, the snoop start and the tag row read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f_room_q <= 1'b0;
+    end else begin
+      f_room_q <= c_alloc ? free_count >= (INDEX_W+1)'(2) : free_count != '0;
+    end
+  end
+
+  assign f_room = f_room_q;
 
   // WRITEBACKFULL REQUESTS, LOWEST INDEX FIRST
   // The next request waits in a register beside REQ and is loaded from the
@@ -616,6 +637,9 @@ module isu_stash
 
   a_fill_with_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !f_alloc || f_room);
+
+  a_room_has_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !f_room || (|(~valid & ~c_take)));
 
   a_two_allocations_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (c_take & f_take) == '0);
