@@ -79,7 +79,9 @@ Units
      - job
    * - Ingress queue
      - ``isu_ingress``
-     - four-entry queue behind ``ing_*``, one message a cycle
+     - four-entry queue behind ``ing_*``, one message a cycle, with a copy
+       of the head entry in flops that drives the coalescing and fetch
+       table CAMs
    * - Coalescing buffer
      - ``isu_coalesce``
      - ``COALESCE_ENTRIES`` entries, one per line, each a line address, a
@@ -538,7 +540,12 @@ Stage C allocates a write-back entry for a victim, and takes the lowest free
 entry. A fill that owes a stash allocates a stash entry at its write, and
 takes the highest free entry, so both can allocate in one cycle. While a
 stash fill waits in the write register, C leaves one entry free for it.
-Copy-back entries come from these two places only. WriteBackFull requests
+Copy-back entries come from these two places only. Both rooms are counted a
+cycle ahead from the entries left free after that cycle's allocations, so an
+entry freed by a finished copy-back counts a cycle later. C's entry is written
+into the table a cycle after C, from registers. The WriteBackFull register
+holds the picked entry's index, and the address, kind and core are read out
+of the table in the next cycle. WriteBackFull requests
 leave lowest pending index first, with StashNIDValid set and StashNID the
 core for a stash. Notifications of stash entries are offered lowest pending
 index first, after the snoop's priority slot.
