@@ -67,7 +67,8 @@ Runs
      - every table full (40 fetches, 40 copy-backs of stashes alone and of
        both kinds), 8 DAT-in credits with a fill waiting for its victim in
        every fill buffer line, credits exhausted on each channel, receive
-       link deactivation
+       link deactivation, a vector parked with each of 40 open fetches
+       before and after its ReadUnique leaves, counted in MERGES
    * - ``+test=replacement``
      - the pseudo-LRU victim and the valid bits in all 64 sets of both banks
    * - ``+test=model_cases``
@@ -75,7 +76,8 @@ Runs
        cases P4 and P5, swept over their timing and adapted to release 1.1
    * - ``+test=way_states``
      - the cases of the way states, each swept over its timing: a snoop of
-       an evicting line, a snoop of a stash-pending line, a message around
+       an evicting line, a snoop of a victim 0 to 12 cycles after the message
+       that evicts it, a snoop of a stash-pending line, a message around
        the copy-back read grant (R2), a message around the fill write (R3),
        a second miss around a victim's write-back (R4), a fill before its
        victim's CompDBIDResp, and a set with no invalid or held way

@@ -1508,6 +1508,114 @@ module isu_tb;
     finish_run();
   endtask
 
+  // PARKING IN EVERY FETCH ENTRY
+  // Forty missing lines take every fetch entry, and a second vector for each
+  // line parks while all forty fetches are open. With sent clear the unit has
+  // spent its REQ credits first, so no ReadUnique leaves until the second
+  // vectors are in. With it set every ReadUnique is out and held at the home.
+  task automatic park_in_every_entry(bit sent);
+    string name = sent ? "parking after ReadUnique" : "parking before ReadUnique";
+    addr_t lines [$];
+    logic [VECTOR_W-1:0] first [FETCH_TABLE_ENTRIES];
+    logic [VECTOR_W-1:0] second [FETCH_TABLE_ENTRIES];
+    logic [VECTOR_W-1:0] third [FETCH_TABLE_ENTRIES];
+    int unsigned thirds = 0;
+    int unsigned fetches_before;
+    logic [31:0] merges;
+    longint start;
+
+    flush();
+    home.line_log.delete();
+    home.keep_log = 1;
+
+    // REQ credits spent on installs
+    if (!sent) begin
+      home.withhold[CH_REQ] = 1;
+      for (int index = 0; home.tx_unit[CH_REQ] > 0; index++) begin
+        install(home.new_line(SET_W'(48 + index), index[0], 1, 0));
+      end
+    end
+
+    // one fetch entry a line
+    fetches_before = home.fetches;
+    read_register(REG_MERGES, merges);
+    home.hold_reads = 1;
+    for (int index = 0; index < FETCH_TABLE_ENTRIES; index++) begin
+      lines.push_back(home.new_line(SET_W'(index), index[0], index[1] == 1'b0, 0));
+      first[index] = VECTOR_W'(32 + index);
+      second[index] = VECTOR_W'(96 + index);
+      third[index] = VECTOR_W'(160 + index);
+      send(lines[index], first[index]);
+    end
+    start = cycle;
+    if (sent) begin
+      while (home.fetches_open() != FETCH_TABLE_ENTRIES) begin
+        @(posedge clk);
+        if (cycle - start > 400) begin
+          fail($sformatf("%s: %0d ReadUnique out of %0d within 400 cycles", name, home.fetches_open(), FETCH_TABLE_ENTRIES));
+        end
+      end
+    end else begin
+      cycles(200);
+    end
+
+    // second vectors, then a repeat or a third vector on some lines
+    for (int index = 0; index < FETCH_TABLE_ENTRIES; index++) begin
+      send(lines[index], second[index]);
+    end
+    for (int index = 6; index < FETCH_TABLE_ENTRIES; index += 8) begin
+      send(lines[index], second[index]);
+    end
+    // A third vector finds no room and waits in a FETCHING coalescing entry.
+    // Only held lines take one, so that its merge cannot meet a stash copy-back.
+    for (int index = 4; index < FETCH_TABLE_ENTRIES; index += 8) begin
+      send(lines[index], third[index]);
+      thirds++;
+    end
+    cycles(100);
+    if (!sent && home.fetches != fetches_before) begin
+      fail($sformatf("%s: ReadUnique sent with REQ credits withheld", name));
+    end
+    if (home.fetches_open() != (sent ? FETCH_TABLE_ENTRIES : 0)) begin
+      fail($sformatf("%s: %0d fetches open at the home before the fills", name, home.fetches_open()));
+    end
+
+    // fills released
+    home.withhold[CH_REQ] = 0;
+    home.hold_reads = 0;
+    start = cycle;
+    while (home.fetches - fetches_before < FETCH_TABLE_ENTRIES) begin
+      @(posedge clk);
+      if (cycle - start > 1000) begin
+        fail($sformatf("%s: %0d ReadUnique within 1000 cycles of the release", name, home.fetches - fetches_before));
+      end
+    end
+    settle(24, 6000);
+    if (home.fetches - fetches_before != FETCH_TABLE_ENTRIES) begin
+      fail($sformatf("%s: %0d ReadUnique for %0d lines", name, home.fetches - fetches_before, FETCH_TABLE_ENTRIES));
+    end
+    foreach (lines[index]) begin
+      if (home.count_events(lines[index], LOG_READ_UNIQUE) != 1) begin
+        fail($sformatf("%s: line %0d (%012h) is fetched %0d times", name, index, lines[index],
+                       home.count_events(lines[index], LOG_READ_UNIQUE)));
+      end
+    end
+
+    // Each fill counts one merge for its parked vectors, and each third vector one more
+    expect_register(REG_MERGES, merges + FETCH_TABLE_ENTRIES + thirds);
+
+    flush();
+    foreach (lines[index]) begin
+      expect_vectors(lines[index], first[index], second[index], name);
+      if (index % 8 == 4 && !home.memory[lines[index]][third[index]]) begin
+        fail($sformatf("%s: line %012h at the home lacks its third vector %0d", name, lines[index], third[index]));
+      end
+    end
+    home.keep_log = 0;
+    home.line_log.delete();
+    $display("limits: %s, every fetch entry took a parked vector", name);
+  endtask
+
   // TABLES FULL, CREDITS EXHAUSTED, LINK DEACTIVATION
   task automatic run_limits();
     addr_t addr;
@@ -1750,6 +1858,10 @@ module isu_tb;
       fail($sformatf("%0d of %0d snooped victims copied back with resp I", home.late_copy_backs - late_before,
                      COPY_BACK_TABLE_ENTRIES / 2));
     end
+
+    // PARKING WITH EVERY FETCH OPEN
+    park_in_every_entry(0);
+    park_in_every_entry(1);
     finish_run();
   endtask
 
