@@ -866,11 +866,17 @@ text of the change, and the RTL closes each of them:
 - A miss whose HELD ways are none choosable returns to ready and tries again
   instead of waiting.
 
-The models close parking at the fill's row read. The RTL closes it earlier,
-when the fill writer picks the line, which sends more messages to FETCHING
-entries; the models have not been run with that change. They also do not
-hold a snoop's start while a victim of its bank waits in the copy-back
-table's allocation registers, since they write C's entry in C's own cycle.
+Both models close parking when the fill writer picks the line, with the pick
+as a step of its own ahead of the row read. In the pipeline model the pick is
+a register, the row read can wait any number of cycles after it, and the pick
+can move to another complete line, which opens that entry again. The message
+model has a single park slot, and there the pick changes no outcome. The
+pipeline model writes C's copy-back entry from the allocation registers a
+cycle after C and holds a snoop's start while a victim waits there. Without
+the hold it finds a copy-back read of a way that the snoop has already taken.
+Its victim rule counts the snoop register from the cycle after the flit is at
+the port, as the RTL does. Counted from the port cycle, as the model first
+did, the rule hid this case.
 
 The models also let a stash fill start its row read only with a copy-back
 entry free. The RTL instead holds such a fill in the write register, which

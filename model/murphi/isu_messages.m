@@ -12,6 +12,10 @@ const
   -- brings the counterexample back.
   FILL_COUNTS_WAITING_ENTRY : true;
 
+  -- False drops the fill writer's pick, and parking then closes at the row
+  -- read.
+  PARKING_CLOSES_AT_PICK : true;
+
   ISU_AGENT : 0;
   HOME_AGENT : 1;
   CORE_BASE : 2;                -- core c is agent CORE_BASE + c
@@ -76,6 +80,7 @@ type
     way : way_t;
     parked : array [vector_t] of boolean;
     open : boolean;
+    picked : boolean;           -- in the fill writer's pick register
   end;
 
   fill_write_t : record
@@ -496,12 +501,13 @@ ruleset l : line_t; v : vector_t do
     if !isundefined (isu.coalesce[l].state) then
       isu.coalesce[l].mask[v] := true;
     elsif !isundefined (isu.fetch[l].way) & isu.fetch[l].open then
-      if bit_count (isu.fetch[l].parked) < PARK_SLOTS then
+      if bit_count (isu.fetch[l].parked) < PARK_SLOTS & !isu.fetch[l].picked then
         isu.fetch[l].parked[v] := true;
       else
         open_entry (l, FETCHING);
         isu.coalesce[l].mask[v] := true;
-        cover "fetch entry full, message waits for the fill" true;
+        cover "fetch entry full, message waits for the fill" bit_count (isu.fetch[l].parked) >= PARK_SLOTS;
+        cover "message while its line is picked" isu.fetch[l].picked;
       end;
     else
       open_entry (l, READY);
@@ -634,6 +640,7 @@ ruleset l : line_t; choice : way_t do
         end;
         isu.fetch[l].way := victim;
         isu.fetch[l].open := true;
+        isu.fetch[l].picked := false;
         if bit_count (isu.coalesce[l].mask) <= PARK_SLOTS then
           isu.fetch[l].parked := isu.coalesce[l].mask;
           undefine isu.coalesce[l];
@@ -652,8 +659,6 @@ end;
 
 -- FILLS
 
--- The fill's tag-row read. Parking closes here, and the parked vectors and
--- ON go into the fill write register.
 function fill_owes_stash (l : line_t) : boolean;
 begin
   return !isu.fill[l].on & !isu.fill[l].sn
@@ -662,12 +667,34 @@ begin
                & isu.coalesce[l].state = FETCHING));
 end;
 
--- A fill that owes a stash starts only with a free copy-back entry.
+-- Parking closes when the fill writer picks a complete line whose way is
+-- free. The pick can move to an older line, and the entry then opens again.
+ruleset l : line_t do
+  rule "fill writer picks the line"
+    PARKING_CLOSES_AT_PICK & !isundefined (isu.fill[l].on) & !isu.fetch[l].picked
+    & isu.ways[isu.fetch[l].way].state = RESERVED
+  ==>
+  begin
+    isu.fetch[l].picked := true;
+  end;
+
+  rule "fill writer picks another line"
+    !isundefined (isu.fill[l].on) & isu.fetch[l].picked
+  ==>
+  begin
+    isu.fetch[l].picked := false;
+  end;
+end;
+
+-- The fill's tag-row read, which puts the parked vectors and ON into the
+-- fill write register. A fill that owes a stash starts only with a free
+-- copy-back entry.
 ruleset l : line_t do
   rule "fill write starts"
     !isundefined (isu.fill[l].on) & isundefined (isu.fill_write.line)
     & isu.ways[isu.fetch[l].way].state = RESERVED
     & (!fill_owes_stash (l) | free_copy_back () != COPY_BACK_ENTRIES)
+    & (!PARKING_CLOSES_AT_PICK | isu.fetch[l].picked)
   ==>
   var d : descriptor_t;
       owes : boolean;
@@ -682,6 +709,7 @@ ruleset l : line_t do
     isu.fill_write.stash := owes;
     undefine isu.fill[l];
     isu.fetch[l].open := false;
+    isu.fetch[l].picked := false;
     for u : vector_t do
       isu.fetch[l].parked[u] := false;
     end;

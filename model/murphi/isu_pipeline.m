@@ -21,6 +21,10 @@ const
   MISS_KEEPS_ARRIVALS : true;
   VICTIM_AVOIDS_SNOOP_SET : true;
   BUSY_VICTIM_RETRIES : true;
+  SNOOP_WAITS_FOR_ALLOCATION : true;
+
+  -- False drops the pick register, and parking then closes at the row read.
+  PARKING_CLOSES_AT_PICK : true;
 
 type
   line_t : 0..LINE_COUNT-1;
@@ -92,6 +96,12 @@ type
   notify_t : enum { OWED, LOADED, SENT };
   copy_back_phase_t : enum { REGISTER, BEAT_0, BEAT_1 };
 
+  allocation_t : record
+    kind : copy_back_kind_t;
+    line : line_t;
+    way : way_t;
+  end;
+
   copy_back_entry_t : record
     kind : copy_back_kind_t;
     line : line_t;
@@ -132,6 +142,8 @@ type
     coalesce : array [line_t] of coalesce_entry_t;
     fetch : array [line_t] of fetch_entry_t;
     fill : array [line_t] of descriptor_t;
+    fill_pick : line_t;                       -- fill writer's pick register
+    read_held : boolean;                      -- the pick's row read waits this cycle
     fill_write : fill_write_t;
     stage_t : op_t;
     stage_c : op_t;
@@ -142,6 +154,7 @@ type
     state : array [way_t] of way_state_t;
     tag_word : array [way_t] of tag_word_t;
     macro : array [way_t] of descriptor_t;
+    allocation : allocation_t;                -- stage C's request, in the table a cycle later
     copy_back : array [copy_back_t] of copy_back_entry_t;
     grant_hold : boolean;
     ntf_register : copy_back_t;
@@ -205,10 +218,21 @@ begin
   return COPY_BACK_ENTRIES;
 end;
 
+-- The allocation registers take the lowest free entry, and every other
+-- allocation skips it.
+function allocation_entry () : copy_back_search_t;
+begin
+  if isundefined (w.allocation.line) then return COPY_BACK_ENTRIES; end;
+  for e : copy_back_t do
+    if isundefined (w.copy_back[e].kind) then return e; end;
+  end;
+  return COPY_BACK_ENTRIES;
+end;
+
 function free_copy_back () : copy_back_search_t;
 begin
   for e : copy_back_t do
-    if isundefined (w.copy_back[e].kind) then return e; end;
+    if isundefined (w.copy_back[e].kind) & e != allocation_entry () then return e; end;
   end;
   return COPY_BACK_ENTRIES;
 end;
@@ -258,10 +282,16 @@ begin
 end;
 
 -- The model has one set, so a snoop in the register always names the set
--- that C works on.
+-- that C works on. The register is loaded in the cycle after the flit is at
+-- the port, which is the first cycle with a nonzero latency.
 function snoop_holds_set () : boolean;
 begin
-  return VICTIM_AVOIDS_SNOOP_SET & !isundefined (w.snoop.line);
+  return VICTIM_AVOIDS_SNOOP_SET & !isundefined (w.snoop.line) & w.snoop.latency > 0;
+end;
+
+function line_picked (l : line_t) : boolean;
+begin
+  return PARKING_CLOSES_AT_PICK & !isundefined (w.fill_pick) & w.fill_pick = l;
 end;
 
 function victim_allowed (x : way_t) : boolean;
@@ -349,7 +379,7 @@ begin
   for e : copy_back_t do
     if !isundefined (w.copy_back[e].kind) then return false; end;
   end;
-  return isundefined (w.snoop.line) & !has_op (w.stage_t) & !has_op (w.stage_c)
+  return isundefined (w.snoop.line) & isundefined (w.allocation.line) & !has_op (w.stage_t) & !has_op (w.stage_c)
          & !has_op (w.stage_r) & !has_op (w.stage_w) & isundefined (w.holding.way);
 end;
 
@@ -394,6 +424,13 @@ begin
   end;
 end;
 
+procedure request_copy_back (var n : world_t; kind : copy_back_kind_t; l : line_t; x : way_t);
+begin
+  n.allocation.kind := kind;
+  n.allocation.line := l;
+  n.allocation.way := x;
+end;
+
 procedure clock (arrival : arrival_t; event : event_t; ntf_ready : boolean; choice : line_t; victim_choice : way_t);
 var n : world_t;
     op : op_t;
@@ -419,6 +456,8 @@ var n : world_t;
     granted : boolean;
     candidate : boolean;
     busy_way : boolean;
+    parking_open : boolean;
+    fetch_open : boolean;
 begin
   n := w;
   for i : line_t do
@@ -447,6 +486,14 @@ begin
     n.booking[i] := w.booking[i + 1];
   end;
   n.booking[4] := false;
+
+  -- COPY-BACK TABLE WRITE FROM THE ALLOCATION REGISTERS
+  if !isundefined (w.allocation.line) then
+    e := allocation_entry ();
+    assert e != COPY_BACK_ENTRIES "stage C allocated without a free copy-back entry";
+    allocate_copy_back (n, e, w.allocation.kind, w.allocation.line, w.allocation.way);
+    undefine n.allocation;
+  end;
 
   -- SLIPPED WRITE FROM THE HOLDING REGISTER
   if !isundefined (w.holding.way) then
@@ -515,7 +562,7 @@ begin
             if e = COPY_BACK_ENTRIES then
               n.coalesce[l].state := WAITING;
             else
-              allocate_copy_back (n, e, STASH_COPY, l, op.way);
+              request_copy_back (n, STASH_COPY, l, op.way);
               n.state[op.way] := STASH;
               op.owes := true;
               n.stage_r := op;
@@ -566,7 +613,7 @@ begin
             exists y : way_t do w.state[y] = RESERVED end;
         else
           if w.state[x] = HELD then
-            allocate_copy_back (n, e, WRITE_BACK, w.tag_word[x].line, x);
+            request_copy_back (n, WRITE_BACK, w.tag_word[x].line, x);
             n.state[x] := EVICT;
             cover "ReadUnique beside a victim's WriteBackFull" true;
           else
@@ -655,7 +702,8 @@ begin
     placed := false;
     for i : line_t do
       if !placed & !isundefined (w.fill[i].on) & fill_way_ready (i) & tag_users = 0
-         & (!fill_owes_stash (i) | free_copy_back () != COPY_BACK_ENTRIES) then
+         & (!fill_owes_stash (i) | free_copy_back () != COPY_BACK_ENTRIES)
+         & (!PARKING_CLOSES_AT_PICK | (line_picked (i) & !w.read_held)) then
         n.fill_write.line := i;
         n.fill_write.data := merge_mask (w.fill[i], w.fetch[i].parked);
         n.fill_write.stash := fill_owes_stash (i);
@@ -732,6 +780,11 @@ begin
       if !isundefined (w.fill_write.line) | row_read then
         n.snoop.contended := true;
         cover "snoop waits for a fill write" true;
+      -- The start would fall in the next cycle, with this cycle's victim still
+      -- in the allocation registers and not yet in the CAM.
+      elsif SNOOP_WAITS_FOR_ALLOCATION & !isundefined (n.allocation.line) then
+        n.snoop.contended := true;
+        cover "snoop waits for a victim in the allocation registers" true;
       else
         n.snoop.cycle := 1;
       end;
@@ -887,7 +940,10 @@ begin
       undefine n.home[l].data;
       n.home[l].state := WAIT_ACK;
       cover "fill arrives before its victim's CompDBIDResp"
-        w.state[w.fetch[l].way] = EVICT & !w.copy_back[line_copy_back (w.tag_word[w.fetch[l].way].line)].comp;
+        w.state[w.fetch[l].way] = EVICT
+        & !exists k : copy_back_t do
+             !isundefined (w.copy_back[k].kind) & w.copy_back[k].way = w.fetch[l].way & w.copy_back[k].comp
+           end;
     elsif event <= LINE_COUNT + COPY_BACK_ENTRIES then
       b := event - LINE_COUNT - 1;
       n.copy_back[b].comp := true;
@@ -900,6 +956,21 @@ begin
       n.snoop.latency := 0;
       n.snoop.contended := false;
       n.home[l].state := SNOOPING;
+    end;
+  end;
+
+  -- FILL WRITER PICK
+  -- A complete line whose way is free is picked, and the pick stays until
+  -- its row read. Moves to an older line are a rule of their own.
+  n.read_held := false;
+  if PARKING_CLOSES_AT_PICK then
+    if isundefined (n.fill_pick) | isundefined (n.fill[n.fill_pick].on) then
+      undefine n.fill_pick;
+      for i : line_t do
+        if isundefined (n.fill_pick) & !isundefined (n.fill[i].on) & fill_way_ready (i) then
+          n.fill_pick := i;
+        end;
+      end;
     end;
   end;
 
@@ -920,19 +991,27 @@ begin
     cover "message in the fill's write cycle" fill_written & w.fill_write.line = l;
     cover "message in the copy-back grant cycle" granted & exists i : copy_back_t do
       !isundefined (w.copy_back[i].kind) & w.copy_back[i].line = l end;
+    -- With the pick, a message in the row read's cycle still sees the
+    -- entry open and takes a FETCHING entry, which the write makes ready.
+    fetch_open := !isundefined (w.fetch[l].way) & !isundefined (n.fetch[l].way)
+                  & (PARKING_CLOSES_AT_PICK ? w.fetch[l].open : n.fetch[l].open);
+    parking_open := !isundefined (w.fetch[l].way) & !isundefined (n.fetch[l].way) & n.fetch[l].open
+                    & !line_picked (l);
+    cover "message finds parking closed by the pick"
+      line_picked (l) & isundefined (n.coalesce[l].state) & bit_count (w.fetch[l].parked) < PARK_SLOTS;
+
     -- A bit that meets an entry retiring without keeping arrivals is lost.
     if !captured[l] | keep[l] then
       if !isundefined (n.coalesce[l].state) then
         n.coalesce[l].mask[v] := true;
-      elsif !isundefined (w.fetch[l].way) & !isundefined (n.fetch[l].way) & n.fetch[l].open
-            & bit_count (n.fetch[l].parked) < PARK_SLOTS then
+      elsif parking_open & bit_count (n.fetch[l].parked) < PARK_SLOTS then
         n.fetch[l].parked[v] := true;
         cover "vector parked in the fetch entry" true;
       else
         n.coalesce[l].state := READY;
-        if !isundefined (w.fetch[l].way) & !isundefined (n.fetch[l].way) & n.fetch[l].open then
+        if fetch_open then
           n.coalesce[l].state := FETCHING;
-          cover "fetch entry full, message waits for the fill" true;
+          cover "fetch entry full, message waits for the fill" bit_count (w.fetch[l].parked) >= PARK_SLOTS;
         end;
         if captured[l] & !isundefined (n.fetch[l].way) & isundefined (w.fetch[l].way) then
           n.coalesce[l].state := FETCHING;
@@ -980,6 +1059,7 @@ startstate
     w.state[x] := INVALID;
   end;
   w.grant_hold := false;
+  w.read_held := false;
   input_closed := false;
   idle_phase := false;
   pick_open := false;
@@ -998,6 +1078,26 @@ ruleset arrival : arrival_t; event : event_t; ntf_ready : boolean; choice : line
   ==>
   begin
     clock (arrival, event, ntf_ready, choice, victim_choice);
+  end;
+end;
+
+-- The fill writer serves both banks, so the row read can also wait while a
+-- fill of the other bank is in the write register.
+rule "row read waits"
+  !isundefined (w.fill_pick) & !w.read_held
+==>
+begin
+  w.read_held := true;
+end;
+
+-- The pick moves to an older line once that line's way is free.
+ruleset l : line_t do
+  rule "fill writer picks another line"
+    !isundefined (w.fill_pick) & w.fill_pick != l & !isundefined (w.fill[l].on) & fill_way_ready (l)
+  ==>
+  begin
+    w.fill_pick := l;
+    cover "fill writer's pick moves to another line" true;
   end;
 end;
 

@@ -19,8 +19,8 @@ model_deadlock_isu_pipeline_two_ways := stuttering
 # with two ways, where one line's fill write meets the other line's merges
 # and snoops. Each run is excused the cover points that need the other.
 model_unreached_isu_messages := ^$$
-model_unreached_isu_pipeline := W slips behind a snoop|fill write waits for the data port|snoop waits for a fill write|owed notification meets another|message while the fill waits
-model_unreached_isu_pipeline_two_ways := evicting line|held way busy|snoop holds its set|no invalid or held way|reserved way whose victim|victim's WriteBackFull|EVICT line|victim copy-back finishes|victim's CompDBIDResp
+model_unreached_isu_pipeline := W slips behind a snoop|fill write waits for the data port|snoop waits for a fill write|owed notification meets another|message while the fill waits|pick moves to another line
+model_unreached_isu_pipeline_two_ways := evicting line|held way busy|snoop holds its set|no invalid or held way|reserved way whose victim|victim's WriteBackFull|EVICT line|victim copy-back finishes|victim's CompDBIDResp|victim in the allocation registers
 
 define model_run
 log=$(MODEL_BUILD)/$(1).log; \
