@@ -180,12 +180,9 @@ module isu_bank
   // TAG LOOKUP
   // Stage C and snoop cycle 2 never fall in one cycle, since a snoop cancels
   // the operation that would reach C in its second cycle, and both read the
-  // tag row and state row of the cycle before. Each has its own compare, so
-  // that no path runs from the snoop's set into stage C's victim choice.
-  // Stage C sees a line in any present state; a snoop misses a line that is
-  // already leaving.
-  logic [WAYS*3-1:0]              set_state;      // stage C's view of the set
-  logic [WAYS*3-1:0]              snoop_state;    // snoop cycle 2's view of the set
+  // tag row and state row of the cycle before. Stage C sees a line in any
+  // present state; a snoop misses a line that is already leaving.
+  logic [WAYS*3-1:0]              set_state;
   logic [WAYS-1:0][TAG_W-1:0]     way_tag;
   logic [WAYS-1:0]                lookup_ways;
   logic                           lookup_hit;
@@ -199,9 +196,18 @@ module isu_bank
   // The way states of the set are read in the cycle of the tag read, T or
   // snoop cycle 1, and the updates made in that cycle are applied from
   // registers, so that the compare does not wait for a read of all 256 ways.
-  logic [SET_W-1:0]       row_set;
+  // Whether each update and each busy stage is in the row's set is also
+  // decided in the cycle of the read, since every one of their sets is in a
+  // register then, so that no set compare is left for stage C.
   logic [WAYS-1:0][2:0]   row_q;
   logic [2:0]             plru_row_q;
+  logic                   same_take;      // stage C's take, and R, of the cycle of the read
+  logic                   same_fill;
+  logic                   same_grant;
+  logic                   same_snoop;
+  logic                   same_done;
+  logic                   same_write;     // W of the cycle after the read
+  logic                   same_hold;      // slipped W of the cycle after the read
   logic                   event_take;
   logic [SLOT_W-1:0]      event_take_slot;
   logic [2:0]             event_take_state;
@@ -217,68 +223,65 @@ module isu_bank
   logic [SLOT_W-1:0]      event_done_slot;
   logic [2:0]             event_done_state;
 
-  assign row_set = snoop_start ? snoop_addr[SET_W:1] : t_set;
+  // T's row and the snoop's row are both read, and the snoop start, which
+  // comes late, only picks one of them.
+  logic [SET_W-1:0]       snoop_row_set;
+  logic [WAYS-1:0][2:0]   t_row;
+  logic [WAYS-1:0][2:0]   snoop_row;
 
-  always_ff @(posedge clk) begin
-    if (snoop_start || t_valid) begin
-      for (int w = 0; w < WAYS; w++) begin
-        row_q[w] <= state_q[{row_set, WAY_W'(w)}];
-      end
-      plru_row_q <= plru_q[row_set];
+  assign snoop_row_set = snoop_addr[SET_W:1];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      t_row[w] = state_q[{t_set, WAY_W'(w)}];
+      snoop_row[w] = state_q[{snoop_row_set, WAY_W'(w)}];
     end
   end
 
-  // Stage C's compare
+  always_ff @(posedge clk) begin
+    if (snoop_start || t_valid) begin
+      row_q <= snoop_start ? snoop_row : t_row;
+      plru_row_q <= snoop_start ? plru_q[snoop_row_set] : plru_q[t_set];
+      same_take <= snoop_start ? c_set == snoop_row_set : c_set == t_set;
+      same_fill <= snoop_start ? fill_set == snoop_row_set : fill_set == t_set;
+      same_grant <= snoop_start ? copy_set == snoop_row_set : copy_set == t_set;
+      same_snoop <= snoop_start ? s3_set == snoop_row_set : s3_set == t_set;
+      same_done <= snoop_start ? copy_done_set == snoop_row_set : copy_done_set == t_set;
+      same_write <= snoop_start ? r_set == snoop_row_set : r_set == t_set;
+      same_hold <= snoop_start ? w_set == snoop_row_set : w_set == t_set;
+    end
+  end
+
   always_comb begin
     lookup_way = '0;
+    snoop_way = '0;
     for (int w = 0; w < WAYS; w++) begin
       set_state[w*3 +: 3] = row_q[w];
-      if (event_take && event_take_slot == {c_set, WAY_W'(w)}) begin
+      if (event_take && same_take && event_take_slot[WAY_W-1:0] == WAY_W'(w)) begin
         set_state[w*3 +: 3] = event_take_state;
-      end else if (event_fill && event_fill_slot == {c_set, WAY_W'(w)}) begin
+      end else if (event_fill && same_fill && event_fill_slot[WAY_W-1:0] == WAY_W'(w)) begin
         set_state[w*3 +: 3] = event_fill_state;
-      end else if (event_grant && event_grant_slot == {c_set, WAY_W'(w)}) begin
+      end else if (event_grant && same_grant && event_grant_slot[WAY_W-1:0] == WAY_W'(w)) begin
         set_state[w*3 +: 3] = WAY_COPYING;
-      end else if (event_snoop && event_snoop_slot == {c_set, WAY_W'(w)}) begin
+      end else if (event_snoop && same_snoop && event_snoop_slot[WAY_W-1:0] == WAY_W'(w)) begin
         set_state[w*3 +: 3] = event_snoop_state;
-      end else if (event_done && event_done_slot == {c_set, WAY_W'(w)}) begin
+      end else if (event_done && same_done && event_done_slot[WAY_W-1:0] == WAY_W'(w)) begin
         set_state[w*3 +: 3] = event_done_state;
       end
       way_tag[w] = tag_rdata[w*TAG_WORD_W+TW_TAG_LSB +: TAG_W];
       lookup_ways[w] = set_state[w*3+2] && way_tag[w] == c_tag;
+      snoop_ways[w] = set_state[w*3+2] && set_state[w*3 +: 3] != WAY_COPYING && way_tag[w] == s2_tag;
       if (lookup_ways[w]) begin
         lookup_way = lookup_way | WAY_W'(w);
       end
-    end
-  end
-
-  assign lookup_hit = |lookup_ways;
-  assign hit_state = set_state[lookup_way*3 +: 3];
-
-  // Snoop cycle 2's compare
-  always_comb begin
-    snoop_way = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      snoop_state[w*3 +: 3] = row_q[w];
-      if (event_take && event_take_slot == {s2_set, WAY_W'(w)}) begin
-        snoop_state[w*3 +: 3] = event_take_state;
-      end else if (event_fill && event_fill_slot == {s2_set, WAY_W'(w)}) begin
-        snoop_state[w*3 +: 3] = event_fill_state;
-      end else if (event_grant && event_grant_slot == {s2_set, WAY_W'(w)}) begin
-        snoop_state[w*3 +: 3] = WAY_COPYING;
-      end else if (event_snoop && event_snoop_slot == {s2_set, WAY_W'(w)}) begin
-        snoop_state[w*3 +: 3] = event_snoop_state;
-      end else if (event_done && event_done_slot == {s2_set, WAY_W'(w)}) begin
-        snoop_state[w*3 +: 3] = event_done_state;
-      end
-      snoop_ways[w] = snoop_state[w*3+2] && snoop_state[w*3 +: 3] != WAY_COPYING
-                   && tag_rdata[w*TAG_WORD_W+TW_TAG_LSB +: TAG_W] == s2_tag;
       if (snoop_ways[w]) begin
         snoop_way = snoop_way | WAY_W'(w);
       end
     end
   end
 
+  assign lookup_hit = |lookup_ways;
+  assign hit_state = set_state[lookup_way*3 +: 3];
   assign snoop_lookup_hit = |snoop_ways;
 
   // STAGE C, HIT
@@ -331,7 +334,7 @@ module isu_bank
     end
   end
 
-  assign ack_blocked = ack_q || (event_fill && event_fill_slot[SLOT_W-1:WAY_W] == c_set);
+  assign ack_blocked = ack_q || (event_fill && same_fill);
 
   assign c_miss = c_valid && !c_snooped && !lookup_hit;
   assign snoop_set = snoop_valid && snoop_addr[0] == BANK[0] && snoop_addr[SET_W:1] == c_set;
@@ -340,9 +343,9 @@ module isu_bank
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      busy_ways[w] = (r_valid && r_set == c_set && r_way == WAY_W'(w))
-                  || (w_valid && w_set == c_set && w_way == WAY_W'(w))
-                  || (h_valid && h_set == c_set && h_way == WAY_W'(w));
+      busy_ways[w] = (r_valid && same_take && r_way == WAY_W'(w))
+                  || (w_valid && same_write && w_way == WAY_W'(w))
+                  || (h_valid && same_hold && h_way == WAY_W'(w));
       free_ways[w] = set_state[w*3 +: 3] == WAY_INVALID;
       held_ways[w] = set_state[w*3 +: 3] == WAY_HELD;
       victim_ways[w] = held_ways[w] && !busy_ways[w] && !snoop_set && !ack_blocked;
@@ -772,6 +775,26 @@ module isu_bank
   a_one_op_a_way: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !c_proceed || (!(r_valid && r_set == c_set && r_way == lookup_way)
                    && !(w_valid && w_set == c_set && w_way == lookup_way)));
+
+  // The set compares made at the row read agree with the sets in stage C or
+  // snoop cycle 2.
+  logic [SET_W-1:0] check_set;
+
+  assign check_set = c_valid ? c_set : s2_set;
+
+  a_same_events: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(c_valid || s2_valid)
+    || ((!event_take || same_take == (event_take_slot[SLOT_W-1:WAY_W] == check_set))
+        && (!event_fill || same_fill == (event_fill_slot[SLOT_W-1:WAY_W] == check_set))
+        && (!event_grant || same_grant == (event_grant_slot[SLOT_W-1:WAY_W] == check_set))
+        && (!event_snoop || same_snoop == (event_snoop_slot[SLOT_W-1:WAY_W] == check_set))
+        && (!event_done || same_done == (event_done_slot[SLOT_W-1:WAY_W] == check_set))));
+
+  a_same_busy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !c_valid
+    || ((!r_valid || same_take == (r_set == c_set))
+        && (!w_valid || same_write == (w_set == c_set))
+        && (!h_valid || same_hold == (h_set == c_set))));
 
   a_lookup_shared: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(s2_valid && c_valid));

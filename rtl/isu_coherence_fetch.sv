@@ -179,8 +179,9 @@ module isu_coherence_fetch
   always_comb begin
     free_count = '0;
     for (int e = 0; e < FETCHES; e++) begin
-      free_count = free_count + (INDEX_W+1)'(fetch_free[e] && !fetch_take[e]);
+      free_count = free_count + (INDEX_W+1)'(fetch_free[e]);
     end
+    free_count = free_count - (INDEX_W+1)'(pending);
   end
 
   always_ff @(posedge clk) begin
@@ -590,11 +591,16 @@ module isu_coherence_fetch
         fetch_count[e] <= pending_count;
         fetch_first[e] <= pending_vectors[0];
         fetch_second[e] <= pending_vectors[1];
-      end else if (park_take && park_hit[e] && !match_repeat) begin
-        fetch_count[e] <= fetch_count[e] + 2'd1;
-        if (fetch_count[e] == 2'd0) begin
+      end else begin
+        if (park_take && park_hit[e] && !match_repeat) begin
+          fetch_count[e] <= fetch_count[e] + 2'd1;
+        end
+        // The next vector slot is written on every hit and counts only when
+        // the message parks, which keeps the late park decision off 320 flops.
+        if (park_hit[e] && fetch_count[e] == 2'd0) begin
           fetch_first[e] <= park_vector;
-        end else begin
+        end
+        if (park_hit[e] && fetch_count[e] == 2'd1) begin
           fetch_second[e] <= park_vector;
         end
       end

@@ -85,16 +85,33 @@ module isu_ingress
   // A copy of the head entry drives the coalescing and fetch table CAMs, so
   // that their compares do not wait for the queue's read mux. A message
   // written into an empty queue is bypassed into it.
-  assign head_next = pop ? head + 2'd1 : head;
+  // Both candidates are read before pop is known, since pop comes late from
+  // the coalescing buffer's CAM.
+  logic [LINE_ADDR_W-1:0] stay_addr;
+  logic [VECTOR_W-1:0]    stay_vector;
+  logic [LINE_ADDR_W-1:0] next_addr;
+  logic [VECTOR_W-1:0]    next_vector;
+
+  assign head_next = head + 2'd1;
+
+  always_comb begin
+    stay_addr = entry_addr[head];
+    stay_vector = entry_vector[head];
+    if (take && tail == head) begin
+      stay_addr = ing_data[ING_ADDR_LSB +: LINE_ADDR_W];
+      stay_vector = ing_data[ING_VECTOR_LSB +: VECTOR_W];
+    end
+    next_addr = entry_addr[head_next];
+    next_vector = entry_vector[head_next];
+    if (take && tail == head_next) begin
+      next_addr = ing_data[ING_ADDR_LSB +: LINE_ADDR_W];
+      next_vector = ing_data[ING_VECTOR_LSB +: VECTOR_W];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (take && tail == head_next) begin
-      head_addr <= ing_data[ING_ADDR_LSB +: LINE_ADDR_W];
-      head_vector <= ing_data[ING_VECTOR_LSB +: VECTOR_W];
-    end else begin
-      head_addr <= entry_addr[head_next];
-      head_vector <= entry_vector[head_next];
-    end
+    head_addr <= pop ? next_addr : stay_addr;
+    head_vector <= pop ? next_vector : stay_vector;
   end
 
   // OUTPUT

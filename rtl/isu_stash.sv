@@ -182,8 +182,9 @@ module isu_stash
   always_comb begin
     free_count = '0;
     for (int e = 0; e < COPIES; e++) begin
-      free_count = free_count + (INDEX_W+1)'(!valid[e] && !c_take[e] && !f_take[e]);
+      free_count = free_count + (INDEX_W+1)'(!valid[e]);
     end
+    free_count = free_count - (INDEX_W+1)'(pending) - (INDEX_W+1)'(f_alloc);
   end
 
   always_ff @(posedge clk) begin
