@@ -397,8 +397,9 @@ returns to ready, else it is freed.
 
 Stage C decides one of these outcomes:
 
-- The snoop register holds the line. The merge is cancelled and its entry
-  returns to ready, as in release 1.0.
+- A snoop of the same set starts in C's cycle. The merge is cancelled and its
+  entry returns to ready, as in release 1.0 for the same line. The set alone
+  is compared, because the snoop register's address reaches C late.
 - Hit in HELD or STASH. The merge goes on to R and W in place and owes
   nothing. A HELD line has ON or SN set, and a STASH line has ON set.
 - Hit in EVICT or COPYING. The entry waits.
@@ -750,7 +751,7 @@ flit's cycle at the port.
        issues nothing for that line and the bank's I starts nothing; set
        index to the bank's tag macro (a T of the bank in this cycle is
        cancelled, gives back its data port booking and its entry returns to
-       ready); a merge for the line in C is cancelled the same way; the data
+       ready); a merge for a line of the same set in C is cancelled the same way; the data
        port is reserved for cycle 3 and a W already booked there slips to
        cycle 4; CAM against the coalescing entries, the copy-back entries not
        yet snooped or granted, and the fill buffer, registered

@@ -294,7 +294,10 @@ module isu_bank
   logic c_hit_wait;
 
   assign c_addr = {c_tag, c_set, BANK[0]};
-  assign c_snooped = snoop_start && c_addr == snoop_addr;
+  // A snoop that starts in C's cycle cancels C for any line of its set. The
+  // tag compare is left out, since the snoop register's address comes late
+  // to every CAM, and the cancelled entry only tries again.
+  assign c_snooped = snoop_start && snoop_addr[SET_W:1] == c_set;
   assign c_hit = c_valid && !c_snooped && lookup_hit;
   assign c_proceed = c_hit && (hit_state == WAY_HELD || hit_state == WAY_STASH);
   assign c_hit_wait = c_hit && !c_proceed;
