@@ -98,7 +98,12 @@ set abc_libs {}
 foreach lib $logic_libs {
   lappend abc_libs -liberty $lib
 }
-abc -D 1250 -constr $build_dir/abc.constr {*}$abc_libs {*}$dont_use
+# ABC maps for a delay of 1000 ps, not the 1250 ps period. It sees neither the
+# macros' clock-to-output (about 240 ps at SS) nor the wires and buffers that
+# placement adds at 100,000 cells, so at the full period it recovered area on
+# paths that then missed: the tag compare in stage C became a chain of six
+# AND5 gates (370 ps) ahead of stage C's decision.
+abc -D 1000 -constr $build_dir/abc.constr {*}$abc_libs {*}$dont_use
 opt_clean -purge
 
 # TIES AND CLEAN-UP

@@ -284,10 +284,25 @@ module isu_coalesce
     end
   end
 
+  // The masks are enabled by the entry's own CAM hit or by its being the
+  // next free entry, which come early, and the late take decision goes into
+  // the data as a clear and a set. Enabled by the take itself, the masks'
+  // clock gates would see the whole decision ahead of a clock edge that the
+  // tree makes early at the gate.
+  logic [ENTRIES-1:0] mask_open;
+  logic [ENTRIES-1:0] mask_clear;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      mask_open[i] = in_valid && (in_hit[i] || free_first[i]);
+      mask_clear[i] = incoming[i] && (alloc[i] || retire[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (incoming[i]) begin
-        mask[i] <= (alloc[i] || retire[i]) ? vector_bit : (mask[i] | vector_bit);
+      if (mask_open[i]) begin
+        mask[i] <= (mask[i] & ~{PIR_W{mask_clear[i]}}) | (incoming[i] ? vector_bit : '0);
       end
     end
   end
@@ -403,6 +418,9 @@ module isu_coalesce
     a_retire_issued: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !w_retire[b] || state[w_entry[b]] == ISSUED);
   end
+
+  a_mask_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (incoming & ~mask_open) == '0);
 
   a_park_without_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !park_take || !(|in_hit));
