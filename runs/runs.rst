@@ -298,3 +298,43 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 15,813
      - r27
+   * - release 1.1, parking closed at the pick
+     - ``fecf355``
+     - placement
+     - -358.2
+     - -965,382
+     - -3.3
+     - not routed
+     - not routed
+     - 15,722
+     - r28
+   * - release 1.1, ingress head register
+     - ``b771077``
+     - placement
+     - -327.4
+     - -765,449
+     - -0.4
+     - not routed
+     - not routed
+     - 15,846
+     - r29
+   * - release 1.1, set compares at the row read
+     - ``50119a5``
+     - placement
+     - -234.8
+     - -509,775
+     - +1.9
+     - not routed
+     - not routed
+     - 15,890
+     - r30
+   * - release 1.1, snoop cancels C by set
+     - ``1392329``
+     - placement
+     - -227.6
+     - -310,487
+     - +2.7
+     - not routed
+     - not routed
+     - 15,911
+     - r31
