@@ -98,12 +98,13 @@ set abc_libs {}
 foreach lib $logic_libs {
   lappend abc_libs -liberty $lib
 }
-# ABC maps for a delay of 1000 ps, not the 1250 ps period. It sees neither the
-# macros' clock-to-output (about 240 ps at SS) nor the wires and buffers that
-# placement adds at 100,000 cells, so at the full period it recovered area on
-# paths that then missed: the tag compare in stage C became a chain of six
-# AND5 gates (370 ps) ahead of stage C's decision.
-abc -D 1000 -constr $build_dir/abc.constr {*}$abc_libs {*}$dont_use
+# ABC maps for a delay of 860 ps, not the 1250 ps period: the period less the
+# macros' clock-to-output (about 240 ps at SS) and about 150 ps of the wires and
+# buffers that placement adds at 100,000 cells, neither of which ABC sees. At
+# the full period, and still at 1000 ps, it recovered area on the tag compare
+# in stage C, a chain of five or six AND5 gates (290 to 370 ps) ahead of stage
+# C's decision.
+abc -D 860 -constr $build_dir/abc.constr {*}$abc_libs {*}$dont_use
 opt_clean -purge
 
 # TIES AND CLEAN-UP
