@@ -338,3 +338,33 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 15,911
      - r31
+   * - release 1.1, ABC at 1000 ps, mask gates by CAM hit
+     - ``6207060``
+     - placement
+     - -133.1
+     - -213,091
+     - +2.7
+     - not routed
+     - not routed
+     - 15,956
+     - r32
+   * - release 1.1, first pass, stopped in global routing
+     - ``fecf355``
+     - global route (setup repair stopped)
+     - -191.2
+     - -498,195
+     - +14.9
+     - 70 after the router's iterations
+     - not routed
+     - not recorded
+     - r33
+   * - release 1.1, ABC at 860 ps
+     - ``60b8432``
+     - placement
+     - -110.9
+     - -147,076
+     - +0.9
+     - not routed
+     - not routed
+     - 15,843
+     - r34

@@ -9,7 +9,7 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with 18 SRAM macros and a black-box thermal sensor. Release 1.0 has about
 55,000 standard cells, 13,160 of them scan flops in 16 chains. Release 1.1,
 now in work on `main`, keeps one stash every two cycles with 60-cycle home
-round trips and has about 97,000 cells after synthesis (r24).
+round trips and has about 102,000 cells after synthesis (r32).
 
 ![isu routed, streamed GDS of run r23, the run of record](runs/r23_routed.png)
 
@@ -56,37 +56,49 @@ R5).
 
 | target | limit | result so far | from |
 |---|---|---|---|
-| stashes, 60-cycle round trips | 500 a kilocycle | 500 | bench `+test=workload`, commit `c8de396` |
-| stashes, mixed, 60-cycle round trips | none | 84.5 | same run |
+| stashes, 60-cycle round trips | 500 a kilocycle | 500 | bench `+test=workload`, commit `60b8432` |
+| stashes, mixed, 60-cycle round trips | none | 91.0 | same run |
 | messages accepted, merges, stashes at the short round trips | 1000, 1000, 500 a kilocycle | 1000, 1000, 500 | same run |
+| stashes, mixed, short round trips | none | 95.0 | same run |
 | snoop latency | 5 cycles at most | 5 | bench `+test=snoop`, same commit |
-| cells | 100,000 ceiling | 97,004 after synthesis at `COALESCE_ENTRIES = 6` | r24 |
-| outline | die at most 45,714 um2 (the 1.0 outline) | die 328.32 x 168.48 um (55,315.4 um2), core 324.00 x 164.16 um, derived at 54% from the 1.1 netlist; pending until the limits take it | r24 |
-| starting utilization | 54% | 53.9% | r24, `make floorplan` |
-| placed setup at SS | within about 5% of the period (-62 ps) before the full pass | -398.2 ps, TNS -1,127,507 ps over 4,279 endpoints; hold at FF -2.1 ps | r27 (commit `a0b9a88`); r25 -519.2, r26 -442.2 |
-| scan | 16 balanced chains | 16 chains of 1,122 or 1,123 flops on the placed database | CI, `check_floorplan.tcl` |
-| RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | coverage passes; mutants pass with two survivors in control (below) | CI on commit `c8de396` |
+| cells | 100,000 planned in the locked limits, 1.5 times that allowed by the size check | 102,218 after synthesis at `COALESCE_ENTRIES = 6` | r32 |
+| outline | die at most 45,714 um2 (the 1.0 outline) | die 328.32 x 168.48 um (55,315.4 um2), core 324.00 x 164.16 um, derived at 54% from the 1.1 netlist of r24; pending until the limits take it | r24 |
+| starting utilization | 54% (the floorplan check allows 2 points) | 55.2% | r32, `make floorplan` |
+| placed setup at SS | within about 5% of the period (-62 ps) before the full pass | -110.9 ps, TNS -147,076 ps; hold at FF +0.9 ps | r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
+| global route | no overflow | 70 after the router's iterations, on the tree-stage database of commit `fecf355` (-358.2 ps placed) | r33 |
+| scan | 16 balanced chains | 16 chains, checked by CI on the placed database | CI, `check_floorplan.tcl` |
+| RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | coverage and mutants pass on commit `60b8432`; survivors listed below | `signoff run --only bench,coverage,mutants` |
 
-The Murphi models pass with the four fixes that they found in the 1.1 plan
-(`make model`, model/murphi/results.rst). The whole flow has not yet run on
-the 1.1 RTL, so nothing of release 1.1 beyond the bench, the models,
-synthesis and placement has been judged.
+The Murphi models pass with the fixes that they found in the 1.1 plan and
+with parking closed at the fill writer's pick and the snoop start held while
+a victim waits in the copy-back allocation registers (`make model`,
+model/murphi/results.rst). The whole flow has not yet run through routing
+on the 1.1 RTL. The first pass, on commit `fecf355`, was stopped in global
+routing's setup repair (r33).
 
 Open for release 1.1:
 
-- placed setup at SS is -398.2 ps (r27). The paths and the RTL changes that
-  they call for are in r27: parking closed when the fill writer picks a line,
-  the WriteBackFull's address read a cycle after its pick, separate compares
-  for the snoop and stage C. The first full pass (scan, tree, routing, both
-  ECO stages, GDS, views, `signoff run`) has not been run, and the 1.1 RTL is
-  not frozen;
+- placed setup at SS is -110.9 ps (r34), against about -62 ps. The worst path
+  runs from the tag macro through the 30-bit tag compare, which ABC maps as
+  a chain of AND5 gates, and stage C's decision into the way state flops
+  (r34);
+- the first full pass (scan, tree, routing, both ECO stages, GDS, views,
+  `signoff run`) has not completed on 1.1: at 100,000 cells and -358 ps the
+  setup repair after the tree took 59 and 32 minutes and the repair on
+  global routes had not converged after an hour (r33). There is no routed
+  picture of 1.1, and the 1.1 RTL is not frozen;
 - the die area goal is pending with the 1.1 outline (55,315.4 um2 against the
   1.0 figure of 45,714), until the limits take it at the freeze;
-- two mutants survive in control, both in the parking match of the fetch
-  table (`park_hit`): a fetch entry that cannot take a vector before its
-  ReadUnique has left, and one entry whose address match is stuck off. Each
-  would show as one more merge in MERGES; the bench has no directed case for
-  them yet;
+- the synthesized cell count, 102,218, is over the 100,000 planned in the
+  locked limits (the size check allows 150,000). The two state-row reads of
+  each bank, the fetch entries' vector compares and the tighter mapping
+  target added about 5,000 cells since r24;
+- two mutants survive (the bars pass). In the fetch table,
+  `!picked[e]` stuck at 1 in `park_hit` is equivalent, since a picked entry
+  also clears `park_room`. In the bank, the set compare of `c_snooped`
+  stuck at 1 cancels stage C on any snoop start in the bank; it only adds
+  retries, and a cycle-exact case for a snoop of another set starting in
+  C's cycle is still to be written;
 - the models do not hold the window between a fill's write and its CompAck,
   so the rule that keeps a line of that set from being a victim is checked
   by the bench alone.
