@@ -66,7 +66,7 @@ R5).
 | starting utilization | 54% (the floorplan check allows 2 points) | 55.2% | r32, `make floorplan` |
 | placed setup at SS | within about 5% of the period (-62 ps) before the full pass | -110.9 ps, TNS -147,076 ps; hold at FF +0.9 ps | r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
 | global route | no overflow | 70 after the router's iterations, on the tree-stage database of commit `fecf355` (-358.2 ps placed) | r33 |
-| scan | 16 balanced chains | 16 chains, checked by CI on the placed database | CI, `check_floorplan.tcl` |
+| scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
 | RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | coverage and mutants pass on commit `60b8432`; survivors listed below | `signoff run --only bench,coverage,mutants` |
 
 The Murphi models pass with the fixes that they found in the 1.1 plan and
