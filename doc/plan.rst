@@ -1166,6 +1166,11 @@ prediction.
        RESERVED way and an EVICT way, with their home responses held
      - no ReadUnique for 80 cycles; the miss fetches once the first stash's
        copy-back completes, and then completes
+   * - ``case_snoop_of_other_set``
+     - a miss in an empty set, and a snoop of a held line of another set of
+       the same bank 1 to 12 cycles after the message
+     - the ReadUnique leaves in the cycle that it leaves without a snoop, but
+       at the two offsets whose snoop meets the miss's issue or T stage
 
 ``+test=limits`` fills the fetch table with 40 ReadUnique held at the home,
 and the next ReadUnique leaves only after the first CompAck. It fills the

@@ -80,7 +80,9 @@ Runs
        that evicts it, a snoop of a stash-pending line, a message around
        the copy-back read grant (R2), a message around the fill write (R3),
        a second miss around a victim's write-back (R4), a fill before its
-       victim's CompDBIDResp, and a set with no invalid or held way
+       victim's CompDBIDResp, a set with no invalid or held way, and a snoop
+       of another set of the bank 1 to 12 cycles after a miss, which must
+       delay the miss's ReadUnique only where it meets the miss's issue or T
 
 In its measuring windows the home answers ReadUnique with its first CompData
 beat 4 cycles after the request and WriteBackFull with CompDBIDResp 3 cycles

@@ -3413,6 +3413,58 @@ module isu_tb;
     $display("way case: a miss for a set with no invalid or held way waits for a way and completes");
   endtask
 
+  // SNOOP OF ANOTHER SET IN STAGE C'S CYCLE: a message for a line of an
+  // empty set misses, and the home snoops a held line of another set of the
+  // same bank d cycles after the message, d = 1 to 12. A snoop takes the
+  // bank's tag port in its first cycle, which holds the bank's issue and
+  // cancels its T stage, but it cancels stage C only for a line of its own
+  // set. So the ReadUnique leaves in the cycle that it leaves without a snoop
+  // at every offset but the two whose snoop meets the miss's issue or T.
+  task automatic case_snoop_of_other_set();
+    longint alone = -1;
+    int late [$];
+    string offsets = "";
+    for (int delay = 0; delay <= 12; delay++) begin
+      int slot = next_slot();
+      addr_t held = case_line(slot + 2, 1, 0);
+      addr_t missed = case_line(slot, 1, 0);
+      string name = delay ? $sformatf("snoop of another set %0d cycles after a miss", delay) : "miss without a snoop";
+      longint anchor;
+      longint sent;
+
+      start_trial();
+      install_with(held, 8'd1);
+      anchor = cycle;
+      send(missed, 8'd5);
+      if (delay > 0) begin
+        home.guest(held, GUEST_READ, delay);
+      end
+      cycles(delay + 30);
+      settle();
+      expect_accepted(anchor + 1);
+      if (delay > 0) begin
+        expect_event(held, LOG_SNOOP, anchor + delay);
+      end
+      sent = event_after(missed, LOG_READ_UNIQUE, anchor);
+      if (sent < 0) begin
+        fail($sformatf("%s: no ReadUnique", name));
+      end else if (delay == 0) begin
+        alone = sent - anchor;
+      end else if (sent - anchor != alone) begin
+        late.push_back(delay);
+      end
+      flush();
+      expect_vectors(missed, 8'd5, 8'd5, name);
+    end
+    foreach (late[index]) begin
+      offsets = {offsets, index ? ", " : "", $sformatf("%0d", late[index])};
+    end
+    if (late.size() > 2 || (late.size() == 2 && late[1] != late[0] + 1)) begin
+      fail($sformatf("a snoop of another set delays the miss's ReadUnique at offsets %s, more than its issue and T", offsets));
+    end
+    $display("way case: a snoop of another set of the bank delays a miss only at its issue and T (offsets %s)", offsets);
+  endtask
+
   task automatic run_way_states();
     setup();
     home.keep_log = 1;
@@ -3424,6 +3476,7 @@ module isu_tb;
     case_victim_before_fill();
     case_fill_before_victim();
     case_set_without_way();
+    case_snoop_of_other_set();
     home.keep_log = 0;
     finish_run();
   endtask
