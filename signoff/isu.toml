@@ -1,7 +1,8 @@
 include = "signoff/isu.limits.toml"
 design = "design.json"
-# About 58,000 cells and 18 SRAMs: every tool of the run gets three times its usual time
-patience = 3
+# About 117,000 placed cells in release 1.1 (66,000 in release 1.0, which ran at 3) and 18 SRAMs: every tool of the
+# run gets six times its usual time
+patience = 6
 
 [files]
 synth = "build/isu/synth.v"
