@@ -84,7 +84,7 @@ if {$phase eq "setup"} {
     set file [open $build/6_1_vt_r${earlier}_reverted.txt r]
     while {[gets $file line] >= 0} {
       if {![string match #* $line]} {
-        dict set barred [lindex $line 0] 1
+        dict set barred [lindex [regexp -all -inline {\S+} $line] 0] 1
       }
     }
     close $file
@@ -156,7 +156,9 @@ if {$phase eq "setup"} {
     if {[string match #* $line]} {
       continue
     }
-    lassign $line name old_master new_master
+    # Fields are split at blanks, not read as a Tcl list, which would drop the backslashes of escaped names such
+    # as a flop's u_bank1.c_tag\[15\]$_DFF_P_ and leave findInst without the instance
+    lassign [regexp -all -inline {\S+} $line] name old_master new_master
     dict set swapped $name $old_master
   }
   close $file
