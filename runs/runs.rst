@@ -368,3 +368,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 15,843
      - r34
+   * - release 1.1 trial, per-way tag copies (branch ``trial/tag-match``)
+     - ``269e1c0``
+     - placement
+     - -113.8
+     - -103,250
+     - +2.4
+     - not routed
+     - not routed
+     - 15,925
+     - r35

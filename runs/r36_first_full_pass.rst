@@ -1,0 +1,171 @@
+r36: first full pass of the flow on release 1.1
+===============================================
+
+``make views BUILD=...`` at the pinned 12 threads on commit ``b25a870``
+(RTL and flow of ``60b8432``), continued from r34's placed database in its
+own build folder, and from the threshold voltage ECO on, commit ``2de7ac6``,
+whose only flow change is that stage's fix (below). Then, with ``build/isu``
+pointing at that folder, the steps of ``make signoff`` one by one on commit
+``2de7ac6``: ``signoff run signoff/isu.toml -j 12``, started once the GDS
+was written and beside the views, and the project's checks once the views
+were written. The commits after ``b25a870`` change the bench, the documents,
+the sign-off run's patience and the threshold voltage ECO; only the last is
+an input of a flow stage, and only that stage and those after it ran on it.
+r35's placement ran beside the tree stages, and CI's run beside the
+global-route stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup WNS at SS, ps
+     - setup TNS at SS, ps
+     - hold WNS at FF, ps
+   * - placement (r34)
+     - 31 min
+     - -110.9
+     - -147,076
+     - +0.9
+   * - tree
+     - 6 min
+     - not loaded
+     - not loaded
+     - not loaded
+   * - setup repair after the tree
+     - 32 min
+     - +3.1
+     - 0
+     - not loaded
+   * - hold repair at FF
+     - 2 min
+     - not loaded
+     - not loaded
+     - +0.8
+   * - setup repair again
+     - 3 min
+     - +10.1
+     - 0
+     - not loaded
+   * - hold repair again
+     - 2 min
+     - not loaded
+     - not loaded
+     - +15.0
+   * - global route, repair on its parasitics
+     - 57 min
+     - +16.7
+     - 0
+     - not loaded
+   * - hold on global routes (before, after repair)
+     - 4 min
+     - not loaded
+     - not loaded
+     - -96.4, then -1.4
+   * - setup on global routes (before, after repair)
+     - 26 min
+     - -228.9, then +16.8
+     - -68,714, then 0
+     - not loaded
+   * - detailed route and extraction
+     - 71 min
+     - -150.5 (both corners loaded)
+     - -2,889
+     - -162.2 (both corners loaded)
+   * - fill, extraction
+     - 4 min
+     - -150.5 (both corners loaded)
+     - -2,889
+     - -162.2 (both corners loaded)
+   * - hold ECO, 3 rounds at FF alone
+     - 58 min
+     - not loaded
+     - not loaded
+     - -15.1, then -2.2, +3.2, -0.1
+   * - threshold voltage ECO, SS alone (first try)
+     - stopped in round 2
+     - -84.2, then +4.2 after round 1's swaps
+     - not recorded
+     - -0.1 after round 1
+   * - threshold voltage ECO again, 3 rounds (the third found nothing to swap)
+     - 19 min
+     - -84.2, then +4.2, +7.1
+     - 0
+     - -0.1
+   * - GDS, sign-off database
+     - 2 min
+     - +7.1
+     - 0
+     - not loaded
+   * - views, SS and FF in a session each
+     - 5 min
+     - written
+     - written
+     - written
+
+Each stage loads one corner alone and reports that corner.
+
+From -110.9 ps placed, the setup repair after the tree reached +3.1 ps in
+32 minutes (r33 took 59 and 32 minutes from -358.2 ps and ended at
+-207.2). The repairs fix stage C's decision by sizing and buffering; the
+RTL was not changed for this pass.
+
+Global routing of 115,499 nets left an overflow of 84 after the router's
+iterations (6 on M2, 55 on M4, 23 on M6), with 49 congestion markers of one
+track each. 31 lie in one row over the data macro ``u_bank0.u_data0`` (x 88
+to 104 um, y 34 um), where two nets share the one horizontal track that the
+macro leaves them, and 5 more over the macros at x 121 to 141 um; 10 lie in
+the logic between the data macros and the tags (x 174 to 196 um, y 94 to 107
+um), and 3 at the north edge beside the bank 1 tag macro. Usage was 52% on
+M2, 46% on M3 and 44% on M4. The incremental routes after repair wrote no
+congestion report, and that is not counted as zero.
+
+The hold repair on global routes found -96.4 ps at FF, on the fill buffer
+into ``u_coherence.u_fetch.fill_line``, whose capture clock arrives through
+a leaf buffer that reads 197 ps on the global routes. Its hold buffers then
+put setup at -228.9 ps on the same paths (three HB4 cells of about 115 ps
+each ahead of ``fill_line[92]``), and the setup repair on global routes,
+which keeps the hold buffers, brought it back to +16.8 ps.
+
+Detailed routing ran 61 passes: 72,446 violations after the first, 1,787
+after the fourth, 78 after the tenth, and one from the 36th on, an M3
+spacing between a signal wire and the top edge of ``u_bank1.u_data1``
+(125.6, 86.3 um). The hold ECO's routes of changed nets and their
+neighbours ended at 0 violations in its last round. The route holds
+1,504,141 um of wire and 1,745,282 vias.
+
+The stage reports of routing and fill load both corners, and with both
+loaded the timer gives the FF view the SS delays of part of the clock tree
+(the trap that 'signoff help closing' names): there hold at FF reads
+-162.2 ps, on ``axi_arvalid`` into ``u_regs.read_pending`` and the reset of
+the register interface's synchronizer, and setup at SS -150.5 ps, on the
+fetch table's state into ``u_regs.rdata_q`` in the ``clk_reg`` group. The
+ECO sessions load one corner each and read -15.1 ps of hold at FF and -84.2
+ps of setup at SS on the same database. Those single-corner figures are the
+ones the ECO stages act on; sign-off's own are below.
+
+The threshold voltage ECO's first round swapped 3,348 cells to a faster
+flavour and reverted none, taking setup at SS from -84.2 to +4.2 ps. Its
+second round swapped two flops (``u_coalesce.first[18]``,
+``u_bank1.c_tag[15]``), and its hold phase stopped: it read the swap list
+as Tcl lists, which dropped the backslashes of the escaped flop names, and
+looked up an instance that does not exist. The lists are now split at
+blanks (commit ``2de7ac6``), and the stage ran again from the hold ECO's
+database, which was unchanged.
+
+The first try's setup session also listed clock leaf buffers over the 320
+ps slew limit at SS (worst 393.5 ps at ``clkbuf_leaf_34__096717_/A``).
+
+On the final database those leaves still read 440 to 460 ps at SS (the
+threshold voltage ECO's report): they are the leaf buffers of the fill
+buffer's gated clock (net ``_096727_``), where one buffer of the tree
+drives eleven leaves over 60 fF, and one leaf's delay read 197 ps already on
+the global routes. The tree, not the data paths, is the next thing to mend
+there.
+
+Sign-off
+--------
+
+The sign-off run and the project's checks on this database were still
+running when the stages above were recorded; their results follow in the
+next revision of this record.
