@@ -9,7 +9,8 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with 18 SRAM macros and a black-box thermal sensor. Release 1.0 has about
 55,000 standard cells, 13,160 of them scan flops in 16 chains. Release 1.1,
 now in work on `main`, keeps one stash every two cycles with 60-cycle home
-round trips and has about 102,000 cells after synthesis (r32).
+round trips and has about 102,000 cells after synthesis (r32); its first full
+pass of the flow is r36.
 
 ![isu routed, streamed GDS of run r23, the run of record](runs/r23_routed.png)
 
@@ -39,10 +40,11 @@ figures are under "Release 1.1".
 Release 1.0's RTL was frozen at commit `6c86bbc` (the files in `rtl/` of
 commit `dece32a`). That freeze is lifted for release 1.1 only, for review
 case P3 and the locked goal of 500 stashes a kilocycle with 60-cycle round
-trips (commit `29f5710`). The 1.1 RTL is not frozen yet: it is declared
-frozen, with its commit named here, after the first full pass of the flow.
-Until then an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit.
+trips (commit `29f5710`). The 1.1 RTL is frozen: the
+files in `rtl/` of commit `60b8432`, on which the first full pass of the flow
+ran (r36). From here an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit, and lifts the freeze for
+that change only.
 
 ## Release 1.1
 
@@ -64,41 +66,55 @@ R5).
 | cells | 100,000 planned in the locked limits, 1.5 times that allowed by the size check | 102,218 after synthesis at `COALESCE_ENTRIES = 6` | r32 |
 | outline | die at most 45,714 um2 (the 1.0 outline) | die 328.32 x 168.48 um (55,315.4 um2), core 324.00 x 164.16 um, derived at 54% from the 1.1 netlist of r24; pending until the limits take it | r24 |
 | starting utilization | 54% (the floorplan check allows 2 points) | 55.2% | r32, `make floorplan` |
-| placed setup at SS | within about 5% of the period (-62 ps) before the full pass | -110.9 ps, TNS -147,076 ps; hold at FF +0.9 ps | r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
-| global route | no overflow | 70 after the router's iterations, on the tree-stage database of commit `fecf355` (-358.2 ps placed) | r33 |
+| placed setup at SS | within about 5% of the period (-62 ps) before the full pass | -110.9 ps, TNS -147,076 ps; hold at FF +0.9 ps. After the tree's repairs +10.1 ps at SS and hold +15.0 ps at FF (r36) | r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
+| global route | no overflow | 84 after the router's iterations (6 on M2, 55 on M4, 23 on M6), 49 markers of one track; setup at SS +16.8 ps on the global routes after repair | r36 |
+| detailed route | no violations | 1 after 61 passes (72,446 after the first): an M3 spacing at the edge of a data macro; 0 after the hold ECO's routes | r36 |
+| routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
-| RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | coverage and mutants pass on commit `60b8432`; survivors listed below | `signoff run --only bench,coverage,mutants` |
+| RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass on commit `09b4b66`: mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only bench,coverage,mutants` |
+| sign-off | SIGNOFF PASS | the first pass is not signed off. `signoff run` on it (r36): lock, size, design, structure, bench, coverage, equiv, placement, gatesim, mutants and crossings pass; rtl fails (below); the remaining checks are given in r36 as they end. Project checks on the final database: floorplan and scan chains, SLVT share (7.44% of 118,810 cells), scan port timing, scan shift simulation and four-state reset simulation pass | r36 |
 
 The Murphi models pass with the fixes that they found in the 1.1 plan and
 with parking closed at the fill writer's pick and the snoop start held while
 a victim waits in the copy-back allocation registers (`make model`,
-model/murphi/results.rst). The whole flow has not yet run through routing
-on the 1.1 RTL. The first pass, on commit `fecf355`, was stopped in global
-routing's setup repair (r33).
+model/murphi/results.rst).
+
+The first full pass of the flow on the 1.1 RTL is r36: commit `60b8432`'s
+RTL and flow, from r34's placement through the tree, global and detailed
+routing, both ECO stages, the GDS and the views, and `signoff run` on the
+result. It is not clean (below), and it was not meant to be: closure
+follows in its own piece of work. A trial that compares stage C's tag
+against per-way copies (r35, branch `trial/tag-match`) lowers placed TNS by
+30% but not WNS, and is not in the frozen RTL.
 
 Open for release 1.1:
 
-- placed setup at SS is -110.9 ps (r34), against about -62 ps. The worst path
-  runs from the tag macro through the 30-bit tag compare, which ABC maps as
-  a chain of AND5 gates, and stage C's decision into the way state flops
-  (r34);
-- the first full pass (scan, tree, routing, both ECO stages, GDS, views,
-  `signoff run`) has not completed on 1.1: at 100,000 cells and -358 ps the
-  setup repair after the tree took 59 and 32 minutes and the repair on
-  global routes had not converged after an hour (r33). There is no routed
-  picture of 1.1, and the 1.1 RTL is not frozen;
+- placed setup at SS is -110.9 ps (r34), against about -62 ps before the
+  full pass. The tree's repairs reach +10.1 ps (r36), so the miss is one of
+  placement estimates, not of the RTL's depth alone. The worst placed paths
+  run from the tag macro through the 39-bit tag compare, which ABC maps as a
+  chain of AND5 gates, and stage C's decision into the way states (r34);
+  with the trial of r35 they move to the ingress head's CAM into the
+  coalescing masks;
+- the first pass is not clean: the proof of the routed netlist against the
+  RTL (rtl) finds req_flit[0] differing and leaves 70 registers undecided.
+  The netlist holds one flop, loaded with a tie-high and named
+  `u_coherence.req_flit[1]`, for REQ flit bits 1 and 0, where the RTL holds
+  two registers loaded only with a request; the likely reading, not yet
+  confirmed, is that the RTL's bit 0, unpaired, starts free in the proof.
+  The fill buffer's gated clock has leaf buffers at 440 to 460 ps of slew at
+  SS (limit 320), global routing leaves an overflow of 84, and hold at FF
+  ends at -0.1 ps (r36);
 - the die area goal is pending with the 1.1 outline (55,315.4 um2 against the
-  1.0 figure of 45,714), until the limits take it at the freeze;
+  1.0 figure of 45,714), until the limits take it;
 - the synthesized cell count, 102,218, is over the 100,000 planned in the
   locked limits (the size check allows 150,000). The two state-row reads of
   each bank, the fetch entries' vector compares and the tighter mapping
   target added about 5,000 cells since r24;
-- two mutants survive (the bars pass). In the fetch table,
-  `!picked[e]` stuck at 1 in `park_hit` is equivalent, since a picked entry
-  also clears `park_room`. In the bank, the set compare of `c_snooped`
-  stuck at 1 cancels stage C on any snoop start in the bank; it only adds
-  retries, and a cycle-exact case for a snoop of another set starting in
-  C's cycle is still to be written;
+- one mutant survives (the bars pass): in the fetch table, `!picked[e]`
+  stuck at 1 in `park_hit` is equivalent, since a picked entry also clears
+  `park_room`. The survivor of the set compare of `c_snooped` is killed by
+  the way-states run's sweep of a snoop of another set (commit `09b4b66`);
 - the models do not hold the window between a fill's write and its CompAck,
   so the rule that keeps a line of that set from being a victim is checked
   by the bench alone.
