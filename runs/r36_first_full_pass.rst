@@ -166,6 +166,67 @@ there.
 Sign-off
 --------
 
-The sign-off run and the project's checks on this database were still
-running when the stages above were recorded; their results follow in the
-next revision of this record.
+``signoff run signoff/isu.toml -j 12`` on this build (commit ``2de7ac6``;
+the records after it change no input of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, bench, coverage, equiv, placement,
+       gatesim, mutants, crossings, grid, parasitics, corners, lvs, power,
+       drc
+     - pass (mutants 29 of 30, control 20 of 20, survivor 29 equivalent;
+       LVS clean; the DRC deck on 113 of 561 windows)
+   * - rtl
+     - fail: ``req_flit[0]`` differs from the RTL, 70 registers undecided
+   * - electrical
+     - fail: 21 to 23 pins over the 320 ps slew limit in each mode and
+       corner, worst 460.3 ps at SS at ``clkbuf_leaf_77__096727_/A``
+   * - slack
+     - fail: func setup at SS -27.1 ps (7 of 37,793 endpoints, worst
+       ``snp_flit[23]`` into ``u_coherence.u_snoop.slot[23]``); hold at SS
+       -18.3 ps (61 endpoints, worst a data macro's ``rd_out[26]`` into
+       ``u_coherence.u_snoop.kept_beat[90]``); hold at FF -0.15 ps (1
+       endpoint, ``datin_data[13]`` into ``line_data_upper[269]``); the same
+       in shift
+   * - frozen, rebuilt, antenna
+     - not applicable (nothing frozen, no rebuilt view listed, no antenna
+       rules in the kit)
+   * - macros, routing, ir, clocks, sdc, constrained, exceptions, levels,
+       goals, faults, record
+     - not read: the run was stopped after 91 minutes, in the timing audit
+       of func at SS (the one of shift at SS had taken 40 minutes), so that
+       the session could land; no verdict line was written
+
+The run therefore has no verdict. It is not a pass, and with three checks
+failing it could not have been one.
+
+The rtl check proves the routed netlist against the RTL. It finds the REQ
+output ``req_flit[0]`` different and leaves 70 registers undecided
+(``req_flit[28]`` and up, ``event_snoop_state[1]`` of both banks), with no
+miss in the gate-level simulation or in the proof of the netlist against
+synthesis (equiv). The netlist holds one flop, ``u_coherence.req_flit[1]``,
+loaded with a tie-high on every cycle, for REQ flit bits 1 and 0 (the two
+low opcode bits, 1 for both ReadUnique and WriteBackFull), where the RTL
+holds two registers loaded only with a request. The likely reading, not yet
+confirmed, is that the RTL's bit 0 has no partner in the netlist and starts
+free in the proof. Release 1.0's run of record passed this check; whether
+its REQ register was written the same way was not looked at.
+
+Project checks on the final database, run by hand as ``make signoff`` runs
+them: the floorplan and scan chain check passes (utilization 0.552 at
+floorplan, 16 chains of 1,123 or 1,124 flops), the SLVT share is 7.44% of
+118,810 cells (limit 28%), scan port timing passes at SS and FF, the scan
+shift simulation passes on the hand-off netlist, and the four-state reset
+simulation passes. The sensor drop check reads the sign-off run's ir
+results, which the stopped run did not write, so it was not run.
+
+``signoff run --early`` on r34's placed database (the start of this pass),
+the second mode:
+``SIGNOFF PARTIAL``, with lock, placement, exceptions, constrained and sdc
+passing (76,623 timed endpoints, 16 exceptions).
+
+The routed picture is ``runs/r36_routed.png`` (``scripts/gds_png.py`` on the
+final GDS).

@@ -378,3 +378,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - 15,925
      - r35
+   * - release 1.1, first full pass (the 1.1 RTL freeze)
+     - ``60b8432`` (flow fix ``2de7ac6``)
+     - GDS, views, ``signoff run`` stopped before its verdict
+     - -27.1 (sign-off, func)
+     - -115.4
+     - -18.3 at SS, -0.15 at FF (sign-off)
+     - 84 after the router's iterations
+     - 1 after routing, 0 after the hold ECO
+     - 17,367
+     - r36

@@ -72,7 +72,7 @@ R5).
 | routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
 | RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass on commit `09b4b66`: mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only bench,coverage,mutants` |
-| sign-off | SIGNOFF PASS | the first pass is not signed off. `signoff run` on it (r36): lock, size, design, structure, bench, coverage, equiv, placement, gatesim, mutants and crossings pass; rtl fails (below); the remaining checks are given in r36 as they end. Project checks on the final database: floorplan and scan chains, SLVT share (7.44% of 118,810 cells), scan port timing, scan shift simulation and four-state reset simulation pass | r36 |
+| sign-off | SIGNOFF PASS | not signed off. `signoff run` on the first pass (r36) was stopped after 91 minutes, before its verdict: 17 checks pass (LVS clean, DRC deck clean on 113 of 561 windows, gate-level simulation, netlist against synthesis), three fail (rtl, electrical, slack: func setup -27.1 ps at SS, hold -18.3 ps at SS and -0.15 ps at FF), eleven were not read (macros, routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record). `signoff run --early` on its placed database passes its five checks. Project checks: floorplan and scan chains, SLVT share 7.44% of 118,810 cells, scan port timing, scan shift and four-state reset simulation pass; the sensor drop check was not run, having no ir results | r36 |
 
 The Murphi models pass with the fixes that they found in the 1.1 plan and
 with parking closed at the fill writer's pick and the snoop start held while
@@ -102,9 +102,14 @@ Open for release 1.1:
   `u_coherence.req_flit[1]`, for REQ flit bits 1 and 0, where the RTL holds
   two registers loaded only with a request; the likely reading, not yet
   confirmed, is that the RTL's bit 0, unpaired, starts free in the proof.
-  The fill buffer's gated clock has leaf buffers at 440 to 460 ps of slew at
-  SS (limit 320), global routing leaves an overflow of 84, and hold at FF
-  ends at -0.1 ps (r36);
+  The fill buffer's gated clock has leaf buffers at up to 460 ps of slew at
+  SS (limit 320); sign-off reads func setup -27.1 ps at SS on the SNP input
+  into the snoop slots, hold -18.3 ps at SS on data macro outputs into the
+  snoop's kept beats and -0.15 ps at FF; global routing leaves an overflow
+  of 84 (r36);
+- the sign-off run of r36 did not reach its verdict: it was stopped in its
+  timing audits, which took 40 minutes a corner at this size, and eleven
+  checks were not read. A full run needs about two hours at this size;
 - the die area goal is pending with the 1.1 outline (55,315.4 um2 against the
   1.0 figure of 45,714), until the limits take it;
 - the synthesized cell count, 102,218, is over the 100,000 planned in the
