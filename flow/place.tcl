@@ -119,6 +119,15 @@ write_db $build/2_1_global.odb
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# SETUP REPAIR BEFORE THE TREE
+# With ideal clocks, so that the tree starts from met timing and its own repair has only the tree's skew to take up.
+# On r34's placement (RTL of 60b8432) this took the SS corner from -110.9 ps WNS and -147 ns TNS to +3.5 ps and 0, with
+# 151 threshold voltage swaps, 28 upsizes and 14 buffers, in 35 s with SS loaded alone (r37). With ideal clocks neither
+# corner sees a clock latency, so loading both corners here mixes nothing.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 5
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -70,7 +70,40 @@ setundef -zero -init t:\$dff
 # GENERIC SYNTHESIS
 # No FSM recoding, which made copy_entry and the snoop cycle one-hot and left
 # the binary names on the low bits.
-synth -top $top -flatten -noabc -nofsm -nordff -extra-map +/choices/kogge-stone.v
+#
+# The steps of 'synth -flatten -noabc -nofsm -nordff -extra-map' are written out so that the register req_flit of
+# the requester port keeps every bit. Bits 1:0 are loaded with the same constant (both opcodes end in 11), and
+# wreduce, then opt_merge once the bits are single flops, made one flop of them, whose output then drove both ports.
+# The check against the RTL on r36 found req_flit[0] to differ, the only output it did not prove; bits 4:3, which are
+# loaded with the same non-constant value and were merged as well, were not reported. The register is left out of
+# wreduce and its bit flops get keep before the first opt_merge that sees them. Bit 5, loaded with 0 only, is a
+# constant by then, as on r36, so 82 of the 83 bits are flops.
+set req_register "w:u_coherence.req_flit %ci1"
+synth -top $top -flatten -noabc -nofsm -nordff -run begin:coarse
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys opt
+yosys wreduce {*}$req_register %n
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap -nordff
+yosys opt_clean
+yosys opt -fast -full
+yosys memory_map
+yosys opt -full
+yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
+yosys setattr -set keep 1 {*}$req_register t:\$_*DFF* %i
+yosys select -assert-count 82 {*}$req_register t:\$_*DFF* %i
+yosys opt -fast
+synth -top $top -flatten -noabc -nofsm -nordff -run check:
 setattr -unset init w:*
 
 # CLOCK GATES
