@@ -166,8 +166,14 @@ there.
 Sign-off
 --------
 
-``signoff run signoff/isu.toml -j 12`` on this build (commit ``2de7ac6``;
-the records after it change no input of the run):
+``signoff run signoff/isu.toml -j 12`` ran twice on this build. The first
+run (commit ``2de7ac6``) was stopped after 91 minutes, in the timing audit
+of func at SS, so that its session could land; it wrote no verdict. The
+second run, on commit ``50b00f9`` (whose changes after ``2de7ac6`` are
+records and the README), ran whole in 2 h 13 min and ended ``SIGNOFF FAIL``: 23 checks
+pass, rtl, slack, clocks, electrical and record fail, goals is open on the
+pending die area, and frozen, antenna, rebuilt, levels and faults have
+nothing to judge. The first run's 17 results were the same.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +182,11 @@ the records after it change no input of the run):
      - result
    * - lock, size, design, structure, bench, coverage, equiv, placement,
        gatesim, mutants, crossings, grid, parasitics, corners, lvs, power,
-       drc
+       drc, ir, routing, macros, sdc, constrained, exceptions
      - pass (mutants 29 of 30, control 20 of 20, survivor 29 equivalent;
-       LVS clean; the DRC deck on 113 of 561 windows)
+       LVS clean; the DRC deck on 113 of 561 windows; static drop 0.90% on
+       VDD and 1.54% on VSS; 0 routing violations, opens or shorts; power
+       122.9 mW at TT on the workload run)
    * - rtl
      - fail: ``req_flit[0]`` differs from the RTL, 70 registers undecided
    * - electrical
@@ -191,37 +199,53 @@ the records after it change no input of the run):
        ``u_coherence.u_snoop.kept_beat[90]``); hold at FF -0.15 ps (1
        endpoint, ``datin_data[13]`` into ``line_data_upper[269]``); the same
        in shift
-   * - frozen, rebuilt, antenna
-     - not applicable (nothing frozen, no rebuilt view listed, no antenna
-       rules in the kit)
-   * - macros, routing, ir, clocks, sdc, constrained, exceptions, levels,
-       goals, faults, record
-     - not read: the run was stopped after 91 minutes, in the timing audit
-       of func at SS (the one of shift at SS had taken 40 minutes), so that
-       the session could land; no verdict line was written
+   * - clocks
+     - fail: port register skew 72.3 ps at SS (130 of 1,324 port registers
+       over 62.5 ps), 78.8 ps at TT and 82.5 ps at FF (2 over), worst
+       ``u_coherence.u_fetch.fill_line[348]``; clock slew at TT 92.0 ps
+       against 60 ps on 134 of 17,982 register clock pins, worst
+       ``u_coherence.u_fetch.line_data_lower[476]``, in both modes
+   * - record
+     - fail: runs/signoff.csv holds release 1.0's run of record, and eleven
+       figures differ from it (synthesized cells, areas, slack, power, wire
+       length, timed endpoints, the long-trip stash rate) or are not in it
+       (the mixed long-trip rate). A run that fails is not recorded there.
+   * - goals
+     - open: the die area, pending (55,315 um2 against the 1.0 outline)
+   * - frozen, rebuilt, antenna, levels, faults
+     - not applicable (nothing frozen, no rebuilt view or hardened block
+       listed, no antenna rules in the kit, no fault listed)
 
-The run therefore has no verdict. It is not a pass, and with three checks
-failing it could not have been one.
+The electrical and clocks failures have one cause. The fill buffer's gated
+clock (net ``_096727_``) has a tree buffer at x = 155 um driving ten leaf
+buffers between x = 66 and 115 um (net ``clknet_3_0_0__096727_``): the tree
+stage's estimate, with clock wires taken as M5, found no slew over the
+limit, but on the global routes those leaves already read 440 to 460 ps.
+The fill line and line data registers behind them get slow clock edges (92
+ps at TT) and arrive late (the port skew). The tree has to be checked on
+global-route parasitics and the far leaves given a buffer of their own; that
+is closure work.
 
 The rtl check proves the routed netlist against the RTL. It finds the REQ
 output ``req_flit[0]`` different and leaves 70 registers undecided
 (``req_flit[28]`` and up, ``event_snoop_state[1]`` of both banks), with no
 miss in the gate-level simulation or in the proof of the netlist against
 synthesis (equiv). The netlist holds one flop, ``u_coherence.req_flit[1]``,
-loaded with a tie-high on every cycle, for REQ flit bits 1 and 0 (the two
-low opcode bits, 1 for both ReadUnique and WriteBackFull), where the RTL
-holds two registers loaded only with a request. The likely reading, not yet
-confirmed, is that the RTL's bit 0 has no partner in the netlist and starts
-free in the proof. Release 1.0's run of record passed this check; whether
-its REQ register was written the same way was not looked at.
+behind the REQ register's clock gate with its input tied high, for REQ flit
+bits 1 and 0 (the two low opcode bits, 1 for both ReadUnique and
+WriteBackFull), where the RTL holds two registers. Release 1.0's synthesis,
+run again from its tag, merges the same two bits as well (into a flop with a
+synchronous set), and release 1.0's run of record passed the check; why the
+1.1 netlist fails it was not found. Synthesis now keeps the register's bits
+apart, and on r37's placed netlist the check passes (runs/r37).
 
 Project checks on the final database, run by hand as ``make signoff`` runs
 them: the floorplan and scan chain check passes (utilization 0.552 at
 floorplan, 16 chains of 1,123 or 1,124 flops), the SLVT share is 7.44% of
 118,810 cells (limit 28%), scan port timing passes at SS and FF, the scan
 shift simulation passes on the hand-off netlist, and the four-state reset
-simulation passes. The sensor drop check reads the sign-off run's ir
-results, which the stopped run did not write, so it was not run.
+simulation passes. The sensor drop check, on the second sign-off run's ir
+results, passes: 0.24% on VDD and 0.18% on VSS at the sensor (limit 2%).
 
 ``signoff run --early`` on r34's placed database (the start of this pass),
 the second mode:

@@ -380,7 +380,7 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - r35
    * - release 1.1, first full pass (the 1.1 RTL freeze)
      - ``60b8432`` (flow fix ``2de7ac6``)
-     - GDS, views, ``signoff run`` stopped before its verdict
+     - GDS, views, ``signoff run``: SIGNOFF FAIL (rtl, slack, clocks, electrical, record)
      - -27.1 (sign-off, func)
      - -115.4
      - -18.3 at SS, -0.15 at FF (sign-off)
@@ -388,3 +388,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 1 after routing, 0 after the hold ECO
      - 17,367
      - r36
+   * - release 1.1, setup repair at placement, REQ flit register kept whole
+     - ``8b817b1``
+     - placement; tree; setup repair after the tree stopped (not converging at -12.0)
+     - +12.9
+     - 0
+     - -2.1 (ideal clocks)
+     - not routed
+     - not routed
+     - 15,903
+     - r37
