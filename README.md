@@ -63,16 +63,16 @@ R5).
 | messages accepted, merges, stashes at the short round trips | 1000, 1000, 500 a kilocycle | 1000, 1000, 500 | same run |
 | stashes, mixed, short round trips | none | 95.0 | same run |
 | snoop latency | 5 cycles at most | 5 | bench `+test=snoop`, same commit |
-| cells | 100,000 planned in the locked limits, 1.5 times that allowed by the size check | 102,218 after synthesis at `COALESCE_ENTRIES = 6` | r32 |
+| cells | 100,000 planned in the locked limits, 1.5 times that allowed by the size check | 102,218 after synthesis at `COALESCE_ENTRIES = 6` (r32); 102,507 with the REQ flit register kept whole (r37, commit `8b817b1`) | r32, r37 |
 | outline | die at most 45,714 um2 (the 1.0 outline) | die 328.32 x 168.48 um (55,315.4 um2), core 324.00 x 164.16 um, derived at 54% from the 1.1 netlist of r24; pending until the limits take it | r24 |
 | starting utilization | 54% (the floorplan check allows 2 points) | 55.2% | r32, `make floorplan` |
-| placed setup at SS | within about 5% of the period (-62 ps) before the full pass | -110.9 ps, TNS -147,076 ps; hold at FF +0.9 ps. After the tree's repairs +10.1 ps at SS and hold +15.0 ps at FF (r36) | r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
+| placed setup at SS | within about 5% of the period (-62 ps) before the full pass | +12.9 ps, TNS 0, after the placement stage's setup repair (-93.3 ps and TNS -134,893 ps before it) on the frozen RTL; the stage had no such repair in r34, which r36 continued from: -110.9 ps, TNS -147,076 ps, and +10.1 ps after the tree's repairs | r37 (commit `8b817b1`); r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
 | global route | no overflow | 84 after the router's iterations (6 on M2, 55 on M4, 23 on M6), 49 markers of one track; setup at SS +16.8 ps on the global routes after repair | r36 |
 | detailed route | no violations | 1 after 61 passes (72,446 after the first): an M3 spacing at the edge of a data macro; 0 after the hold ECO's routes | r36 |
 | routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
 | RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass on commit `09b4b66`: mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only bench,coverage,mutants` |
-| sign-off | SIGNOFF PASS | not signed off. `signoff run` on the first pass (r36) was stopped after 91 minutes, before its verdict: 17 checks pass (LVS clean, DRC deck clean on 113 of 561 windows, gate-level simulation, netlist against synthesis), three fail (rtl, electrical, slack: func setup -27.1 ps at SS, hold -18.3 ps at SS and -0.15 ps at FF), eleven were not read (macros, routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record). `signoff run --early` on its placed database passes its five checks. Project checks: floorplan and scan chains, SLVT share 7.44% of 118,810 cells, scan port timing, scan shift and four-state reset simulation pass; the sensor drop check was not run, having no ir results | r36 |
+| sign-off | SIGNOFF PASS | not signed off. `signoff run` on the first pass: SIGNOFF FAIL in 2 h 13 min. 23 checks pass (LVS clean, DRC deck clean on 113 of 561 windows, 0 routing violations, static drop 0.90% VDD and 1.54% VSS, gate-level simulation, netlist against synthesis); rtl (req_flit[0] differs), slack (func setup -27.1 ps at SS, hold -18.3 ps at SS and -0.15 ps at FF), clocks (port register skew 72.3 ps at SS, clock slew 92.0 ps at TT), electrical (slew 460 ps at the fill buffer's clock leaves) and record (figures differ from release 1.0's run of record) fail; goals is open on the pending die area. `signoff run --early` on its placed database passes its five checks, as on r37's. Project checks: floorplan and scan chains, SLVT share 7.44% of 118,810 cells, scan port timing, scan shift and four-state reset simulation pass, sensor drop 0.24% VDD and 0.18% VSS | r36 |
 
 The Murphi models pass with the fixes that they found in the 1.1 plan and
 with parking closed at the fill writer's pick and the snoop start held while
@@ -82,34 +82,45 @@ model/murphi/results.rst).
 The first full pass of the flow on the 1.1 RTL is r36: commit `60b8432`'s
 RTL and flow, from r34's placement through the tree, global and detailed
 routing, both ECO stages, the GDS and the views, and `signoff run` on the
-result. It is not clean (below), and it was not meant to be: closure
-follows in its own piece of work. A trial that compares stage C's tag
-against per-way copies (r35, branch `trial/tag-match`) lowers placed TNS by
-30% but not WNS, and is not in the frozen RTL.
+result (SIGNOFF FAIL). It is not clean (below), and it was not meant to be:
+closure follows in its own piece of work. A trial that compares stage C's
+tag against per-way copies (r35, branch `trial/tag-match`) lowers placed TNS
+by 30% but not WNS, and is not in the frozen RTL.
+
+Since r36 the flow has two changes, commit `8b817b1`, run as far as the tree
+in r37 and not yet through a full pass: synthesis keeps each bit of the REQ
+flit register as a flop of its own, after which the rtl check passes on the
+placed netlist; and the placement stage repairs setup with ideal clocks,
+which brings placed setup at SS to +12.9 ps.
 
 Open for release 1.1:
 
-- placed setup at SS is -110.9 ps (r34), against about -62 ps before the
-  full pass. The tree's repairs reach +10.1 ps (r36), so the miss is one of
-  placement estimates, not of the RTL's depth alone. The worst placed paths
-  run from the tag macro through the 39-bit tag compare, which ABC maps as a
-  chain of AND5 gates, and stage C's decision into the way states (r34);
-  with the trial of r35 they move to the ingress head's CAM into the
-  coalescing masks;
-- the first pass is not clean: the proof of the routed netlist against the
-  RTL (rtl) finds req_flit[0] differing and leaves 70 registers undecided.
-  The netlist holds one flop, loaded with a tie-high and named
-  `u_coherence.req_flit[1]`, for REQ flit bits 1 and 0, where the RTL holds
-  two registers loaded only with a request; the likely reading, not yet
-  confirmed, is that the RTL's bit 0, unpaired, starts free in the proof.
-  The fill buffer's gated clock has leaf buffers at up to 460 ps of slew at
-  SS (limit 320); sign-off reads func setup -27.1 ps at SS on the SNP input
-  into the snoop slots, hold -18.3 ps at SS on data macro outputs into the
-  snoop's kept beats and -0.15 ps at FF; global routing leaves an overflow
-  of 84 (r36);
-- the sign-off run of r36 did not reach its verdict: it was stopped in its
-  timing audits, which took 40 minutes a corner at this size, and eleven
-  checks were not read. A full run needs about two hours at this size;
+- the first pass is not clean (r36, SIGNOFF FAIL):
+  - rtl: the routed netlist held one flop for REQ flit bits 1 and 0, and the
+    check found req_flit[0] differing. Synthesis now keeps the bits apart
+    and the check passes on r37's placed netlist, but no routed block has
+    that change yet. Release 1.0's synthesis merged the same two bits and
+    passed; why 1.1's netlist failed was not found;
+  - electrical and clocks: one tree buffer of the fill buffer's gated clock
+    drives ten leaf buffers 40 to 90 um away; on the global routes and at
+    sign-off those leaves read up to 460 ps of slew (limit 320), their
+    registers 92 ps of clock slew at TT (limit 60), and 130 port registers
+    miss the 62.5 ps port skew at SS (72.3 ps). The tree stage's estimate
+    did not show it;
+  - slack: func setup -27.1 ps at SS on the SNP input into the snoop slots,
+    behind a hold buffer that the port drives over 20 fF of wire; hold -18.3
+    ps at SS on data macro outputs into the snoop's kept beats (hold is
+    repaired at FF alone, and the macros' views are typical-only), and
+    -0.15 ps at FF;
+  - record: the run's figures differ from release 1.0's run of record,
+    which runs/signoff.csv holds;
+  - global routing leaves an overflow of 84;
+- the setup repair after r37's tree stalled at -12.0 ps on the path from
+  the fetch table's addresses through the ingress head's compare to the
+  coalescing masks, where the two gated branches stand 68 ps apart against
+  the path; it was stopped after 70 minutes, and r37 went no further;
+- a full `signoff run` takes about 2 h 15 min at this size (r36), most of it
+  in the timing audits, one corner at a time;
 - the die area goal is pending with the 1.1 outline (55,315.4 um2 against the
   1.0 figure of 45,714), until the limits take it;
 - the synthesized cell count, 102,218, is over the 100,000 planned in the
