@@ -221,8 +221,12 @@ clock (net ``_096727_``) has a tree buffer at x = 155 um driving ten leaf
 buffers between x = 66 and 115 um (net ``clknet_3_0_0__096727_``): the tree
 stage's estimate, with clock wires taken as M5, found no slew over the
 limit, but on the global routes those leaves already read 440 to 460 ps.
-The fill line and line data registers behind them get slow clock edges (92
-ps at TT) and arrive late (the port skew). The tree has to be checked on
+On r36's global-route database (read again with SS alone) that net has 348
+um of global route (120 um on M4, 177 on M5, 27 on M6, 24 on M7) and 52 fF
+of wire for leaves that span 49 x 42 um, with the driver and the tree
+builder's dummy load (``clkload950``) 40 um east of the nearest leaf. The
+fill line and line data registers behind those leaves get slow clock edges
+(92 ps at TT) and arrive late (the port skew). The tree has to be checked on
 global-route parasitics and the far leaves given a buffer of their own; that
 is closure work.
 
