@@ -47,6 +47,61 @@ foreach inst $clock_gates {
   $inst setPlacementStatus PLACED
 }
 
+# TREE BUFFERS ONTO THEIR LOADS
+# The tree builder left some buffers of three or more loads far from all of them, beside a dummy load of its own
+# (clkload*). On r36 the fill buffer's clock had clkbuf_3_0_0__096727_ 40 um east of the nearest of its ten leaf
+# buffers; the global route gave that net 348 um of wire (52 fF), and its leaves read 440 to 460 ps of slew against
+# the 320 ps limit at sign-off, with 92 ps of clock slew at TT and the port skew missed behind them. The tree stage's
+# estimate, with clock wires taken as M5, showed none of it. Each such buffer, with its dummy loads, moves onto the
+# centre of its other loads, so that the long wire runs ahead of it and carries one input. On r36's tree database that
+# moved 55 buffers, and after a global route no clock pin stood over the slew limit (before: 15, up to 461 ps).
+set dbu [$block getDbUnitsPerMicron]
+set moved_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 3} {
+    continue
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+  set nearest 1e12
+  foreach x $xs y $ys {
+    set nearest [expr {min($nearest, abs($driver_x - $x) + abs($driver_y - $y))}]
+  }
+  if {$nearest <= 25 * $dbu} {
+    continue
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach inst [list [$driver getInst] {*}$dummies] {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  }
+  incr moved_buffers
+}
+utl::info FLW 44 "$moved_buffers tree buffers moved onto their loads"
+detailed_placement
+
 # REGISTERS ON BRANCH NETS
 # The tree builder left a few registers on a net that also feeds the next level's buffers. On r16 such a net ran
 # 60 um across the stash buffer (34 fF of wire), and u_stash.data[382] and two others saw 178.8 ps of clock slew at TT

@@ -135,3 +135,29 @@ that r35 moved to, and the tree's balance of two gated branches decides it;
 sizing alone, which the placement repair has already spent, does not. Useful
 skew on those two gates (the capturing gate later, or the launching gate's
 delay buffers fewer) is the next thing to try, in the closure work.
+
+Tree buffers onto their loads
+-----------------------------
+
+r36's sign-off run failed electrical and clocks on one net of the fill
+buffer's gated clock (runs/r36). A probe on r36's tree database
+(``3_cts.odb``, SS alone) moved each tree buffer of three or more loads
+whose nearest load lay over 25 um away onto the centre of its loads,
+together with the tree builder's dummy loads beside it, then routed
+globally with the flow's layers and adjustments and no repair. 55 buffers
+moved. Against the same global route without the moves, the clock pins over
+the 320 ps slew limit went from 15 (worst 460.9 ps, the leaves of
+``clknet_3_0_0__096727_``) to none. ``report_clock_skew`` read 444.7 ps
+against 455.3 ps, a figure that mixes gated and ungated branches and says
+little on its own.
+
+``flow/cts.tcl`` now makes that move right after the tree is built, ahead
+of the stage's own balancing steps. The tree stage ran again on r37's
+placement with it (379 s): 94 buffers moved, the ungated registers ended
+-6.0 ps from the mean after one delay buffer was bypassed, the SRAM clocks
+between -65.8 and +8.8 ps of the mean, and ``clk_reg`` 22.2 ps from it, all
+much as before the change. A global route of that database with no repair
+left no clock pin over the slew limit. The
+setup repair after it was not run again, since it stalls on the path above.
+Port skew and clock slew at TT after routing are not known until a full
+pass runs.
