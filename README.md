@@ -87,11 +87,13 @@ closure follows in its own piece of work. A trial that compares stage C's
 tag against per-way copies (r35, branch `trial/tag-match`) lowers placed TNS
 by 30% but not WNS, and is not in the frozen RTL.
 
-Since r36 the flow has two changes, commit `8b817b1`, run as far as the tree
-in r37 and not yet through a full pass: synthesis keeps each bit of the REQ
-flit register as a flop of its own, after which the rtl check passes on the
-placed netlist; and the placement stage repairs setup with ideal clocks,
-which brings placed setup at SS to +12.9 ps.
+Since r36 the flow has three changes, run as far as the tree in r37 and not
+yet through a full pass: synthesis keeps each bit of the REQ flit register
+as a flop of its own, after which the rtl check passes on the placed
+netlist, and the placement stage repairs setup with ideal clocks, which
+brings placed setup at SS to +12.9 ps (commit `8b817b1`); and the tree stage
+moves tree buffers that sit far from all their loads onto them, after which
+a global route leaves no clock pin over the slew limit (commit `e573b01`).
 
 Open for release 1.1:
 
@@ -106,7 +108,10 @@ Open for release 1.1:
     sign-off those leaves read up to 460 ps of slew (limit 320), their
     registers 92 ps of clock slew at TT (limit 60), and 130 port registers
     miss the 62.5 ps port skew at SS (72.3 ps). The tree stage's estimate
-    did not show it;
+    did not show it. The tree stage now moves such buffers onto their loads,
+    which clears the clock slew on the global routes of r36's and r37's
+    trees; port skew and clock slew at TT after routing wait for a full
+    pass;
   - slack: func setup -27.1 ps at SS on the SNP input into the snoop slots,
     behind a hold buffer that the port drives over 20 fF of wire; hold -18.3
     ps at SS on data macro outputs into the snoop's kept beats (hold is
