@@ -120,12 +120,12 @@ set sensor [get_full_name [get_cells -filter "ref_name == thermal_sensor" *]]
 set_max_delay -ignore_clock_latency 1250 -through [get_pins $sensor/valid]
 set_false_path -hold -through [get_pins $sensor/valid]
 
-# alarm is a comparator output that can change at any time, so the sensor's
-# Liberty gives it no arc and the pin is no valid start point. The bound is
-# put on the first stage of its own synchronizer, which alarm alone feeds.
-set alarm_stage [get_pins -of_objects [get_cells *u_sync_alarm*first_stage*] -filter "lib_pin_name == D"]
-set_max_delay -ignore_clock_latency 1250 -to $alarm_stage
-set_false_path -hold -to $alarm_stage
+# alarm can change at any time and enters the first stage of its own
+# synchronizer. The sensor's clk arc on alarm only gives the pin a start point,
+# so the bound is on the wire through it. The synchronous clear of that stage
+# keeps its ordinary setup and hold checks.
+set_max_delay -ignore_clock_latency 1250 -through [get_pins $sensor/alarm]
+set_false_path -hold -through [get_pins $sensor/alarm]
 
 # code holds for at least 16 sensor cycles after valid and is loaded only on
 # the synchronized rising edge of valid, two core cycles later at the earliest.

@@ -53,12 +53,11 @@ set sensor [get_full_name [get_cells -filter "ref_name == thermal_sensor" *]]
 set_max_delay -ignore_clock_latency 1250 -through [get_pins $sensor/valid]
 set_false_path -hold -through [get_pins $sensor/valid]
 
-# alarm is a comparator output that can change at any time, so the sensor's
-# Liberty gives it no arc and no path starts at it. In shift, test_mode
-# bypasses the reset synchronizers and rst_n reaches the first stage of the
-# alarm synchronizer through its synchronous clear, so a bound on that stage
-# would time only rst_n, an ordinary input in this mode. The stage keeps the
-# shift period here; the crossing's own bound is in the func constraints.
+# alarm can change at any time and enters the first stage of its own
+# synchronizer. The sensor's clk arc on alarm only gives the pin a start point,
+# so the bound is on the wire through it.
+set_max_delay -ignore_clock_latency 1250 -through [get_pins $sensor/alarm]
+set_false_path -hold -through [get_pins $sensor/alarm]
 
 # code holds for at least 16 sensor cycles after valid and is loaded only on
 # the synchronized rising edge of valid, two core cycles later at the earliest.

@@ -1396,8 +1396,12 @@ conversion, at least 16 sensor cycles later.
 ``valid`` and ``alarm`` each pass through ``isu_sync``. ``code`` is captured
 in the core domain on the synchronized rising edge of ``valid``. Each of the
 three crossings carries ``set_max_delay -ignore_clock_latency`` of one core
-period with ``set_false_path -hold``, because the synchronizer or the
-qualifying enable makes the capture safe and only the wire delay needs a bound.
+period with ``set_false_path -hold`` through the sensor pin, because the
+synchronizer or the qualifying enable makes the capture safe and only the wire
+delay needs a bound. ``alarm`` is asynchronous, and its arc from ``clk`` in the
+sensor's Liberty is there only so that the bound has a start point at the pin.
+The synchronous clear of each synchronizer stage keeps its setup and hold
+checks.
 
 The code and alarm are readable in registers and forwarded on
 ``pmc_temp_code``, ``pmc_temp_valid`` and ``pmc_alarm``, registered on

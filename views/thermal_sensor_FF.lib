@@ -123,12 +123,31 @@ library (thermal_sensor_FF) {
       }
     }
 
-    /* Comparator output, asynchronous to every clock */
+    /* Comparator output, asynchronous to every clock. The clk arc only gives
+       the timer a start point at the pin, so that the wire to the alarm's
+       synchronizer can carry a bound. */
     pin (alarm) {
       direction : output;
       max_capacitance : 46.08;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (sensor_delay_3x3) {
+          values ("220, 226, 247", "223, 229, 250", "231, 237, 258");
+        }
+        cell_fall (sensor_delay_3x3) {
+          values ("220, 226, 247", "223, 229, 250", "231, 237, 258");
+        }
+        rise_transition (sensor_delay_3x3) {
+          values ("13, 20, 46", "13, 20, 46", "13, 20, 46");
+        }
+        fall_transition (sensor_delay_3x3) {
+          values ("13, 20, 46", "13, 20, 46", "13, 20, 46");
+        }
+      }
     }
   }
 }

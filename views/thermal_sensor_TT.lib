@@ -123,12 +123,31 @@ library (thermal_sensor_TT) {
       }
     }
 
-    /* Comparator output, asynchronous to every clock */
+    /* Comparator output, asynchronous to every clock. The clk arc only gives
+       the timer a start point at the pin, so that the wire to the alarm's
+       synchronizer can carry a bound. */
     pin (alarm) {
       direction : output;
       max_capacitance : 46.08;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (sensor_delay_3x3) {
+          values ("290, 298, 326", "293, 301, 329", "304, 312, 340");
+        }
+        cell_fall (sensor_delay_3x3) {
+          values ("290, 298, 326", "293, 301, 329", "304, 312, 340");
+        }
+        rise_transition (sensor_delay_3x3) {
+          values ("17, 26, 61", "17, 26, 61", "17, 26, 61");
+        }
+        fall_transition (sensor_delay_3x3) {
+          values ("17, 26, 61", "17, 26, 61", "17, 26, 61");
+        }
+      }
     }
   }
 }
