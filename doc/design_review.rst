@@ -193,7 +193,8 @@ Findings
        the stash rate below one every two cycles in mixed traffic, which
        separate measuring windows would hide.
      - medium
-     - DAT out serves snoop data, then write-back data, then stash data. The
+     - DAT out serves snoop data first, then copy-back data in the order of
+       its reads, and each bank chooses write-backs before stashes. The
        stash target holds when DAT out carries only stashes, the workload's
        stash window is built to that condition, and a mixed figure is
        reported beside it.

@@ -28,10 +28,12 @@ handled as follows.
     until that copy-back's data has left, and no longer.
   - Otherwise the line is held.
 
-- The way for a fetched line is chosen when the ReadUnique is sent. A line
-  held in that way is written back at once with WriteBackFull without a stash
-  target, beside the ReadUnique. A line is not chosen while the CompAck of its
-  own fetch, or of another fetch of its set, has not been sent.
+- The way for a fetched line is chosen when its miss takes it, before the
+  ReadUnique leaves. A line held in that way is written back with
+  WriteBackFull without a stash target, and the ReadUnique and the
+  WriteBackFull leave in either order. A line is not chosen while the
+  CompAck of its own fetch, or of another fetch of its set, has not been
+  sent.
 - A line waiting for its stash copy-back still takes vectors until its data is
   read for the copy-back. Later vectors wait, and the line is fetched again
   once the copy-back's data has left.
@@ -894,8 +896,9 @@ but must be consecutive DAT-in flits.
     home   DAT in    CompData         TxnID F, DBID D, DataID 0 and 2, consecutive
     ISU    RSP out   CompAck          TxnID D
 
-Write-back of a victim. The WriteBackFull is sent when the miss that evicts
-the line takes its way, beside the ReadUnique of the new line. The new line's
+Write-back of a victim. The victim is chosen when the miss that evicts it
+takes its way, before the ReadUnique of the new line leaves, and the
+WriteBackFull and that ReadUnique leave in either order. The new line's
 fill is written only after the victim's second CopyBackWrData beat, so its
 CompAck follows that beat.
 
@@ -989,7 +992,9 @@ the breaks that show as errors (see Errors).
   error 5, and its request never completes.
 - It takes a stash's WriteBackFull and the CompAck of the same line's fetch
   in either order, since they leave on different channels and their order
-  is free.
+  is free. Once the stash's data has left, the line's next ReadUnique can
+  also leave before that CompAck. It takes such a ReadUnique, and may hold it
+  until that CompAck.
 - It snoops the ISU only with types that allow a data response, and never
   with SnpMakeInvalid, stash or DVM snoops. The ISU handles every snoop
   opcode alike and gives up the line.
@@ -1016,9 +1021,10 @@ channel, up to the numbers below. A credit spent by a flit is granted again
 once the ISU has room for the next flit. When the mesh stop drops
 ``link_rx_activereq``, the ISU stops granting, takes flits and LCrdReturn
 flits as usual, and drops ``link_rx_activeack`` once every credit it granted
-has come back. The mesh stop may raise ``link_rx_activereq`` again only after
-``link_rx_activeack`` has fallen. An LCrdReturn flit spends a credit and has
-no other effect.
+has come back. A credit can still be granted in the cycle after
+``link_rx_activereq`` falls. The mesh stop may raise ``link_rx_activereq``
+again only after ``link_rx_activeack`` has fallen. An LCrdReturn flit spends
+a credit and has no other effect.
 
 .. list-table:: Receive credits granted by the ISU
    :header-rows: 1
@@ -1042,12 +1048,17 @@ under Full tables and credits, and it goes on once the link is up again.
 
 Order on the outgoing channels:
 
-- DAT out sends snoop data first, then write-back data, then stash data.
+- DAT out sends snoop data first, then copy-back data in the order of its
+  reads. Each bank chooses its ready write-backs before its stashes and reads
+  a chosen copy-back before it chooses again. Reads alternate between the
+  banks when both can take their data ports.
 - REQ out alternates between ReadUnique and WriteBackFull when both wait.
   Among waiting requests of one kind the lowest table index (TxnID bits 5:0)
   goes first, whatever the order of allocation.
 - RSP out sends SnpResp ahead of CompAck, and CompAcks leave lowest fetch
-  index first.
+  index first. While a snoop waits to start or is being answered, CompAck
+  leaves one RSP-out credit for it, and no copy-back sends a first
+  CopyBackWrData beat.
 - ``ntf`` offers the notification owed to a snooped line first, then the
   others lowest stash index first.
 
@@ -1167,7 +1178,8 @@ Errors
 
 An error increments ERROR_COUNT and, when ERROR_LOG is not already valid,
 fills ERROR_LOG. Two errors in one ``clk`` cycle count once, and the log keeps
-the lower code. The ISU goes on after every error.
+the lower code, that of RSP in for two of code 5. The ISU goes on after
+every error.
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -1253,7 +1265,8 @@ Where the order is free, every outcome that the table allows is correct.
        is outstanding, up to its second CopyBackWrData beat. A write-back's
        WriteBackFull leaves only after the CompAck of the line's fetch. A
        stash's WriteBackFull leaves after the fill has been written, and its
-       order against that fill's CompAck is free.
+       order against that fill's CompAck is free. A ReadUnique of a line can
+       leave before the CompAck of the line's previous fetch.
    * - two misses for one set of a bank
      - each takes a way of its own. A way that waits for a fill, or whose
        line is being copied back, is never taken by another miss. A miss

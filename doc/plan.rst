@@ -338,7 +338,8 @@ beat has left, while a later snoop must already miss it.
    * - HELD
      - EVICT
      - C of a miss takes the way as victim (fetch entry and write-back entry
-       allocated, WriteBackFull sent at once beside the ReadUnique)
+       allocated, and the WriteBackFull and the ReadUnique then leave in
+       either order)
    * - HELD
      - INVALID
      - snoop, cycle 3
@@ -864,7 +865,8 @@ Ordering rules
   waits, so a WriteBackFull never overtakes the CompAck of its line.
 - A CHI response whose TxnID is not outstanding is dropped and logged in the
   error log.
-- DAT out serves snoop data first, then write-back data, then stash data.
+- DAT out serves snoop data first, then copy-back data in the order of its
+  reads.
   REQ out alternates between ReadUnique and WriteBackFull when both wait.
   ReadUnique, WriteBackFull and notifications each leave lowest pending table
   index first, not in allocation order.
@@ -1255,9 +1257,10 @@ links use the activation handshake. After reset the ISU raises
 ``link_tx_activereq`` and keeps it high. Credits on the transmit channels
 count only once ``link_tx_activeack`` is high. On the receive side the ISU
 answers ``link_rx_activereq`` with ``link_rx_activeack`` and only then grants
-credits. When the mesh drops ``link_rx_activereq`` the ISU stops granting,
-counts the credits returned (LCrdReturn flits, opcode 0), and drops
-``link_rx_activeack`` once all are back. The mesh stop's link and the home's
+credits. When the mesh drops ``link_rx_activereq`` the ISU grants no credit
+after the cycle that follows the drop, counts the credits returned
+(LCrdReturn flits, opcode 0), and drops ``link_rx_activeack`` once all are
+back. The mesh stop's link and the home's
 state for this requester must be reset with ``rst_n``.
 
 A TxnID carries the kind in bits 7:6 (00 fetch, 01 write-back, 10 stash) and
