@@ -208,6 +208,19 @@ foreach inst $moved {
   }
 }
 utl::info FLW 55 "$neighbours nets of neighbouring cells added"
+# Pins that an earlier attempt of this round found without an access point (DRT-1231), and their nets, routed again too
+set access_pins $build/$::env(ECO_TO).access_pins
+if {[file exists $access_pins]} {
+  set handle [open $access_pins]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 57 "$pin, found without an access point by an earlier attempt, is no connected pin here."
+    }
+    dict set reroute [[$iterm getNet] getName] [$iterm getNet]
+  }
+  close $handle
+}
 set destroyed 0
 dict for {name net} $reroute {
   set wire [$net getWire]
@@ -223,31 +236,26 @@ utl::info FLW 51 "$changed_cells new or changed cells, [dict size $reroute] nets
 # which drops them. On r16, whose route stage wrote it after, this route reached 1.8 million markers in its first
 # pass; on r21 and r22 it ended at 0 violations after 4 passes.
 global_route -end_incremental -allow_congestion
-# Should a pin still have no access point (DRT-1231), its net's wire is removed as well and the route run again, three
-# times at most; the pin is read from the router's messages.
+# A pin can still be left without an access point (DRT-1231) by a kept wire. On r42c the route then stopped, and a
+# retry in the same session routed the whole block again (63,414 violations after its first pass, an hour). The pin is
+# written down instead and the session fails; flow/eco_rounds.sh runs the round again in a new session, which
+# repeats the same edits and removes that net's wire as well.
 if {[dict size $reroute] > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    set messages $reports/$::env(ECO_TO)_route_$attempt.log
-    utl::teeFileBegin $messages
-    set failed [catch {detailed_route -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      break
-    }
+  set messages $reports/$::env(ECO_TO)_route.log
+  utl::teeFileBegin $messages
+  set failed [catch {detailed_route -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {$failed} {
     set handle [open $messages]
     set text [read $handle]
     close $handle
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-      utl::error FLW 56 "Detailed route of the ECO failed: $message"
+    if {[regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      set handle [open $access_pins a]
+      puts $handle $pin
+      close $handle
+      utl::error FLW 58 "No access point at $pin; the round must run again with its net routed again."
     }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      utl::error FLW 57 "Detailed route of the ECO failed at $pin, whose net has no wire to remove: $message"
-    }
-    utl::warn FLW 58 "No access point at $pin; its net's wire is removed and the route run again"
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion
+    utl::error FLW 56 "Detailed route of the ECO failed: $message"
   }
 }
 check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt

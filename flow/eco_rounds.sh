@@ -45,7 +45,19 @@ hold)
     round=1
     while :; do
       to=6_eco_${corner}_r$round
-      stage CORNER=$corner ECO_FROM=$from ECO_TO=$to STAGE=flow/eco.tcl
+      # A round whose route found a pin without an access point has written it down; the round runs again in a new
+      # session with that net routed again too, three attempts at most
+      attempt=1
+      while ! stage CORNER=$corner ECO_FROM=$from ECO_TO=$to STAGE=flow/eco.tcl; do
+        pins=$(cat "$build/$to.access_pins" 2>/dev/null | wc -l)
+        if [ "$attempt" -ge 3 ] || [ "$pins" -lt "$attempt" ]; then
+          echo "eco_rounds: $to failed (attempt $attempt, $pins pins without access written down)" >&2
+          exit 1
+        fi
+        echo "$corner round $round: attempt $attempt stopped at a pin without an access point" \
+          "($(tail -1 "$build/$to.access_pins")); run again" >> "$summary"
+        attempt=$((attempt + 1))
+      done
       status=$build/$to.status
       changed=$(field "$status" changed_cells)
       left=$(field "$status" endpoints_left)
