@@ -224,6 +224,58 @@ foreach far $far_registers {
 }
 utl::info FLW 40 "$moved_registers registers moved to a nearer leaf net of their clock gate"
 
+# LEAF BUFFERS AT THE CENTRE OF WIDE LEAVES
+# On r42 the leaf clknet_2_0__leaf__096936_ had its BUFx12 at the east end of 16 registers spread over 67 um, and the
+# farthest of them saw 205.5 ps of clock slew at TT on the routed block against the 60 ps allowed (129 clock pins were
+# over). A leaf buffer whose farthest register lies more than 30 um away moves to the centre of its registers' box
+# when that brings the farthest one at least 10 um nearer; its input wire then carries one pin.
+set centred 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set farthest 0
+  set farthest_centred 0
+  foreach x $xs y $ys {
+    set farthest [expr {max($farthest, abs($driver_x - $x) + abs($driver_y - $y))}]
+    set farthest_centred [expr {max($farthest_centred, abs($centre_x - $x) + abs($centre_y - $y))}]
+  }
+  if {$farthest <= 30 * $dbu || $farthest - $farthest_centred < 10 * $dbu} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  incr centred
+  utl::info FLW 45 [format "%s moved to the centre of its leaf: farthest register %.1f um, then %.1f um" \
+    [$inst getName] [expr {$farthest / double($dbu)}] [expr {$farthest_centred / double($dbu)}]]
+}
+utl::info FLW 45 "$centred leaf buffers moved to the centre of their registers"
+detailed_placement
+
 # UNGATED REGISTERS AGAINST THE MEAN
 # The tree builder puts a chain of delay buffers ahead of the subtree of the registers with no clock gate, to match
 # them with the gated subtrees. On r16 that subtree (1,791 registers) arrived 69 ps after the mean of all registers at
