@@ -164,7 +164,9 @@ module isu
   logic [LINE_ADDR_W-1:0]           snoop_addr;
   logic                             snoop_capture;
   logic [PIR_W-1:0]                 claim_mask;
-  logic                             event_taken;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                             event_taken;    // not read, ACCEPTED counts on ing
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]                       event_merges;
   logic                             coalesce_empty;
 
@@ -629,8 +631,9 @@ module isu
   logic [3:0] status_bits;
   logic       idle;
 
-  // A message with reserved bits is accepted and dropped, so it counts too.
-  assign event_accepted = 2'(event_taken) + 2'(reserved_error);
+  // Messages are counted at the ing handshake, so one that still waits in the
+  // ingress queue has been counted, and so has one with reserved bits.
+  assign event_accepted = 2'(ing_valid && ing_ready);
   assign idle = !message_valid && coalesce_empty && coherence_empty && stash_empty && !ntf_valid;
   assign status_bits = {ntf_valid && !ntf_ready, idle, rx_up, tx_up};
 
