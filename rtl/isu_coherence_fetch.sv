@@ -114,6 +114,19 @@ module isu_coherence_fetch
     end
   endfunction
 
+  // Bit e is set when the request has a bit set below e. The prefix OR is
+  // built in log2 steps, because a ripple chain of 40 stays a chain in ABC.
+  function automatic logic [FETCHES-1:0] above_first(input logic [FETCHES-1:0] request);
+    logic [FETCHES-1:0] prefix;
+    prefix = request;
+    for (int span = 1; span < FETCHES; span = span * 2) begin
+      for (int e = FETCHES - 1; e >= span; e--) begin
+        prefix[e] = prefix[e] | prefix[e-span];
+      end
+    end
+    above_first = {prefix[FETCHES-2:0], 1'b0};
+  endfunction
+
   function automatic logic [FETCHES-1:0] lowest(input logic [FETCHES-1:0] request);
     lowest = '0;
     for (int e = FETCHES - 1; e >= 0; e--) begin
@@ -235,9 +248,19 @@ module isu_coherence_fetch
   assign park_match = (|open_hit) || pending_hit;
   assign park_room = !pending_hit && !closed_hit && (!match_full || match_repeat);
 
-  // READUNIQUE REQUESTS, LOWEST INDEX FIRST
+  // READUNIQUE REQUESTS, ROUND ROBIN
+  // The next request is picked into a register a cycle ahead, from the
+  // entries that wait or are allocated now, so the REQ flit is read out of
+  // the table from flops. The first candidate above the last pick goes next,
+  // else the lowest, so no entry is sent twice while another waits.
   logic [FETCHES-1:0] request_waiting;
-  logic [FETCHES-1:0] request_pick;
+  logic [FETCHES-1:0] request_candidate;
+  logic [FETCHES-1:0] request_upper;
+  logic [FETCHES-1:0] request_upper_past;
+  logic [FETCHES-1:0] request_all_past;
+  logic [FETCHES-1:0] request_pick;       // the entry sent when REQ takes a ReadUnique
+  logic [FETCHES-1:0] request_above;      // entries above the last pick
+  logic               request_load;
 
   always_comb begin
     for (int e = 0; e < FETCHES; e++) begin
@@ -245,8 +268,28 @@ module isu_coherence_fetch
     end
   end
 
-  assign request_pick = lowest(request_waiting);
-  assign req_valid = |request_waiting;
+  assign request_candidate = (request_waiting | fetch_take) & ~request_pick;
+  assign request_upper = request_candidate & request_above;
+  assign request_upper_past = above_first(request_upper);
+  assign request_all_past = above_first(request_candidate);
+  assign request_load = req_taken || !(|request_pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_pick <= '0;
+      request_above <= '0;
+    end else if (request_load) begin
+      if (|request_upper) begin
+        request_pick <= request_upper & ~request_upper_past;
+        request_above <= request_upper_past;
+      end else begin
+        request_pick <= request_candidate & ~request_all_past;
+        request_above <= request_all_past;
+      end
+    end
+  end
+
+  assign req_valid = |request_pick;
   assign req_index = encode_fetch(request_pick);
 
   always_comb begin
@@ -529,18 +572,48 @@ module isu_coherence_fetch
     end
   end
 
-  // COMPACK, LOWEST INDEX FIRST
+  // COMPACK, ROUND ROBIN
+  // Picked a cycle ahead as for ReadUnique, from the entries that wait or
+  // whose fill is written now.
   logic [FETCHES-1:0] ack_waiting;
-  logic [FETCHES-1:0] ack_pick;
+  logic [FETCHES-1:0] ack_entering;
+  logic [FETCHES-1:0] ack_candidate;
+  logic [FETCHES-1:0] ack_upper;
+  logic [FETCHES-1:0] ack_upper_past;
+  logic [FETCHES-1:0] ack_all_past;
+  logic [FETCHES-1:0] ack_pick;           // the entry acknowledged when RSP out takes a CompAck
+  logic [FETCHES-1:0] ack_above;          // entries above the last pick
+  logic               ack_load;
 
   always_comb begin
     for (int e = 0; e < FETCHES; e++) begin
       ack_waiting[e] = fetch_state[e] == ACK;
+      ack_entering[e] = write_now && write_fetch == INDEX_W'(e);
     end
   end
 
-  assign ack_pick = lowest(ack_waiting);
-  assign ack_valid = |ack_waiting;
+  assign ack_candidate = (ack_waiting | ack_entering) & ~ack_pick;
+  assign ack_upper = ack_candidate & ack_above;
+  assign ack_upper_past = above_first(ack_upper);
+  assign ack_all_past = above_first(ack_candidate);
+  assign ack_load = ack_taken || !(|ack_pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_pick <= '0;
+      ack_above <= '0;
+    end else if (ack_load) begin
+      if (|ack_upper) begin
+        ack_pick <= ack_upper & ~ack_upper_past;
+        ack_above <= ack_upper_past;
+      end else begin
+        ack_pick <= ack_candidate & ~ack_all_past;
+        ack_above <= ack_all_past;
+      end
+    end
+  end
+
+  assign ack_valid = |ack_pick;
 
   // A line whose CompAck has not left yet must not be chosen as a victim,
   // because its WriteBackFull would overtake the CompAck.
@@ -575,7 +648,7 @@ module isu_coherence_fetch
         fetch_state[e] <= SENT;
       end else if (closing[e]) begin
         fetch_state[e] <= WRITING;
-      end else if (write_now && write_fetch == INDEX_W'(e)) begin
+      end else if (ack_entering[e]) begin
         fetch_state[e] <= ACK;
       end else if (ack_taken && ack_pick[e]) begin
         fetch_state[e] <= FREE;
@@ -680,5 +753,15 @@ module isu_coherence_fetch
   // The row read takes the parked vectors, so nothing parks in its cycle.
   a_no_park_at_row_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (closing & ~picked) == '0);
+
+  // A pick register holds at most one entry, which waits, and it is empty
+  // only while no entry of its kind waits.
+  a_request_pick: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (request_pick & ~request_waiting) == '0 && (request_pick & (request_pick - 1'b1)) == '0
+    && (|request_waiting) == (|request_pick));
+
+  a_ack_pick: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (ack_pick & ~ack_waiting) == '0 && (ack_pick & (ack_pick - 1'b1)) == '0
+    && (|ack_waiting) == (|ack_pick));
 
 endmodule
