@@ -224,12 +224,34 @@ foreach far $far_registers {
 }
 utl::info FLW 40 "$moved_registers registers moved to a nearer leaf net of their clock gate"
 
-# LEAF BUFFERS AT THE CENTRE OF WIDE LEAVES
+# WIDE LEAVES SPLIT
 # On r42 the leaf clknet_2_0__leaf__096936_ had its BUFx12 at the east end of 16 registers spread over 67 um, and the
 # farthest of them saw 205.5 ps of clock slew at TT on the routed block against the 60 ps allowed (129 clock pins were
-# over). A leaf buffer whose farthest register lies more than 30 um away moves to the centre of its registers' box
-# when that brings the farthest one at least 10 um nearer; its input wire then carries one pin.
-set centred 0
+# over). On r43's tree, 103 leaves had a register more than 30 um from their buffer, up to 133 um. The registers of a
+# leaf are split in halves along the longer side of their box until each group lies within 30 um of its centre, and each
+# group gets a buffer of the leaf's own kind at that centre, fed from the leaf buffer's input net.
+proc leaf_groups {pins limit} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [lrange [$pin getAvgXY] 1 2] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {[llength $pins] < 2 || (($x1 - $x0) + ($y1 - $y0)) / 2 <= $limit} {
+    return [list [list $pins [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+  }
+  set index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -integer -index $index [lmap pin $pins x $xs y $ys {list $pin $x $y}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lmap item [lrange $sorted 0 $half-1] {lindex $item 0}] $limit] \
+                 [leaf_groups [lmap item [lrange $sorted $half end] {lindex $item 0}] $limit]]
+}
+set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -238,42 +260,56 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set xs {}
-  set ys {}
+  set registers {}
+  set others 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set master [[$iterm getInst] getMaster]
     if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      lassign [lrange [$iterm getAvgXY] 1 2] x y
-      lappend xs $x
-      lappend ys $y
+      lappend registers $iterm
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      incr others
     }
   }
-  if {[llength $xs] < 2} {
-    continue
+  if {[llength $registers] >= 2 && $others == 0} {
+    lappend leaf_nets [list $net $driver $registers]
   }
-  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
-  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set farthest 0
-  set farthest_centred 0
-  foreach x $xs y $ys {
-    set farthest [expr {max($farthest, abs($driver_x - $x) + abs($driver_y - $y))}]
-    set farthest_centred [expr {max($farthest_centred, abs($centre_x - $x) + abs($centre_y - $y))}]
-  }
-  if {$farthest <= 30 * $dbu || $farthest - $farthest_centred < 10 * $dbu} {
-    continue
-  }
+}
+set split_leaves 0
+set split_buffers 0
+foreach leaf $leaf_nets {
+  lassign $leaf net driver registers
+  set groups [leaf_groups $registers [expr {30 * $dbu}]]
   set inst [$driver getInst]
   set master [$inst getMaster]
-  $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
-  incr centred
-  utl::info FLW 45 [format "%s moved to the centre of its leaf: farthest register %.1f um, then %.1f um" \
-    [$inst getName] [expr {$farthest / double($dbu)}] [expr {$farthest_centred / double($dbu)}]]
+  lassign [lindex $groups 0] pins centre_x centre_y
+  $inst setLocation [expr {round($centre_x - [$master getWidth] / 2)}] [expr {round($centre_y - [$master getHeight] / 2)}]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  foreach group [lrange $groups 1 end] {
+    lassign $group pins centre_x centre_y
+    set buffer [odb::dbInst_create $block $master clkbuf_split_$split_buffers]
+    set group_net [odb::dbNet_create $block clknet_split_$split_buffers]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $group_net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $group_net
+    }
+    $buffer setLocation [expr {round($centre_x - [$master getWidth] / 2)}] [expr {round($centre_y - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+  incr split_leaves
+  utl::info FLW 45 [format "%s split into %d leaves" [$net getName] [llength $groups]]
 }
-utl::info FLW 45 "$centred leaf buffers moved to the centre of their registers"
+global_connect
+utl::info FLW 45 "$split_leaves leaves split, $split_buffers buffers added; every leaf buffer at the centre of its registers"
 detailed_placement
 
 # UNGATED REGISTERS AGAINST THE MEAN
