@@ -22,10 +22,13 @@ if {![grt::have_routes]} {
 }
 estimate_parasitics -global_routing
 report_stage 4_3_setup_before
-# The worst 5% of the failing endpoints with 5 passes each, as in flow/groute.tcl. Several thousand endpoints lie
-# under the margin here, and a repair of all of them at SS made 80 iterations in 15 minutes on placement parasitics
-# (probe on e2).
-repair_timing -setup -setup_margin 40 -repair_tns 5 -max_passes 5 -skip_buffer_removal -verbose
+# The repair runs in two parts. The first takes the worst 5% of the endpoints under 0 ps, with 5 passes each, as in
+# flow/groute.tcl. The second takes the worst 1% of those under the 40 ps margin, with 2 passes each. With the margin
+# in one call, the repair kept working through the endpoints under 40 ps long after setup was met: on r42's global
+# routes it reached +3.6 ps at iteration 245 and was still going, without a change, at iteration 330. The repair's
+# iteration limit ends only an endpoint's passes, not the list of endpoints, so the list is bounded instead.
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 5 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 1 -max_passes 2 -skip_buffer_removal -verbose
 # Hold at SS, for the SRAM read paths (flow/cts_resetup.tcl)
 repair_hold_off_gate_enables 1.05
 global_route -start_incremental
