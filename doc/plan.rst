@@ -364,6 +364,24 @@ beat has left, while a later snoop must already miss it.
 
 A way enters STASH only at a fill write, and HELD never becomes STASH.
 
+Vectors that arrive while a line is fetched and find its parking full wait in
+a FETCHING coalescing entry, and they must be in the line before it can leave.
+The bank therefore pins the way that a fill writes when such an entry waits:
+
+- While a bank cannot take an issue, the coalescing buffer offers it the
+  FETCHING entry of the line in the fill writer in place of a ready entry. A
+  bank never takes an issue in its fill write, so in the write cycle it
+  compares the offered line with the line that it writes, and a match pins
+  the way.
+- The fill write makes the entry ready and puts it ahead of the bank's other
+  ready entries.
+- A pinned HELD way is not choosable as a victim, and the copy-back of a
+  pinned STASH way is not read. The pin ends when the entry's W writes the
+  way, or when a snoop takes the line, which claims the entry.
+- The bank starts no fill row read while it has a pin, so it has one pin at
+  most and no fill waiting for a copy-back entry can hold off the issue of
+  the pinned entry.
+
 Which lines are held:
 
 - Every held line is unique and dirty. There is no clean state, and nothing
@@ -394,7 +412,8 @@ merge of a coalescing entry. Fills do not pass through it.
      - merge
    * - I
      - the coalescing buffer picks its oldest ready entry of the bank whose
-       line is not in the snoop register; nothing is picked while the bank's
+       line is not in the snoop register, an entry made ready by a fill write
+       counting as older than every other; nothing is picked while the bank's
        fill write is in progress or a copy-back candidate holds the bank;
        registered
    * - T
@@ -447,7 +466,9 @@ choosable while:
   copy-back entry allocated later;
 - a fetch whose line is in the set has been written and its CompAck has not
   left, which also applies to every HELD way of the set, so that no
-  WriteBackFull overtakes a CompAck.
+  WriteBackFull overtakes a CompAck;
+- it is pinned, because the FETCHING entry that waited for its fill has not
+  yet merged (see Way states).
 
 A miss that finds HELD ways but none choosable returns to ready and tries
 again, because no later copy-back, fill or CompAck might release it. A miss
@@ -467,6 +488,9 @@ Hazards and how they are closed:
 - A fill is written only into a RESERVED way, and no victim choice takes a
   RESERVED, EVICT, STASH or COPYING way. A second miss in the set can
   therefore never take the way of a fill still on its way.
+- A line never leaves without the vectors that waited for its fill in a
+  FETCHING entry, because its way stays pinned from the fill write until that
+  entry's W.
 - A copy-back read never misses a vector of a merge in place, because the
   read is granted only with no merge of its set in C (C has not chosen a way
   yet) and no merge of its way in R, W or a slipped W, and from the grant the
@@ -520,20 +544,21 @@ One fill writer serves both banks. It takes the oldest complete line whose
 fetch is not evicting and whose bank has its tag port free, and writes it
 outside the merge pipeline and without an issue slot, in two cycles:
 
-1. Row read. The bank's tag port must be free (no T, no snoop start) and
-   the bank must have no fill in the write register. The tag row is read,
-   and the line, with its parked vectors ORed into PIR and ON set when due,
-   goes to the fill write register beside the banks. The fill buffer line is
-   freed and its credits are granted again. The bank takes no issue from
-   this cycle until the write, and starts no snoop unless the fill waits for
-   a copy-back entry.
+1. Row read. The bank's tag port must be free (no T, no snoop start), and
+   the bank must have no fill in the write register and no pinned way. The
+   tag row is read, and the line, with its parked vectors ORed into PIR and
+   ON set when due, goes to the fill write register beside the banks. The
+   fill buffer line is freed and its credits are granted again. The bank
+   takes no issue from this cycle until the write, and starts no snoop
+   unless the fill waits for a copy-back entry.
 2. Write. In the first cycle from the next on in which the bank's data port
    is free (no merge R, W or slipped W, no snoop read) and, for a fill that
    owes a stash, a copy-back entry is free, the tag row with the new way's
    word and all eight slices are written. The tag row is read again in every
    cycle of waiting, and the write takes the row read in the cycle before.
-   The way becomes HELD or STASH, FETCHING coalescing entries of the line
-   become ready, and CompAck is queued.
+   The way becomes HELD or STASH, and it is pinned if a FETCHING coalescing
+   entry of the line waits (see Way states). That entry becomes ready ahead
+   of the bank's other entries, and CompAck is queued.
 
 ON is due when the line has ON and SN clear and a vector waits for it, either
 parked in the fetch entry or in a coalescing entry of the line in the FETCHING
@@ -586,14 +611,17 @@ is granted. A candidate can take its bank's data port when:
 - the port is free in that cycle (no merge R, W or slipped W, no snoop read,
   no fill write that is able to go), and
 - no merge of its set is in C and no merge of its way is in R, W or a slipped
-  W.
+  W, and
+- its way is not pinned.
 
 A read is granted to whichever bank's candidate can take its port, in turn
 when both can, and only when the copy-back register stage will be free for
 it. That allows one read every two cycles, which is the rate of DAT out. From
 the grant the way is COPYING, so C makes later merges for it wait. A
 candidate that was refused its data port holds its bank's issue from its next
-try, so the pipeline drains and the read follows within a few cycles.
+try, so the pipeline drains and the read follows within a few cycles. A
+candidate of a pinned way does not hold the issue, because it waits for the
+pinned entry's merge.
 
 The read's 512 bits go through the copy-back register stage to the DAT out
 staging register near the north edge, and leave as two CopyBackWrData beats,
@@ -666,7 +694,8 @@ below. Port-level outcomes are in the interface specification.
      - outcome
    * - message for the line before its fill's row read
      - parked in the fetch entry while there is room, else kept in a
-       FETCHING coalescing entry that becomes ready at the write and hits.
+       FETCHING coalescing entry that becomes ready at the write, goes ahead
+       of the bank's other entries and hits. The way stays pinned until its W.
    * - message for the line in the row read cycle or later
      - takes a ready coalescing entry, whose T comes after the tag write.
    * - fill write and a merge R, W or slipped W in one bank
@@ -692,7 +721,8 @@ below. Port-level outcomes are in the interface specification.
        left. The miss takes an INVALID way, or returns to ready and tries
        again.
    * - two fills for one bank
-     - written one at a time by the one fill writer.
+     - written one at a time by the one fill writer. The second row read
+       waits while the first fill's way is pinned.
 
 .. list-table:: Copy-back reads
    :header-rows: 1
@@ -704,6 +734,9 @@ below. Port-level outcomes are in the interface specification.
        slipped W
      - not granted. From its next try the candidate holds its bank's issue,
        so the merge drains and the read follows.
+   * - candidate of a pinned STASH way
+     - not granted, and it does not hold its bank's issue. It is granted
+       after the pinned entry's W.
    * - two ready copy-backs of one bank
      - a write-back before a stash, the lower index first within a kind. A
        candidate already in the register is not displaced.

@@ -119,6 +119,12 @@ module isu_bank
   logic [SETS*WAYS-1:0][2:0]        state_q;        // way_state_t, indexed by {set, way}
   logic [SETS-1:0][2:0]             plru_q;
 
+  // FILLED WAY AWAITING ITS COALESCING ENTRY
+  logic                 pin_valid;
+  logic [SET_W-1:0]     pin_set;
+  logic [WAY_W-1:0]     pin_way;
+  logic                 copy_pinned;
+
   // MACRO PORTS
   logic                 tag_ce;
   logic                 tag_we;
@@ -134,9 +140,9 @@ module isu_bank
 
   // ISSUE
   // The fill writer and a copy-back that could not get the data port hold
-  // the bank's issue, so that the pipeline drains and leaves them a cycle.
-  assign fill_read_ok = !t_valid && !snoop_ready && !fill_pending;
-  assign issue_ready = !t_valid && !snoop_start && !fill_read && !fill_pending && !copy_hold;
+  // the bank's issue, so that the pipeline drains and leaves them a cycle. A
+  // copy-back of the pinned way does not hold it, because it waits for a merge.
+  assign issue_ready = !t_valid && !snoop_start && !fill_read && !fill_pending && !(copy_hold && !copy_pinned);
   assign merge_taken = issue_grant && merge_valid;
 
   always_ff @(posedge clk) begin
@@ -208,6 +214,7 @@ module isu_bank
   logic                   same_done;
   logic                   same_write;     // W of the cycle after the read
   logic                   same_hold;      // slipped W of the cycle after the read
+  logic                   same_pin;
   logic                   event_take;
   logic [SLOT_W-1:0]      event_take_slot;
   logic [2:0]             event_take_state;
@@ -249,6 +256,7 @@ module isu_bank
       same_done <= snoop_start ? copy_done_set == snoop_row_set : copy_done_set == t_set;
       same_write <= snoop_start ? r_set == snoop_row_set : r_set == t_set;
       same_hold <= snoop_start ? w_set == snoop_row_set : w_set == t_set;
+      same_pin <= pin_set == t_set;
     end
   end
 
@@ -314,6 +322,7 @@ module isu_bank
   logic [WAYS-1:0]      held_ways;
   logic [WAYS-1:0]      victim_ways;
   logic [WAYS-1:0]      busy_ways;
+  logic [WAYS-1:0]      pinned_ways;
   logic                 snoop_set;
   logic [2:0]           plru;
   logic [WAY_W-1:0]     plru_way;
@@ -349,9 +358,10 @@ module isu_bank
       busy_ways[w] = (r_valid && same_take && r_way == WAY_W'(w))
                   || (w_valid && same_write && w_way == WAY_W'(w))
                   || (h_valid && same_hold && h_way == WAY_W'(w));
+      pinned_ways[w] = pin_valid && same_pin && pin_way == WAY_W'(w);
       free_ways[w] = set_state[w*3 +: 3] == WAY_INVALID;
       held_ways[w] = set_state[w*3 +: 3] == WAY_HELD;
-      victim_ways[w] = held_ways[w] && !busy_ways[w] && !snoop_set && !ack_blocked;
+      victim_ways[w] = held_ways[w] && !busy_ways[w] && !pinned_ways[w] && !snoop_set && !ack_blocked;
     end
   end
 
@@ -509,9 +519,11 @@ module isu_bank
                       || (r_valid && r_set == copy_set && r_way == copy_read_way)
                       || (w_valid && w_set == copy_set && w_way == copy_read_way)
                       || (h_valid && h_set == copy_set && h_way == copy_read_way);
+  assign copy_pinned = pin_valid && pin_set == copy_set && pin_way == copy_read_way;
+
   // A fill that waits for a copy-back entry must not hold the copy-back
   // reads off, because only a finished copy-back frees an entry.
-  assign copy_ok = copy_request && port_free && !(fill_pending && fill_room) && !copy_way_busy;
+  assign copy_ok = copy_request && port_free && !(fill_pending && fill_room) && !copy_way_busy && !copy_pinned;
 
   always_comb begin
     if (read_snoop) begin
@@ -704,6 +716,43 @@ module isu_bank
     end
   end
 
+  // FILLED WAY PIN
+  // Vectors that came in while the line was fetched and found the parking
+  // full wait in a FETCHING coalescing entry. The coalescing buffer offers
+  // that entry on the issue port during the fill write, when the bank takes
+  // no issue, and the bank pins the way if the offered line is the one it
+  // writes. A pinned way is not taken as a victim and its copy-back is not
+  // read until the entry's W has written it, or until a snoop takes the line
+  // and the entry with it. No fill row read starts while a way is pinned, so
+  // the bank has one pin at most and no fill holds the issue of that entry.
+  logic fill_owed;
+  logic pin_merged;
+  logic pin_snooped;
+
+  assign fill_owed = fill_write && merge_valid
+                  && merge_addr[LINE_ADDR_W-1:SET_W+1] == fill_word[TW_TAG_LSB +: TAG_W]
+                  && merge_addr[SET_W:1] == fill_set;
+  assign pin_merged = w_valid && w_set == pin_set && w_way == pin_way;
+  assign pin_snooped = s3_valid && s3_set == pin_set && s3_way == pin_way;
+  assign fill_read_ok = !t_valid && !snoop_ready && !fill_pending && !pin_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else if (fill_owed) begin
+      pin_valid <= 1'b1;
+    end else if (pin_merged || pin_snooped) begin
+      pin_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_write) begin
+      pin_set <= fill_set;
+      pin_way <= fill_way;
+    end
+  end
+
   // PSEUDO-LRU
   // Fills and merges touch a way. The tree needs no reset, because a set
   // uses it only once all four ways have been filled.
@@ -816,5 +865,14 @@ module isu_bank
 
   a_plru_one_touch: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(event_fill && w_valid));
+
+  a_one_pin: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(fill_write && pin_valid));
+
+  a_pin_not_victim: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(c_take && take_victim && pin_valid && c_set == pin_set && take_way == pin_way));
+
+  a_pin_not_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(copy_grant && copy_pinned));
 
 endmodule

@@ -134,6 +134,7 @@ module isu_coalesce
   logic [ENTRIES-1:0] to_fetch;
   logic [ENTRIES-1:0] moved;
   logic [ENTRIES-1:0] to_wait;
+  logic [ENTRIES-1:0] awaited;      // FETCHING for the line in the fill writer
   logic [ENTRIES-1:0] filled;
 
   always_comb begin
@@ -149,15 +150,22 @@ module isu_coalesce
                || (t_cancel[1] && t_entry[1] == ENTRY_W'(i))
                || (c_cancel[0] && c_entry[0] == ENTRY_W'(i))
                || (c_cancel[1] && c_entry[1] == ENTRY_W'(i));
-      filled[i] = fill_done && state[i] == FETCHING && line[i] == fill_addr;
+      awaited[i] = state[i] == FETCHING && line[i] == fill_addr;
+      filled[i] = fill_done && awaited[i];
       to_wait[i] = (c_wait[0] && c_entry[0] == ENTRY_W'(i))
                 || (c_wait[1] && c_entry[1] == ENTRY_W'(i));
     end
   end
 
   // ISSUE, OLDEST READY ENTRY OF EACH BANK
+  // While a bank cannot take an issue, as in its fill write, the FETCHING
+  // entry of the line in the fill writer is offered instead, so that the bank
+  // learns whether a merge is still owed to the line that it fills.
   logic [1:0][ENTRIES-1:0] candidate;
   logic [1:0][ENTRIES-1:0] pick;
+  logic [1:0][ENTRIES-1:0] offered;
+  logic [1:0]              offer;
+  logic [1:0][ENTRIES-1:0] shown;
   logic [ENTRIES-1:0][ENTRIES-1:0] ahead;    // ahead[i][j]: j became ready before i
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_pick
@@ -167,7 +175,13 @@ module isu_coalesce
     for (genvar b = 0; b < 2; b++) begin : g_bank
       assign candidate[b][i] = state[i] == READY && line[i][0] == 1'(b) && !snoop_hit[i];
       assign pick[b][i] = candidate[b][i] && !(|(candidate[b] & ahead[i]));
+      assign offered[b][i] = awaited[i] && line[i][0] == 1'(b);
     end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_offer
+    assign offer[b] = !bank_ready[b] && (|offered[b]);
+    assign shown[b] = offer[b] ? offered[b] : pick[b];
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_issue
@@ -178,14 +192,14 @@ module isu_coalesce
       entry = '0;
       addr = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        if (pick[b][i]) begin
+        if (shown[b][i]) begin
           entry = entry | ENTRY_W'(i);
           addr = addr | line[i];
         end
       end
     end
 
-    assign issue_valid[b] = |candidate[b];
+    assign issue_valid[b] = (|candidate[b]) || offer[b];
     assign issue_entry[b] = entry;
     assign issue_addr[b] = addr;
   end
@@ -333,13 +347,19 @@ module isu_coalesce
 
   // AGE ORDER OF READY ENTRIES
   // Only the upper triangle is stored. Entries that become ready in the same
-  // cycle are ordered by index.
+  // cycle are ordered by index. A filled entry goes ahead of every other,
+  // because its bank keeps the filled way pinned, and takes no further fill,
+  // until it has merged.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
     for (genvar j = 0; j < ENTRIES; j++) begin : g_age_col
       if (i < j) begin : g_stored
         logic older_q;
         always_ff @(posedge clk) begin
-          if (to_ready[j]) begin
+          if (filled[i]) begin
+            older_q <= 1'b1;
+          end else if (filled[j]) begin
+            older_q <= 1'b0;
+          end else if (to_ready[j]) begin
             older_q <= 1'b1;
           end else if (to_ready[i]) begin
             older_q <= 1'b0;
