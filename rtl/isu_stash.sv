@@ -338,10 +338,15 @@ module isu_stash
   // has a candidate register, so that a read can go to whichever bank has its
   // data port free, and from its second try on a candidate holds its bank's
   // issue. The next candidate of each bank is chosen a cycle ahead, so that
-  // the priority pick and the read of its set and way fall in two cycles.
+  // the priority pick and the read of its set and way fall in two cycles. A
+  // bank's previous pick leaves the ready set only in the cycle in which its
+  // candidate register loads it, and is picked again meanwhile unless a
+  // better copy-back has become ready.
   logic [COPIES-1:0]        ready;
   logic [1:0][COPIES-1:0]   pick;
   logic [1:0][COPIES-1:0]   pick_q;
+  logic [1:0]               cand_load;
+  logic [1:0][COPIES-1:0]   loading;
   logic [1:0]               cand_valid;
   logic [1:0][INDEX_W-1:0]  cand_index;
   logic [1:0][SET_W-1:0]    cand_set;
@@ -370,7 +375,12 @@ module isu_stash
     assign bank_entries[e] = addr[e][0];
   end
 
-  assign ready = valid & dbid_valid & ~granted & (~stash | ntf_done) & ~cand_onehot & ~pick_q[0] & ~pick_q[1];
+  for (genvar b = 0; b < 2; b++) begin : g_load
+    assign cand_load[b] = !cand_valid[b] || grant[b];
+    assign loading[b] = cand_load[b] ? pick_q[b] : '0;
+  end
+
+  assign ready = valid & dbid_valid & ~granted & (~stash | ntf_done) & ~cand_onehot & ~loading[0] & ~loading[1];
 
   for (genvar b = 0; b < 2; b++) begin : g_pick
     logic [COPIES-1:0] mine;
@@ -450,7 +460,7 @@ module isu_stash
       if (!rst_n) begin
         cand_valid[b] <= 1'b0;
         cand_tried[b] <= 1'b0;
-      end else if (!cand_valid[b] || grant[b]) begin
+      end else if (cand_load[b]) begin
         cand_valid[b] <= |pick_q[b];
         cand_tried[b] <= 1'b0;
       end else begin
@@ -459,7 +469,7 @@ module isu_stash
     end
 
     always_ff @(posedge clk) begin
-      if (!cand_valid[b] || grant[b]) begin
+      if (cand_load[b]) begin
         cand_index[b] <= next;
         cand_set[b] <= next_addr[SET_W:1];
         cand_way[b] <= way[next];
