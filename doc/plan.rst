@@ -597,16 +597,23 @@ cycle ahead from the entries left free after that cycle's allocations, so an
 entry freed by a finished copy-back counts a cycle later. C's entry is written
 into the table a cycle after C, from registers. The WriteBackFull register
 holds the picked entry's index, and the address, kind and core are read out
-of the table in the next cycle. WriteBackFull requests
-leave lowest pending index first, with StashNIDValid set and StashNID the
-core for a stash. Notifications of stash entries are offered lowest pending
-index first, after the snoop's priority slot.
+of the table in the next cycle. WriteBackFull requests leave in round-robin
+order of table index, starting after the entry whose request was loaded
+last, with StashNIDValid set and StashNID the core for a stash.
+Notifications of stash entries are offered after the snoop's priority slot,
+in round-robin order of table index starting after the last one loaded from
+the queue. A waiting request or notification is therefore passed by at most
+39 others of its kind, besides the notifications of the priority slot.
 
 A copy-back is ready when its CompDBIDResp has arrived and, for a stash, its
 notification has been accepted. Each bank has one candidate register, loaded
-with a ready copy-back of that bank, write-backs ahead of stashes and the
-lowest index first within a kind. A candidate stays in its register until it
-is granted. A candidate can take its bank's data port when:
+with a ready copy-back of that bank, write-backs ahead of stashes and each
+kind in round-robin order of table index, starting after the entry of that
+kind that the register loaded last. The next candidate is picked a cycle
+ahead and picked again in every cycle until the register loads it, so a
+copy-back that has become ready meanwhile is not passed over. A candidate
+stays in its register until it is granted. A candidate can take its bank's
+data port when:
 
 - the port is free in that cycle (no merge R, W or slipped W, no snoop read,
   no fill write that is able to go), and
@@ -738,8 +745,9 @@ below. Port-level outcomes are in the interface specification.
      - not granted, and it does not hold its bank's issue. It is granted
        after the pinned entry's W.
    * - two ready copy-backs of one bank
-     - a write-back before a stash, the lower index first within a kind. A
-       candidate already in the register is not displaced.
+     - a write-back before a stash, and within a kind the first in
+       round-robin order after the last one loaded. A candidate already in
+       the register is not displaced.
    * - candidates in both banks
      - granted in turn when both can take their ports, at most one read
        every two cycles.
@@ -899,8 +907,9 @@ Ordering rules
   error log.
 - DAT out serves snoop data first, then write-back data, then stash data.
   REQ out alternates between ReadUnique and WriteBackFull when both wait.
-  ReadUnique, WriteBackFull and notifications each leave lowest pending table
-  index first, not in allocation order.
+  ReadUnique leaves lowest pending table index first. WriteBackFull requests,
+  notifications and each kind of copy-back data leave in round-robin order of
+  table index, not in allocation order.
 
 Protocol model
 --------------

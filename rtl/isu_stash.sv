@@ -119,6 +119,25 @@ module isu_stash
     end
   endfunction
 
+  // Entries above an index, and above a one-hot entry
+  function automatic logic [COPIES-1:0] above_index(input logic [INDEX_W-1:0] last);
+    for (int e = 0; e < COPIES; e++) begin
+      above_index[e] = INDEX_W'(e) > last;
+    end
+  endfunction
+
+  function automatic logic [COPIES-1:0] above_entry(input logic [COPIES-1:0] onehot);
+    above_entry[0] = 1'b0;
+    for (int e = 1; e < COPIES; e++) begin
+      above_entry[e] = above_entry[e-1] | onehot[e-1];
+    end
+  endfunction
+
+  // Round robin: the lowest request above the last one served, else the lowest
+  function automatic logic [COPIES-1:0] round_robin(input logic [COPIES-1:0] request, input logic [COPIES-1:0] after);
+    round_robin = (|(request & after)) ? lowest(request & after) : lowest(request);
+  endfunction
+
   function automatic logic [COPIES-1:0] highest(input logic [COPIES-1:0] request);
     highest = '0;
     for (int e = 0; e < COPIES; e++) begin
@@ -210,7 +229,7 @@ module isu_stash
 
   assign f_room = f_room_q;
 
-  // WRITEBACKFULL REQUESTS, LOWEST INDEX FIRST
+  // WRITEBACKFULL REQUESTS, ROUND ROBIN
   // The next request waits in a register beside REQ and is loaded from the
   // table when the last one leaves. The register holds only the entry; its
   // address, kind and core are read out of the table a cycle after the pick,
@@ -218,9 +237,10 @@ module isu_stash
   logic [COPIES-1:0]  req_pick;
   logic [COPIES-1:0]  req_sel;
   logic [INDEX_W-1:0] req_next;
+  logic [INDEX_W-1:0] req_last;
   logic               req_load;
 
-  assign req_pick = lowest(valid & req_pending & ~req_sel);
+  assign req_pick = round_robin(valid & req_pending & ~req_sel, above_index(req_last));
   assign req_next = encode(req_pick);
   assign req_load = !req_valid || req_taken;
 
@@ -231,6 +251,14 @@ module isu_stash
     end else if (req_load) begin
       req_valid <= |req_pick;
       req_sel <= req_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_last <= INDEX_W'(COPIES - 1);
+    end else if (req_load && (|req_pick)) begin
+      req_last <= req_next;
     end
   end
 
@@ -282,9 +310,10 @@ module isu_stash
   logic                 load_priority;
   logic [COPIES-1:0]    queue_pick;
   logic                 queue_valid;
+  logic [INDEX_W-1:0]   queue_last;
   logic [INDEX_W-1:0]   load_entry;
 
-  assign queue_pick = lowest(valid & ntf_pending);
+  assign queue_pick = round_robin(valid & ntf_pending, above_index(queue_last));
   assign queue_valid = |(valid & ntf_pending);
   assign ntf_accept = ntf_valid_q && ntf_ready;
   assign ntf_load = !ntf_valid_q || ntf_ready;
@@ -305,6 +334,14 @@ module isu_stash
       ntf_entry <= load_entry;
       ntf_core <= core[load_entry];
       ntf_nv <= nv[load_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_last <= INDEX_W'(COPIES - 1);
+    end else if (ntf_load && !load_priority && queue_valid) begin
+      queue_last <= load_entry;
     end
   end
 
@@ -341,7 +378,9 @@ module isu_stash
   // the priority pick and the read of its set and way fall in two cycles. A
   // bank's previous pick leaves the ready set only in the cycle in which its
   // candidate register loads it, and is picked again meanwhile unless a
-  // better copy-back has become ready.
+  // better copy-back has become ready. Each kind is picked round robin, from
+  // a pointer per bank and kind that follows the entries loaded. In a load
+  // cycle the pick already counts from the entry being loaded.
   logic [COPIES-1:0]        ready;
   logic [1:0][COPIES-1:0]   pick;
   logic [1:0][COPIES-1:0]   pick_q;
@@ -383,16 +422,44 @@ module isu_stash
   assign ready = valid & dbid_valid & ~granted & (~stash | ntf_done) & ~cand_onehot & ~loading[0] & ~loading[1];
 
   for (genvar b = 0; b < 2; b++) begin : g_pick
-    logic [COPIES-1:0] mine;
+    logic [COPIES-1:0]  mine;
+    logic [COPIES-1:0]  write_backs;
+    logic [COPIES-1:0]  stashes;
+    logic               loads_write_back;
+    logic               loads_stash;
+    logic [COPIES-1:0]  after_write_back;
+    logic [COPIES-1:0]  after_stash;
+    logic [INDEX_W-1:0] last_write_back;
+    logic [INDEX_W-1:0] last_stash;
 
     assign mine = ready & (b == 0 ? ~bank_entries : bank_entries);
-    assign pick[b] = (|(mine & ~stash)) ? lowest(mine & ~stash) : lowest(mine);
+    assign write_backs = mine & ~stash;
+    assign stashes = mine & stash;
+    assign loads_write_back = cand_load[b] && (|(pick_q[b] & ~stash));
+    assign loads_stash = cand_load[b] && (|(pick_q[b] & stash));
+    assign after_write_back = loads_write_back ? above_entry(pick_q[b]) : above_index(last_write_back);
+    assign after_stash = loads_stash ? above_entry(pick_q[b]) : above_index(last_stash);
+    assign pick[b] = (|write_backs) ? round_robin(write_backs, after_write_back) : round_robin(stashes, after_stash);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pick_q[b] <= '0;
       end else begin
         pick_q[b] <= pick[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_write_back <= INDEX_W'(COPIES - 1);
+        last_stash <= INDEX_W'(COPIES - 1);
+      end else begin
+        if (loads_write_back) begin
+          last_write_back <= encode(pick_q[b]);
+        end
+        if (loads_stash) begin
+          last_stash <= encode(pick_q[b]);
+        end
       end
     end
   end
