@@ -1049,18 +1049,29 @@ under Full tables and credits, and it goes on once the link is up again.
 Order on the outgoing channels:
 
 - DAT out sends snoop data first, then copy-back data in the order of its
-  reads. Each bank chooses its ready write-backs before its stashes and reads
-  a chosen copy-back before it chooses again. Reads alternate between the
-  banks when both can take their data ports.
+  reads. A copy-back is ready once its CompDBIDResp has arrived and, for a
+  stash, its notification has been accepted. Each bank chooses its ready
+  write-backs before its stashes, each kind in round-robin order of table
+  index (TxnID bits 5:0) starting after the last one of that kind that the
+  bank chose, and reads a chosen copy-back before it chooses again. Reads
+  alternate between the banks when both can take their data ports. A ready
+  copy-back is passed by at most 39 others of its bank and kind, and once a
+  write-back's CompDBIDResp has arrived, at most five stash copy-backs start
+  their data ahead of it.
 - REQ out alternates between ReadUnique and WriteBackFull when both wait.
-  Among waiting requests of one kind the lowest table index (TxnID bits 5:0)
-  goes first, whatever the order of allocation.
-- RSP out sends SnpResp ahead of CompAck, and CompAcks leave lowest fetch
-  index first. While a snoop waits to start or is being answered, CompAck
-  leaves one RSP-out credit for it, and no copy-back sends a first
-  CopyBackWrData beat.
-- ``ntf`` offers the notification owed to a snooped line first, then the
-  others lowest stash index first.
+  Waiting requests of one kind are served in round-robin order of table
+  index (TxnID bits 5:0), starting after the index served last, so a waiting
+  ReadUnique or WriteBackFull is passed by at most 39 others of its kind.
+- RSP out sends SnpResp ahead of CompAck. Waiting CompAcks are served in
+  round-robin order of fetch index, starting after the index served last, so
+  a CompAck leaves after at most 39 other CompAcks once its fill is written.
+  While a snoop waits to start or is being answered, CompAck leaves one
+  RSP-out credit for it, and no copy-back sends a first CopyBackWrData beat.
+- ``ntf`` offers the notification owed to a snooped line first. The others
+  are offered in round-robin order of stash index (TxnID bits 5:0 of the
+  stash's WriteBackFull), starting after the one last offered, so a waiting
+  notification is passed by at most 39 others, besides those owed to snooped
+  lines.
 
 Registers
 =========

@@ -512,7 +512,9 @@ reserved way, an evicting flag (the way's old line still has its copy-back
 pending), up to two parked vector numbers and their count, the DBID of the
 CompData and a state (request, sent, writing, CompAck waiting). Its TxnID is
 ``{2'b00, index}``, and its ReadUnique has ExpCompAck set. C takes the lowest
-free entry, and ReadUnique requests leave lowest pending index first.
+free entry. ReadUnique requests leave in round-robin order of index: a pick
+register holds the next entry, loaded from the waiting entries and the one
+allocated in that cycle, the first above the last pick, else the lowest.
 
 A message that finds no coalescing entry for its line but finds an open fetch
 entry for it parks its vector there while there is room. A vector already
@@ -531,8 +533,8 @@ planned to close parking in the fill's write cycle, and then at the row read.
 Closing it at the pick keeps the parking decision on registers, because
 whether the row read happens in a cycle depends on the copy-back table's room.
 
-CompAck is sent after the fill's tag write, lowest index first when several
-wait, and the fetch entry is then freed.
+CompAck is sent after the fill's tag write, in round-robin order of index
+when several wait, and the fetch entry is then freed.
 
 Fill buffer and fill writer
 ---------------------------
@@ -909,9 +911,9 @@ Ordering rules
 - DAT out serves snoop data first, then copy-back data in the order of its
   reads.
   REQ out alternates between ReadUnique and WriteBackFull when both wait.
-  ReadUnique leaves lowest pending table index first. WriteBackFull requests,
-  notifications and each kind of copy-back data leave in round-robin order of
-  table index, not in allocation order.
+  ReadUnique requests, CompAcks, WriteBackFull requests, notifications and
+  each kind of copy-back data leave in round-robin order of table index, not
+  in allocation order, so none waits for more than 39 others of its kind.
 
 Protocol model
 --------------
