@@ -26,9 +26,11 @@ report_stage 4_3_setup_before
 # flow/groute.tcl. The second takes the worst 1% of those under the 40 ps margin, with 2 passes each. With the margin
 # in one call, the repair kept working through the endpoints under 40 ps long after setup was met: on r42's global
 # routes it reached +3.6 ps at iteration 245 and was still going, without a change, at iteration 330. The repair's
-# iteration limit ends only an endpoint's passes, not the list of endpoints, so the list is bounded instead.
-repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 5 -skip_buffer_removal -verbose
-repair_timing -setup -setup_margin 40 -repair_tns 1 -max_passes 2 -skip_buffer_removal -verbose
+# iteration limit ends only an endpoint's passes in its first phase, so that list is bounded by the endpoint share.
+# The limit does end the sizing phase that follows (marked + in the log) while setup is still missed, which walks
+# every endpoint under the margin: on r43's first global-route repair it ran past 600 iterations, about 3.5 s each.
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 5 -max_iterations 400 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 1 -max_passes 2 -max_iterations 150 -skip_buffer_removal -verbose
 # Hold at SS, for the SRAM read paths (flow/cts_resetup.tcl)
 repair_hold_off_gate_enables 1.05
 global_route -start_incremental
