@@ -48,16 +48,19 @@ global_route -end_incremental -allow_congestion
 # -96.7 ps / -60.8 ns to -33.4 ps / -3.0 ns, and from iteration 230 on it held at the worst endpoint, a gated launch
 # of the bank 1 tag compare into u_bank1.state_q[164] on the ungated tree. With 30 passes an endpoint, r42's first
 # part held at -26.1 ps from iteration 70 to 270 and then went on to +12.6 ps, and the stage ended at +15.4 ps in
-# 56 minutes; with 5 passes the same database stood at -45.8 ps after 275 iterations (r42b, stopped).
+# 56 minutes; with 5 passes the same database stood at -45.8 ps after 275 iterations (r42b, stopped). Each part stops
+# at 500 iterations. The limit ends the sizing phase (marked + in the log) that follows the endpoint passes while setup
+# is still missed and walks every endpoint under the margin: on r43 the first part's endpoint passes ended at iteration
+# 371 at -55.6 ps, and the sizing phase reached -41.4 ps by iteration 493 and -34.5 ps by 680, about 3.5 s each.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -repair_tns 5 -max_passes 30 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 5 -max_passes 30 -max_iterations 500 -skip_buffer_removal -verbose
 estimate_parasitics -global_routing
 useful_skew groute_skew
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -repair_tns 5 -max_passes 30 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 5 -max_passes 30 -max_iterations 500 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair.rpt -allow_congestion
