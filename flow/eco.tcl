@@ -67,6 +67,14 @@ if {![grt::have_routes]} {
   utl::error FLW 52 "$::env(ECO_FROM).odb has no global route guides to start the incremental route from."
 }
 
+# SLEW AT SS
+# The slew repairs on global routes keep 35% under the limit, but routing can still take a net over it: sign-off read
+# u_stash.staging_line[120]/D at 326.7 ps against 320 at SS on r42c. The rounds at SS repair slew and capacitance on
+# the extracted parasitics first, 5% under the limits.
+if {$corners eq "ss"} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
+
 # HOLD REPAIR
 # As in flow/cts_repair.tcl: at FF late data delays are scaled by the ratio of SS to FF delays, so that no delay cell
 # makes a path miss setup as judged at SS, while hold keeps the SDC's derates
