@@ -60,7 +60,8 @@
       "+test=limits",
       "+test=replacement",
       "+test=model_cases",
-      "+test=way_states"
+      "+test=way_states",
+      "+test=fill_vectors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -83,6 +83,33 @@ Runs
        victim's CompDBIDResp, a set with no invalid or held way, and a snoop
        of another set of the bank 1 to 12 cycles after a miss, which must
        delay the miss's ReadUnique only where it meets the miss's issue or T
+   * - ``+test=fill_vectors``
+     - the vectors collected for a fetch, in the stash or write-back that
+       leaves for the line: a stash with two vectors parked and a third in a
+       coalescing entry while messages to held lines keep its bank busy
+       (case A), five lines of one set that evict one another at random
+       (case B), and seven lines of one set that must go quiet after their
+       last message (case C)
+
+Vectors collected for a fetch
+=============================
+
+``+test=fill_vectors`` turns on a check in the model. A message for a
+missing line leaves as ReadUnique 7 cycles after ``ing`` takes it in an idle
+unit (ingress queue, head register, coalescing entry, I, T, C and the REQ
+register), and the run measures this first. A vector taken at least 7 cycles
+before a fetch's first CompData beat must be in the stash or write-back data
+that leaves for that line, and it must never cause a second fetch. Case C
+turns this check off and holds the unit to a bound instead, so that a
+livelock shows as one. The home answers in 3 to 12 cycles or in 60. When
+the last message is offered, Q messages still wait at ``ing``. Each line then
+needs at most one more fetch for what the unit holds and one for each
+waiting message, at most four fetches of the set are open, and a fetch of
+the set takes at most the longer round trip T and about 30 cycles in the
+block. Every message must therefore be taken, and the last REQ flit sent,
+within (11 + Q)(T + 30) cycles of the last offer.
+
+The run takes ``+case=A``, ``B`` or ``C`` to run one case alone.
 
 In its measuring windows the home answers ReadUnique with its first CompData
 beat 4 cycles after the request and WriteBackFull with CompDBIDResp 3 cycles

@@ -31,6 +31,7 @@ package isu_ref_model;
     bit     released_early;          // its copy-back went out with resp I before the snoop answer
     bit     excused;                 // the home broke the protocol on this line
     longint closed_at;               // cycle of the last copy-back that gave the line back
+    longint comp_data_at;            // first CompData beat of the last fetch
     pir_t   pending;                 // accepted and not yet seen in any line the unit gave back
     pir_t   optional;                // seen in the last line given back, but perhaps not yet merged
     longint accepted_at [PIR_W];
@@ -44,6 +45,11 @@ package isu_ref_model;
     // Snoop data must hold every vector accepted at least this many cycles before
     // the snoop, while the unit holds the line. Zero turns the check off.
     int strict_margin = 0;
+
+    // Copy-back data of a fetched line must hold every vector taken on ing at
+    // least this many cycles before the fetch's first CompData beat, and such a
+    // vector never fetches the line again. Zero turns the check off.
+    int fill_margin = 0;
 
     line_state_t lines [addr_t];
     addr_t owed [target_t];
@@ -115,6 +121,7 @@ package isu_ref_model;
       state.released_early = 0;
       state.excused = 0;
       state.closed_at = -1;
+      state.comp_data_at = -1;
       state.pending = '0;
       state.optional = '0;
       foreach (state.accepted_at[vector]) begin
@@ -193,7 +200,22 @@ package isu_ref_model;
     endfunction
 
     // HOME TRANSACTIONS
+    // Vectors still pending that were taken early enough to be collected for the last fetch
+    function automatic pir_t collected(addr_t addr);
+      pir_t found = '0;
+      if (fill_margin == 0 || lines[addr].comp_data_at < 0) begin
+        return found;
+      end
+      for (int vector = 0; vector < PIR_W; vector++) begin
+        if (lines[addr].pending[vector] && lines[addr].accepted_at[vector] + fill_margin <= lines[addr].comp_data_at) begin
+          found[vector] = 1'b1;
+        end
+      end
+      return found;
+    endfunction
+
     function void fetch(addr_t addr);
+      pir_t missing;
       expect_known(addr, "ReadUnique");
       note($sformatf("ReadUnique %s", hex(addr)));
       if (lines[addr].excused) begin
@@ -207,6 +229,11 @@ package isu_ref_model;
       end
       if (lines[addr].pending == '0 && lines[addr].optional == '0) begin
         fail($sformatf("ReadUnique for line %s with no message pending for it", hex(addr)));
+      end
+      missing = collected(addr);
+      if (missing != '0) begin
+        fail($sformatf("vector %0d of line %s, taken on ing at cycle %0d, before the CompData of cycle %0d, waits for a second fetch",
+                       first_bit(missing), hex(addr), lines[addr].accepted_at[first_bit(missing)], lines[addr].comp_data_at));
       end
       lines[addr].answered = 0;
       lines[addr].hold = FETCHING;
@@ -226,6 +253,7 @@ package isu_ref_model;
         fail($sformatf("home model sends line %s other than its last image", hex(addr)));
       end
       lines[addr].fetched = line;
+      lines[addr].comp_data_at = now;
       lines[addr].stash_fill = !line[ON_BIT] && !line[SN_BIT];
       lines[addr].hold = FILLED;
       lines[addr].ack_owed = 1;
@@ -290,6 +318,7 @@ package isu_ref_model;
     endfunction
 
     function void copy_back(addr_t addr, logic [2:0] resp, line_t line, bit stash, longint first_beat_at);
+      pir_t missing;
       note($sformatf("copy-back %s resp %03b stash %b", hex(addr), resp, stash));
       if (lines[addr].excused) begin
         return;
@@ -299,6 +328,13 @@ package isu_ref_model;
           fail($sformatf("copy-back data UD_PD for line %s, which the unit no longer holds", hex(addr)));
         end
         check_line(stash ? "stash copy-back" : "write-back", addr, line);
+        missing = collected(addr) & ~line[PIR_W-1:0];
+        if (missing != '0) begin
+          fail($sformatf("%s of line %s leaves without vector %0d, taken on ing at cycle %0d, %0d cycles before its CompData",
+                         stash ? "stash copy-back" : "write-back", hex(addr), first_bit(missing),
+                         lines[addr].accepted_at[first_bit(missing)],
+                         lines[addr].comp_data_at - lines[addr].accepted_at[first_bit(missing)]));
+        end
         if (stash && !(lines[addr].notified && lines[addr].notified_at < first_beat_at)) begin
           fail($sformatf("stash data of line %s leaves before its notification to core %0d was accepted", hex(addr),
                          line[NDST_LSB +: CORE_W]));

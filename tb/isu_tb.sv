@@ -3498,6 +3498,199 @@ module isu_tb;
     finish_run();
   endtask
 
+  // VECTORS COLLECTED FOR A FETCH
+  // In an idle unit a message for a missing line leaves as ReadUnique
+  // FETCH_DEPTH cycles after ing takes it: the ingress queue, its head
+  // register, the coalescing entry, I, T, C and the REQ register. A vector taken
+  // that long before the fetch's first CompData beat has passed every stage
+  // that could still miss the fetch, so the line must leave with it.
+  localparam int FETCH_DEPTH = 7;
+
+  task automatic check_fetch_depth();
+    addr_t addr = home.new_line(6'd63, 1'b0, 1, 0);
+    longint taken;
+    longint sent;
+    settle();
+    send(addr, 8'd9);
+    wait_event(addr, LOG_READ_UNIQUE);
+    taken = last_accept_at;
+    sent = home.first_event(addr, LOG_READ_UNIQUE);
+    settle();
+    $display("fill case: a miss in an idle unit sends ReadUnique %0d cycles after ing takes its message", sent - taken);
+    if (sent - taken > FETCH_DEPTH) begin
+      fail($sformatf("bench timing: ReadUnique %0d cycles after its message, more than the %0d of the pipeline", sent - taken,
+                     FETCH_DEPTH));
+      return;
+    end
+  endtask
+
+  // CASE A, A STASH: a line with ON and SN clear takes vector 203, which
+  // fetches it, and vectors 207 and 26 while the home holds its CompData, so
+  // two park with the fetch and the third waits in a coalescing entry. Messages
+  // to five held lines of the same bank, one a cycle, then keep its merge
+  // pipeline busy from d cycles after the ReadUnique, and the first CompData
+  // beat comes 13 cycles after it. The stash must leave with all three vectors.
+  task automatic case_stash_collected();
+    addr_t held [5];
+    for (int index = 0; index < 5; index++) begin
+      held[index] = home.new_line(SET_W'(index + 1), 1'b1, 1, 0);
+      install(held[index]);
+    end
+    for (int delay = 6; delay <= 18; delay++) begin
+      addr_t addr = home.new_line(SET_W'(delay + 4), 1'b1, 0, 0);
+      string name = $sformatf("case A, messages to held lines %0d cycles after the ReadUnique", delay);
+      longint anchor;
+      addr_t done [$];
+      line_t image;
+
+      settle();
+      home.line_log.delete();
+      home.read_held[addr] = 1;
+      send(addr, 8'd203);
+      wait_event(addr, LOG_READ_UNIQUE);
+      anchor = cycle;
+      send(addr, 8'd207, 2);
+      send(addr, 8'd26, 3);
+      for (int index = 0; index < 60; index++) begin
+        send(held[index % 5], any_vector(), delay + index);
+      end
+      release_fill(addr, anchor + 13);
+      done.push_back(addr);
+      wait_copy_back(done, anchor, done[0], image);
+      settle();
+      expect_event(addr, LOG_COMP_DATA, anchor + 14);
+      if (!image[203] || !image[207] || !image[26]) begin
+        fail($sformatf("%s: the stash of line %012h leaves with vectors 203, 207, 26 at %b%b%b", name, addr, image[203],
+                       image[207], image[26]));
+        return;
+      end
+      if (home.count_events(addr, LOG_READ_UNIQUE, anchor) != 1) begin
+        fail($sformatf("%s: line %012h is fetched %0d times", name, addr, home.count_events(addr, LOG_READ_UNIQUE, anchor)));
+        return;
+      end
+    end
+    $display("fill case A: a stash with two parked vectors and one in a coalescing entry leaves with all three, messages to held lines 6 to 18 cycles after the ReadUnique");
+  endtask
+
+  // CASE B, A WRITE-BACK: five lines of one set with ON set take messages at
+  // random, one every 1.5 cycles on average, so that every fetch evicts
+  // another of them, while the home answers in 3 to 10 cycles. Each write-back must hold the vectors collected for its
+  // line's fetch, which the model checks.
+  task automatic case_write_back_collected();
+    home.read_latency = 3;
+    home.read_spread = 7;
+    home.write_back_latency = 3;
+    home.write_back_spread = 7;
+    for (int round = 0; round < 8; round++) begin
+      addr_t lines [5];
+      int slot = 0;
+      for (int index = 0; index < 5; index++) begin
+        lines[index] = home.new_line(SET_W'(20 + round), 1'(round), 1, 0);
+      end
+      for (int index = 0; index < 150; index++) begin
+        slot += $urandom_range(2, 1);
+        send(lines[$urandom_range(4)], any_vector(), slot);
+      end
+      settle(24, 6000);
+    end
+    home.read_latency = 4;
+    home.read_spread = 0;
+    home.write_back_latency = 3;
+    home.write_back_spread = 0;
+    $display("fill case B: five lines of one set at random, every write-back with the vectors collected for its fetch");
+  endtask
+
+  // CASE C, NO LIVELOCK: seven lines of one set with ON set take messages at
+  // random, one every two cycles on average, and then nothing. Seven lines
+  // hold more than the six coalescing entries, so messages can wait at ing.
+  // When the last message is offered, Q still wait at ing. Every line needs
+  // at most one fetch for what it holds in the unit, and a waiting message at
+  // most one more, while at most four fetches of the set are open. A fetch of
+  // the set takes at most its own and its victim's round trip, the longer of
+  // which is T, and about 30 cycles in the block, and in the worst case they
+  // follow one another, since no victim is taken while a CompAck of the set
+  // waits. So every message must be taken, and the last REQ flit sent, within
+  // (11 + Q) * (T + 30) cycles of the last offer.
+  task automatic case_no_livelock();
+    int trips [8][2] = '{'{60, 0}, '{60, 0}, '{60, 0}, '{60, 0}, '{60, 0}, '{60, 0}, '{3, 9}, '{3, 9}};
+    int saved_margin = board.fill_margin;
+    board.fill_margin = 0;
+    foreach (trips[variant]) begin
+      addr_t lines [7];
+      int slot = 0;
+      int longest = trips[variant][0] + trips[variant][1];
+      int bound;
+      longint last_offer;
+      longint last_request;
+      int unsigned requests;
+      string name = $sformatf("case C, round trips of %0d to %0d cycles", trips[variant][0], longest);
+
+      settle();
+      home.read_latency = trips[variant][0];
+      home.read_spread = trips[variant][1];
+      home.write_back_latency = trips[variant][0];
+      home.write_back_spread = trips[variant][1];
+      foreach (lines[index]) begin
+        lines[index] = home.new_line(SET_W'(30 + variant), 1'(variant), 1, 0);
+      end
+      for (int index = 0; index < 120; index++) begin
+        slot += $urandom_range(3, 1);
+        send(lines[$urandom_range(6)], any_vector(), slot);
+      end
+      cycles(slot);
+      last_offer = cycle;
+      bound = (11 + ingress_queue.size()) * (longest + 30);
+      requests = home.request_flits;
+      last_request = cycle;
+      while (cycle < last_offer + bound + 100) begin
+        @(posedge clk);
+        if (ingress_queue.size() == 0 && home.idle() && board.open_work() == 0 && cycle - home.last_unit_flit_at >= 24) begin
+          break;
+        end
+        if (home.request_flits != requests) begin
+          requests = home.request_flits;
+          last_request = cycle;
+        end
+        if (cycle > last_offer + bound && (ingress_queue.size() > 0 || last_request > last_offer + bound)) begin
+          fail($sformatf("%s: livelock, %0d cycles after the last offer %0d messages still wait at ing and the last REQ flit left in cycle %0d, beyond the bound of %0d cycles",
+                         name, cycle - last_offer, ingress_queue.size(), last_request, bound));
+          return;
+        end
+      end
+      settle(24, 6000);
+      foreach (lines[index]) begin
+        home.guest(lines[index], GUEST_READ);
+      end
+      settle();
+      foreach (lines[index]) begin
+        if (board.has_pending(lines[index])) begin
+          fail($sformatf("%s: line %012h is given back without every vector taken for it", name, lines[index]));
+          return;
+        end
+      end
+    end
+    home.read_latency = 4;
+    home.read_spread = 0;
+    home.write_back_latency = 3;
+    home.write_back_spread = 0;
+    board.fill_margin = saved_margin;
+    $display("fill case C: seven lines of one set take every message and go quiet within (11 + Q) * (T + 30) cycles of the last offer");
+  endtask
+
+  task automatic run_fill_vectors();
+    string only = "";
+    void'($value$plusargs("case=%s", only));
+    setup();
+    home.keep_log = 1;
+    check_fetch_depth();
+    board.fill_margin = FETCH_DEPTH;
+    if (only == "" || only == "A") case_stash_collected();
+    if (only == "" || only == "B") case_write_back_collected();
+    if (only == "" || only == "C") case_no_livelock();
+    home.keep_log = 0;
+    finish_run();
+  endtask
+
   // RUNS
   initial begin
     board = new();
@@ -3519,6 +3712,7 @@ module isu_tb;
       "replacement": run_replacement();
       "model_cases": run_model_cases();
       "way_states": run_way_states();
+      "fill_vectors": run_fill_vectors();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   end

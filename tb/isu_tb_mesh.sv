@@ -131,8 +131,10 @@ package isu_tb_mesh;
     logic [6:0] node_id = 7'd0;
     logic [6:0] home_nid = 7'd0;
     int read_latency = 4;                    // REQ flit to first CompData beat
+    int read_spread = 0;                     // up to this many cycles more, at random
     int upper_first_percent = 0;             // CompData lines sent with DataID 2 first
     int write_back_latency = 3;              // REQ flit to CompDBIDResp
+    int write_back_spread = 0;
     int tx_credit_limit [3] = '{8, 8, 8};    // credits the mesh gives on REQ, RSP out and DAT out
     bit withhold [3] = '{0, 0, 0};           // stop giving credits on a transmit channel
     int rx_credit_max [3] = '{2, 4, DAT_IN_CREDITS};  // most the unit may grant on SNP, RSP in and DAT in
@@ -787,7 +789,7 @@ package isu_tb_mesh;
         cached_by.delete(req.addr);
         fetch.txn = req.txn;
         fetch.addr = req.addr;
-        fetch.due = now + read_latency;
+        fetch.due = now + read_latency + (read_spread > 0 ? $urandom_range(read_spread) : 0);
         fetch_queue.push_back(fetch);
         fetch_txn_open[req.txn] = 1;
         fetches++;
@@ -813,7 +815,7 @@ package isu_tb_mesh;
         write_back.addr = req.addr;
         write_back.stash = req.stash_valid;
         write_back.stash_nid = req.stash_nid;
-        write_back.due = now + write_back_latency;
+        write_back.due = now + write_back_latency + (write_back_spread > 0 ? $urandom_range(write_back_spread) : 0);
         write_back_by_txn[req.txn] = write_back;
         if (req.stash_valid) begin
           stash_requests++;
