@@ -60,7 +60,9 @@ Runs
      - ``rst_n`` in mid-traffic, quiet ports in reset, an access on every
        port in the first cycle after it
    * - ``+test=registers``
-     - register map, STATUS, counters, error log with exact codes, SLVERR
+     - register map, STATUS, counters, error log with exact codes, SLVERR,
+       ACCEPTED with four messages still in the ingress queue (50) and after
+       a clearing write (4)
    * - ``+test=sensor``
      - code, valid and alarm in SENSOR, ALARM_STICKY and on ``pmc_*``
    * - ``+test=limits``

@@ -1273,6 +1273,39 @@ module isu_tb;
       fail($sformatf("MERGES reads %0d after %0d messages", data, accepted));
     end
 
+    // ACCEPTED counts the ing handshake. With 40 ReadUnique held at the home,
+    // six misses in the coalescing buffer and four messages in the ingress
+    // queue, 50 messages have been taken and ing_ready is low. After a
+    // clearing write only messages taken since then count, not the four that
+    // leave the queue.
+    write_register(REG_ACCEPTED, 32'h0);
+    accepted = 0;
+    home.hold_reads = 1;
+    for (int index = 0; index < FETCH_TABLE_ENTRIES + 10; index++) begin
+      send(home.new_line(SET_W'(index >> 1), 1'(index), 1, 0), any_vector());
+    end
+    while (accepted < FETCH_TABLE_ENTRIES + 10 || cycle - last_accept_at < 24) begin
+      @(posedge clk);
+    end
+    if (ing_ready) begin
+      fail("bench setup: ing_ready is high with the fetch table, coalescing buffer and ingress queue full");
+    end
+    read_register(REG_ACCEPTED, data);
+    if (data != FETCH_TABLE_ENTRIES + 10) begin
+      fail($sformatf("ACCEPTED reads %0d after %0d messages taken on ing, four of them still in the ingress queue", data,
+                     FETCH_TABLE_ENTRIES + 10));
+    end
+    write_register(REG_ACCEPTED, 32'h0);
+    home.hold_reads = 0;
+    for (int index = 0; index < 4; index++) begin
+      send(home.new_line(SET_W'(index + 50), 1'(index), 1, 0), any_vector());
+    end
+    settle();
+    read_register(REG_ACCEPTED, data);
+    if (data != 4) begin
+      fail($sformatf("ACCEPTED reads %0d with 4 messages taken on ing since it was cleared", data));
+    end
+
     // any write clears a counter
     foreach (counters[index]) begin
       write_register(counters[index], 32'h1234_5678);
