@@ -61,7 +61,8 @@
       "+test=replacement",
       "+test=model_cases",
       "+test=way_states",
-      "+test=fill_vectors"
+      "+test=fill_vectors",
+      "+test=service_order"
     ]
   },
   "spec": "doc/plan.rst",

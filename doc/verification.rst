@@ -92,9 +92,14 @@ Runs
        (case A), five lines of one set that evict one another at random
        (case B), and seven lines of one set that must go quiet after their
        last message (case C)
+   * - ``+test=service_order``
+     - the order in which waiting requests of one kind are served under
+       steady load: write-back data against stash data with DAT out held,
+       CompAck with one RSP-out credit, notifications with ``ntf_ready`` at
+       30 to 60%, and ReadUnique with one REQ credit
 
-Vectors collected for a fetch
-=============================
+Fetched lines and service order
+===============================
 
 ``+test=fill_vectors`` turns on a check in the model. A message for a
 missing line leaves as ReadUnique 7 cycles after ``ing`` takes it in an idle
@@ -111,7 +116,44 @@ the set takes at most the longer round trip T and about 30 cycles in the
 block. Every message must therefore be taken, and the last REQ flit sent,
 within (11 + Q)(T + 30) cycles of the last offer.
 
-The run takes ``+case=A``, ``B`` or ``C`` to run one case alone.
+``+test=service_order`` offers a message for a new line whenever ``ing``
+takes one, so that the tables stay full behind one narrow port. In the
+CompAck, notification and ReadUnique cases the lines are spread over both
+banks and all sets, so none is evicted. Each request kind
+is served in round robin order, so each other entry of its table goes at
+most once while a request waits. The bounds are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - case
+     - load
+     - bound
+   * - write-back candidate
+     - two DAT-out credits spent on a snoop and withheld, six ready stashes,
+       then a write-back, credits back 60 or 61 cycles later
+     - at most 5 stashes' data before the write-back's (copy-back register
+       stage, staging register, one candidate in each bank, the other
+       bank's next)
+   * - CompAck
+     - one RSP-out credit, back 1 to 4 cycles after the flit
+     - at most 2 x 39 = 78 CompAcks between a line's second CompData beat
+       and its CompAck (once before its fill write, once while it waits)
+   * - notification
+     - ``ntf_ready`` high in 30 to 60% of cycles, never low for more than 64
+     - at most 40 notifications between a stash's WriteBackFull and its
+       own (the one on ``ntf_valid`` and each of the other 39 entries)
+   * - ReadUnique
+     - one REQ credit, back 2 cycles after the flit, so a REQ flit at most
+       every 3 cycles
+     - at most 451 cycles from the message to its ReadUnique: 7 cycles of
+       pipeline, 88 ReadUnique of 3 cycles (40 open fetches, 8 misses ahead,
+       39 more once it has its entry, and its own) and 20 cycles for each of
+       9 misses waiting for a fetch entry
+
+Both runs take ``+case=NAME`` to run one case alone (``A``, ``B``, ``C``,
+``candidate``, ``comp_ack``, ``notification``, ``read_unique``).
 
 In its measuring windows the home answers ReadUnique with its first CompData
 beat 4 cycles after the request and WriteBackFull with CompDBIDResp 3 cycles

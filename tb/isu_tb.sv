@@ -33,6 +33,7 @@ module isu_tb;
   localparam logic [6:0] HOME_NID = 7'h21;
 
   localparam int WATCHDOG_CYCLES = 100000;
+  localparam int NTF_LOW_LIMIT = 64;       // longest run of low ntf_ready that the integration notes allow
 
   // CLOCKS AND RESET
   real period_ns = 1.25;
@@ -113,11 +114,14 @@ module isu_tb;
 
   ingress_t ingress_queue [$];
   int unsigned accepted = 0;
+  longint taken_at [addr_t];                // first message of each line taken on ing, while the home keeps its log
   longint last_accept_at = 0;
   int unsigned accepted_at_read = 0;
   int unsigned ready_low_cycles = 0;
 
   int ntf_ready_percent = 100;
+  bit ntf_ready_varies = 0;                // high in 30 to 60% of cycles, never low for more than 64 in a row
+  int ntf_low_cycles = 0;
   bit ntf_hold = 0;
   longint ntf_pulse_at = -1;               // ntf_ready is high in this cycle, held or not
   bit ntf_waiting = 0;
@@ -230,7 +234,12 @@ module isu_tb;
     ing_data = ing_valid ? ingress_queue[0].data : {$urandom, $urandom};
 
     // notification sink
-    ntf_ready = (!ntf_hold && $urandom_range(99) < ntf_ready_percent) || cycle == ntf_pulse_at;
+    if (ntf_ready_varies) begin
+      ntf_ready = ntf_low_cycles >= NTF_LOW_LIMIT || $urandom_range(99) < $urandom_range(60, 30);
+      ntf_low_cycles = ntf_ready ? 0 : ntf_low_cycles + 1;
+    end else begin
+      ntf_ready = (!ntf_hold && $urandom_range(99) < ntf_ready_percent) || cycle == ntf_pulse_at;
+    end
 
     // AXI4-Lite, before each rising edge of clk_reg
     if (reg_clken) begin
@@ -277,6 +286,9 @@ module isu_tb;
     if (ing_valid && ing_ready) begin
       if (ing_data[63:ING_RSVD_LSB] == '0) begin
         board.message(ing_data[ING_ADDR_LSB +: LINE_ADDR_W], ing_data[ING_VECTOR_LSB +: VECTOR_W]);
+      end
+      if (home.keep_log && !taken_at.exists(ing_data[ING_ADDR_LSB +: LINE_ADDR_W])) begin
+        taken_at[ing_data[ING_ADDR_LSB +: LINE_ADDR_W]] = cycle;
       end
       void'(ingress_queue.pop_front());
       accepted++;
@@ -422,6 +434,7 @@ module isu_tb;
   task automatic finish_run();
     ntf_hold = 0;
     ntf_ready_percent = 100;
+    ntf_ready_varies = 0;
     home.hold_reads = 0;
     home.hold_write_backs = 0;
     flush();
@@ -3724,6 +3737,234 @@ module isu_tb;
     finish_run();
   endtask
 
+  // SERVICE ORDER UNDER STEADY LOAD
+  // Messages for new lines are offered whenever ing takes one, so the tables
+  // stay full and one narrow port decides the order in which the waiting
+  // requests of one kind are served. Round robin from the entry after the last
+  // one served lets each other entry of the table go at most once ahead of a
+  // waiting request.
+
+  // Lines spread over every set of both banks, at most four a set below 512 lines, so none is evicted
+  task automatic offer_new_lines(int count, logic on, ref addr_t lines [$]);
+    lines.delete();
+    for (int index = 0; index < count; index++) begin
+      addr_t addr = home.new_line(SET_W'(index >> 1), 1'(index), on, 0);
+      lines.push_back(addr);
+      send(addr, any_vector());
+    end
+  endtask
+
+  function automatic int events_between(log_kind_t kind, longint first, longint last);
+    int count = 0;
+    foreach (home.line_log[index]) begin
+      if (home.line_log[index].kind == kind && home.line_log[index].at > first && home.line_log[index].at < last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // COMPACK: one RSP-out credit, returned 1 to 4 cycles after the flit that
+  // spent it, and installs of new lines. A fill's CompAck is queued at its tag
+  // write, which follows the second CompData beat after at most the three
+  // older fills of the fill buffer, since no fill waits for a victim here. In
+  // that time no other fetch entry can send two CompAcks, and while the
+  // CompAck waits each other entry sends at most one. So at most
+  // 2 * (40 - 1) CompAcks leave between a line's second CompData beat and its
+  // own CompAck.
+  task automatic case_comp_ack_order();
+    addr_t lines [$];
+    int bound = 2 * (FETCH_TABLE_ENTRIES - 1);
+    int worst = 0;
+    int unsigned write_backs_start;
+
+    flush();
+    home.line_log.delete();
+    write_backs_start = home.write_back_requests;
+    home.set_tx_limit(CH_RSP_OUT, 1);
+    home.return_spread[CH_RSP_OUT] = 3;
+    offer_new_lines(300, 1, lines);
+    settle(24, 8000);
+    home.set_tx_limit(CH_RSP_OUT, 8);
+    home.return_spread[CH_RSP_OUT] = 0;
+    if (home.write_back_requests != write_backs_start) begin
+      fail("bench setup: a line is evicted in the CompAck case");
+      return;
+    end
+    foreach (lines[index]) begin
+      longint data_at = home.first_event(lines[index], LOG_COMP_DATA);
+      longint ack_at = home.first_event(lines[index], LOG_COMP_ACK);
+      int overtaken = events_between(LOG_COMP_ACK, data_at, ack_at);
+      if (overtaken > bound) begin
+        fail($sformatf("CompAck order: the CompAck of line %012h leaves %0d cycles after its CompData, behind %0d other CompAcks, more than the %0d that round robin over %0d fetch entries allows",
+                       lines[index], ack_at - data_at, overtaken, bound, FETCH_TABLE_ENTRIES));
+        return;
+      end
+      worst = overtaken > worst ? overtaken : worst;
+    end
+    $display("order case: with one RSP-out credit a CompAck waits behind at most %0d others (bound %0d)", worst, bound);
+  endtask
+
+  // NOTIFICATIONS: ntf_ready high in 30 to 60% of cycles and never low for
+  // more than 64 in a row, and stashes of new lines. A stash's notification is
+  // owed from its fill write, before its WriteBackFull. At most one
+  // notification is already on ntf_valid, which is never withdrawn, and each
+  // other copy-back entry is offered at most once while it waits, so at most
+  // 40 notifications are accepted between a stash's WriteBackFull and its own.
+  task automatic case_notification_order();
+    addr_t lines [$];
+    int bound = COPY_BACK_TABLE_ENTRIES;
+    int worst = 0;
+
+    flush();
+    home.line_log.delete();
+    ntf_log.delete();
+    ntf_ready_varies = 1;
+    offer_new_lines(300, 0, lines);
+    settle(24, 8000);
+    ntf_ready_varies = 0;
+    foreach (lines[index]) begin
+      longint request_at = home.first_event(lines[index], LOG_WRITE_BACK_FULL);
+      longint notice_at;
+      int overtaken = 0;
+      void'(notices_for(home.memory[lines[index]], notice_at));
+      foreach (ntf_log[position]) begin
+        if (ntf_log[position].at > request_at && ntf_log[position].at < notice_at) begin
+          overtaken++;
+        end
+      end
+      if (overtaken > bound) begin
+        fail($sformatf("notification order: the notification of the stash of line %012h is accepted %0d cycles after its WriteBackFull, behind %0d others, more than the %0d that round robin over %0d copy-back entries allows",
+                       lines[index], notice_at - request_at, overtaken, bound, COPY_BACK_TABLE_ENTRIES));
+        return;
+      end
+      worst = overtaken > worst ? overtaken : worst;
+    end
+    $display("order case: with ntf_ready at 30 to 60%% a notification waits behind at most %0d others (bound %0d)", worst, bound);
+  endtask
+
+  // READUNIQUE: one REQ credit, returned 2 cycles after the flit that spent
+  // it, so a REQ flit leaves at most every 3 cycles, and installs of new lines,
+  // so REQ carries only ReadUnique. Ahead of a message that ing takes are at
+  // most 40 fetches and 8 misses (five coalescing entries and three queued
+  // messages), and once it has its fetch entry each of the other 39 goes at
+  // most once more. With its own that is 88 ReadUnique of 3 cycles each. Each
+  // of the 9 misses up to this one may also wait up to 20 cycles for a
+  // CompAck to free a fetch entry (4-cycle round trip, second beat, fill write
+  // and CompAck).
+  localparam int REQ_CREDIT_LOOP = 3;
+
+  task automatic case_read_unique_order();
+    addr_t lines [$];
+    int bound = FETCH_DEPTH + REQ_CREDIT_LOOP * (2 * FETCH_TABLE_ENTRIES + 8) + 20 * 9;
+    int worst = 0;
+
+    flush();
+    home.line_log.delete();
+    taken_at.delete();
+    home.set_tx_limit(CH_REQ, 1);
+    home.return_delay[CH_REQ] = 2;
+    offer_new_lines(300, 1, lines);
+    settle(24, 8000);
+    home.set_tx_limit(CH_REQ, 8);
+    home.return_delay[CH_REQ] = 1;
+    foreach (lines[index]) begin
+      longint sent_at = home.first_event(lines[index], LOG_READ_UNIQUE);
+      if (sent_at - taken_at[lines[index]] > bound) begin
+        fail($sformatf("ReadUnique order: the ReadUnique of line %012h leaves %0d cycles after ing took its message, more than the %0d that one REQ credit and round robin over %0d fetch entries allow",
+                       lines[index], sent_at - taken_at[lines[index]], bound, FETCH_TABLE_ENTRIES));
+        return;
+      end
+      worst = sent_at - taken_at[lines[index]] > worst ? int'(sent_at - taken_at[lines[index]]) : worst;
+    end
+    $display("order case: with one REQ credit a ReadUnique leaves at most %0d cycles after its message (bound %0d)", worst, bound);
+  endtask
+
+  // WRITE-BACK AHEAD OF STASHES: two DAT-out credits, both spent on a snoop's
+  // data and withheld by the mesh stop. Six stash lines fetched 40 cycles apart
+  // become ready, then a miss in a full set writes back a held line, and
+  // 60 + d cycles after its CompDBIDResp the credits come back one a cycle.
+  // Ahead of the write-back's data can be at most the two lines already read
+  // into the copy-back register stage and the staging register, one candidate
+  // register in each bank, and the other bank's next candidate, since reads
+  // alternate: five stashes. The stash lines are all in the write-back's
+  // bank, or alternate between the banks.
+  task automatic case_write_back_candidate();
+    for (int variant = 0; variant < 8; variant++) begin
+      logic bank = 1'(variant >> 2);
+      bit alternate = variant[0];
+      int delay = 60 + variant[1];
+      addr_t snooped = home.new_line(6'd40, bank, 1, 0);
+      addr_t full [$];
+      addr_t stashed [$];
+      addr_t missed;
+      addr_t victim;
+      longint ready_at;
+      longint data_at;
+      int ahead = 0;
+
+      flush();
+      home.line_log.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        full.push_back(home.new_line(6'd41, bank, 1, 0));
+        install(full[way]);
+      end
+      install(snooped);
+      home.withhold[CH_DAT_OUT] = 1;
+      home.guest(snooped, GUEST_READ);
+      wait_event(snooped, LOG_SNOOP_DATA);
+      for (int index = 0; index < 6; index++) begin
+        stashed.push_back(home.new_line(SET_W'(index + 42), alternate ? 1'(index) ^ bank : bank, 0, 0));
+        send(stashed[index], any_vector(), 40 * index);
+      end
+      foreach (stashed[index]) begin
+        wait_event(stashed[index], LOG_COMP_DBID_RESP, 400);
+      end
+      cycles(20);
+      missed = home.new_line(6'd41, bank, 1, 0);
+      send(missed, any_vector());
+      wait_event(full[0], LOG_COMP_DBID_RESP);
+      victim = full[0];
+      ready_at = home.first_event(victim, LOG_COMP_DBID_RESP);
+      cycles(delay);
+      home.withhold[CH_DAT_OUT] = 0;
+      settle();
+      data_at = home.first_event(victim, LOG_COPY_BACK);
+      foreach (stashed[index]) begin
+        if (home.first_event(stashed[index], LOG_COPY_BACK) < data_at) begin
+          ahead++;
+        end
+      end
+      if (ahead > 5) begin
+        fail($sformatf("copy-back candidate: the write-back of line %012h, ready in cycle %0d, leaves behind %0d stashes of %0d, more than the 5 that a candidate register loaded write-backs first allows",
+                       victim, ready_at, ahead, stashed.size()));
+        return;
+      end
+      if (alternate) begin
+        $display("order case: write-back data behind %0d stashes, stash lines in both banks, credits back %0d cycles after it was ready",
+                 ahead, delay);
+      end else begin
+        $display("order case: write-back data behind %0d stashes, stash lines in its bank, credits back %0d cycles after it was ready",
+                 ahead, delay);
+      end
+    end
+  endtask
+
+  task automatic run_service_order();
+    string only = "";
+    void'($value$plusargs("case=%s", only));
+    home.tx_credit_limit[CH_DAT_OUT] = 2;
+    setup();
+    home.keep_log = 1;
+    if (only == "" || only == "candidate") case_write_back_candidate();
+    home.set_tx_limit(CH_DAT_OUT, 8);
+    if (only == "" || only == "comp_ack") case_comp_ack_order();
+    if (only == "" || only == "notification") case_notification_order();
+    if (only == "" || only == "read_unique") case_read_unique_order();
+    home.keep_log = 0;
+    finish_run();
+  endtask
+
   // RUNS
   initial begin
     board = new();
@@ -3746,6 +3987,7 @@ module isu_tb;
       "model_cases": run_model_cases();
       "way_states": run_way_states();
       "fill_vectors": run_fill_vectors();
+      "service_order": run_service_order();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   end

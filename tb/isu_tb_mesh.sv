@@ -137,6 +137,8 @@ package isu_tb_mesh;
     int write_back_spread = 0;
     int tx_credit_limit [3] = '{8, 8, 8};    // credits the mesh gives on REQ, RSP out and DAT out
     bit withhold [3] = '{0, 0, 0};           // stop giving credits on a transmit channel
+    int return_delay [3] = '{1, 1, 1};       // flit to the credit that it frees, on REQ, RSP out and DAT out
+    int return_spread [3] = '{0, 0, 0};      // up to this many cycles more, at random
     int rx_credit_max [3] = '{2, 4, DAT_IN_CREDITS};  // most the unit may grant on SNP, RSP in and DAT in
     int snoop_limit = 1;                     // snoops in flight at once
     bit hold_reads = 0;
@@ -167,6 +169,7 @@ package isu_tb_mesh;
     logic rx_ack_seen = 0;
     longint rx_idle_since = -1;
     int tx_owed [3] = '{0, 0, 0};            // credits the mesh still has to give
+    longint tx_returning [$];                // spent credits to give again: cycle * 4 + channel
     int tx_unit [3] = '{0, 0, 0};            // credits the unit holds
     bit tx_started = 0;
     int rx_held [3] = '{0, 0, 0};            // credits the mesh holds from the unit
@@ -337,6 +340,7 @@ package isu_tb_mesh;
         tx_unit[channel] = 0;
         rx_held[channel] = 0;
       end
+      tx_returning.delete();
       fetch_queue.delete();
       fill_by_dbid.delete();
       fetch_txn_open.delete();
@@ -446,6 +450,10 @@ package isu_tb_mesh;
         for (int channel = 0; channel < 3; channel++) begin
           tx_owed[channel] = tx_credit_limit[channel];
         end
+      end
+      while (tx_returning.size() > 0 && tx_returning[0] / 4 <= now) begin
+        tx_owed[tx_returning[0] % 4]++;
+        void'(tx_returning.pop_front());
       end
       if (tx_started) begin
         out.req_lcrdv = tx_owed[CH_REQ] > 0 && !withhold[CH_REQ];
@@ -752,12 +760,21 @@ package isu_tb_mesh;
       end
     endfunction
 
+    function void return_credit(int channel, longint at);
+      tx_returning.push_back(at * 4 + channel);
+      tx_returning.sort();
+    endfunction
+
     function void take_flit(int channel, string name);
       if (tx_unit[channel] == 0) begin
         fail($sformatf("%s flit sent with no credit", name));
       end
       tx_unit[channel]--;
-      tx_owed[channel]++;
+      if (return_delay[channel] == 1 && return_spread[channel] == 0) begin
+        tx_owed[channel]++;
+      end else begin
+        return_credit(channel, now + return_delay[channel] + (return_spread[channel] > 0 ? $urandom_range(return_spread[channel]) : 0));
+      end
       last_unit_flit_at = now;
     endfunction
 
