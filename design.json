@@ -60,7 +60,9 @@
       "+test=limits",
       "+test=replacement",
       "+test=model_cases",
-      "+test=way_states"
+      "+test=way_states",
+      "+test=fill_vectors",
+      "+test=service_order"
     ]
   },
   "spec": "doc/plan.rst",

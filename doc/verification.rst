@@ -60,7 +60,9 @@ Runs
      - ``rst_n`` in mid-traffic, quiet ports in reset, an access on every
        port in the first cycle after it
    * - ``+test=registers``
-     - register map, STATUS, counters, error log with exact codes, SLVERR
+     - register map, STATUS, counters, error log with exact codes, SLVERR,
+       ACCEPTED with four messages still in the ingress queue (50) and after
+       a clearing write (4)
    * - ``+test=sensor``
      - code, valid and alarm in SENSOR, ALARM_STICKY and on ``pmc_*``
    * - ``+test=limits``
@@ -83,6 +85,75 @@ Runs
        victim's CompDBIDResp, a set with no invalid or held way, and a snoop
        of another set of the bank 1 to 12 cycles after a miss, which must
        delay the miss's ReadUnique only where it meets the miss's issue or T
+   * - ``+test=fill_vectors``
+     - the vectors collected for a fetch, in the stash or write-back that
+       leaves for the line: a stash with two vectors parked and a third in a
+       coalescing entry while messages to held lines keep its bank busy
+       (case A), five lines of one set that evict one another at random
+       (case B), and seven lines of one set that must go quiet after their
+       last message (case C)
+   * - ``+test=service_order``
+     - the order in which waiting requests of one kind are served under
+       steady load: write-back data against stash data with DAT out held,
+       CompAck with one RSP-out credit, notifications with ``ntf_ready`` at
+       30 to 60%, and ReadUnique with one REQ credit
+
+Fetched lines and service order
+===============================
+
+``+test=fill_vectors`` turns on a check in the model. A message for a
+missing line leaves as ReadUnique 7 cycles after ``ing`` takes it in an idle
+unit (ingress queue, head register, coalescing entry, I, T, C and the REQ
+register), and the run measures this first. A vector taken at least 7 cycles
+before a fetch's first CompData beat must be in the stash or write-back data
+that leaves for that line, and it must never cause a second fetch. Case C
+turns this check off and holds the unit to a bound instead, so that a
+livelock shows as one. The home answers in 3 to 12 cycles or in 60. When
+the last message is offered, Q messages still wait at ``ing``. Each line then
+needs at most one more fetch for what the unit holds and one for each
+waiting message, at most four fetches of the set are open, and a fetch of
+the set takes at most the longer round trip T and about 30 cycles in the
+block. Every message must therefore be taken, and the last REQ flit sent,
+within (11 + Q)(T + 30) cycles of the last offer.
+
+``+test=service_order`` offers a message for a new line whenever ``ing``
+takes one, so that the tables stay full behind one narrow port. In the
+CompAck, notification and ReadUnique cases the lines are spread over both
+banks and all sets, so none is evicted. Each request kind
+is served in round robin order, so each other entry of its table goes at
+most once while a request waits. The bounds are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - case
+     - load
+     - bound
+   * - write-back candidate
+     - two DAT-out credits spent on a snoop and withheld, six ready stashes,
+       then a write-back, credits back 60 or 61 cycles later
+     - at most 5 stashes' data before the write-back's (copy-back register
+       stage, staging register, one candidate in each bank, the other
+       bank's next)
+   * - CompAck
+     - one RSP-out credit, back 1 to 4 cycles after the flit
+     - at most 2 x 39 = 78 CompAcks between a line's second CompData beat
+       and its CompAck (once before its fill write, once while it waits)
+   * - notification
+     - ``ntf_ready`` high in 30 to 60% of cycles, never low for more than 64
+     - at most 40 notifications between a stash's WriteBackFull and its
+       own (the one on ``ntf_valid`` and each of the other 39 entries)
+   * - ReadUnique
+     - one REQ credit, back 2 cycles after the flit, so a REQ flit at most
+       every 3 cycles
+     - at most 451 cycles from the message to its ReadUnique: 7 cycles of
+       pipeline, 88 ReadUnique of 3 cycles (40 open fetches, 8 misses ahead,
+       39 more once it has its entry, and its own) and 20 cycles for each of
+       9 misses waiting for a fetch entry
+
+Both runs take ``+case=NAME`` to run one case alone (``A``, ``B``, ``C``,
+``candidate``, ``comp_ack``, ``notification``, ``read_unique``).
 
 In its measuring windows the home answers ReadUnique with its first CompData
 beat 4 cycles after the request and WriteBackFull with CompDBIDResp 3 cycles
