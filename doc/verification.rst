@@ -167,7 +167,7 @@ in a way and could evict a held one, so that DAT out carries only stashes.
 
    * - figure
      - release 1.0 (r23)
-     - release 1.1 (``signoff run --only bench``, RTL of ``60b8432``)
+     - release 1.1 (``signoff run --only bench``, RTL of ``9242cd5``)
      - target
    * - ``accepted_per_kcycle``
      - 1000
@@ -187,7 +187,7 @@ in a way and could evict a held one, so that DAT out carries only stashes.
      - at most 5
    * - ``stashes_mixed_per_kcycle``
      - 96
-     - 95
+     - 96
      - none
    * - ``stashes_long_trip_per_kcycle``
      - 95
@@ -195,14 +195,19 @@ in a way and could evict a held one, so that DAT out carries only stashes.
      - at least 500 (none in release 1.0)
    * - ``stashes_mixed_long_trip_per_kcycle``
      - not measured
-     - 91
+     - 89
      - none
 
 MERGES counts one merge for each fill written with parked vectors, besides
 the merges written in W and the coalescing entries taken by snoops.
 
 In r23 the nine runs of release 1.0 took about 2 s of simulation together,
-and release 1.1 adds ``+test=way_states``. In r23 line coverage
+and release 1.1 adds ``+test=way_states``, ``+test=fill_vectors`` and
+``+test=service_order``. On the RTL of ``9242cd5`` the twelve runs take
+about 6.5 s of simulation, line coverage is 99.9% and branch coverage 99.7%,
+and the mutant runs catch 29 of 30 mutants over all modules and 20 of 20 in
+control logic (``signoff run --only lock,design,bench,coverage,mutants``).
+In r23 line coverage
 was 99.9% and branch coverage 99.4% against a bar of 90%, and the mutant runs
 caught 30 of 30 mutants over all modules and 20 of 20 in control logic.
 

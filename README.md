@@ -80,21 +80,21 @@ R5).
 
 | target | limit | result so far | from |
 |---|---|---|---|
-| stashes, 60-cycle round trips | 500 a kilocycle | 500 | bench `+test=workload`, commit `60b8432` |
-| stashes, mixed, 60-cycle round trips | none | 91.0 | same run |
+| stashes, 60-cycle round trips | 500 a kilocycle | 500 | bench `+test=workload`, RTL of `9242cd5` with the bench of `d552cec` |
+| stashes, mixed, 60-cycle round trips | none | 89 (91 on the RTL of `60b8432`) | same run |
 | messages accepted, merges, stashes at the short round trips | 1000, 1000, 500 a kilocycle | 1000, 1000, 500 | same run |
-| stashes, mixed, short round trips | none | 95.0 | same run |
+| stashes, mixed, short round trips | none | 96 (95 on the RTL of `60b8432`) | same run |
 | snoop latency | 5 cycles at most | 5 | bench `+test=snoop`, same commit |
-| cells | about 100,000 planned for release 1.1 in the locked limits, 1.5 times that allowed by the size check | 102,218 after synthesis at `COALESCE_ENTRIES = 6` (r32); 102,507 with the REQ flit register kept whole (r37, commit `8b817b1`) | r32, r37 |
+| cells | about 100,000 planned for release 1.1 in the locked limits, 1.5 times that allowed by the size check | 105,807 after synthesis at `COALESCE_ENTRIES = 6` on the RTL of `9242cd5` (r44); 102,218 (r32) and 102,507 (r37, commit `8b817b1`) before the mends | r44, r32, r37 |
 | outline | die at most 56,762 um2 (the 1.1 outline) | die 332.64 x 170.64 um (56,761.7 um2), core 328.32 x 166.32 um, derived at 54% from the frozen netlist (14,930 um2 of cells after the scan swap); the die area row stays pending until a sign-off run shows the goal passing | r38, `make floorplan` (commit `2b5f177`) |
-| starting utilization | 54% (the floorplan check allows 2 points) | 53.8% (55.2% on the first 1.1 outline) | r38, r41, `make floorplan` |
+| starting utilization | 54% (the floorplan check allows 2 points) | 54.6% on the RTL of `9242cd5` (15,323 um2 of cells after the scan swap); 53.8% before the mends | r44, r38, r41, `make floorplan` |
 | placed setup at SS | within about 5% of the period (-62 ps) before the full pass | +12.9 ps, TNS 0, after the placement stage's setup repair (-93.3 ps and TNS -134,893 ps before it) on the frozen RTL; the stage had no such repair in r34, which r36 continued from: -110.9 ps, TNS -147,076 ps, and +10.1 ps after the tree's repairs | r37 (commit `8b817b1`); r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
 | tree stages | no negative slack, no stall | r42: +10.5 ps at SS after the tree's setup repair (from -24.9 ps, 1,054 endpoints), no register skewed, 20 min; hold +26.1 ps at SS and +14.9 ps at FF after the tree stages; 34 min in all. The placement now sees the gates' and SRAMs' early clocks and repairs to a 60 ps margin. r41 had stalled at -21.0 and -28.0 ps from -85.7 ps | r42 (commit `c344481`), r41 |
 | global route | no overflow | r42: none after the router's 30 iterations (3 min 40 s, usage 31.9%); setup at SS on its parasitics -97.5 ps after slew repair, +15.4 ps after the repair (56 min for the stage); then -98.3 ps after hold repair on global routes, on hold buffers that the SNP valid's trunk shares with a clock gate's enable, and -10.3 ps after the second setup repair, which held there and was stopped. r36: 84 after 5 iterations | r42 (commit `799e392`), r36 |
 | detailed route | no violations | 1 after 61 passes (72,446 after the first): an M3 spacing at the edge of a data macro; 0 after the hold ECO's routes | r36 |
 | routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
-| RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass on commit `09b4b66`: mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only bench,coverage,mutants` |
+| RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass on commit `d552cec` (RTL of `9242cd5`): 99.9% of lines, 99.7% of branches; mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only lock,design,bench,coverage,mutants` |
 | sign-off | SIGNOFF PASS | not signed off. `signoff run` on the first pass: SIGNOFF FAIL in 2 h 13 min. 23 checks pass (LVS clean, DRC deck clean on 113 of 561 windows, 0 routing violations, static drop 0.90% VDD and 1.54% VSS, gate-level simulation, netlist against synthesis); rtl (req_flit[0] differs), slack (func setup -27.1 ps at SS, hold -18.3 ps at SS and -0.15 ps at FF), clocks (port register skew 72.3 ps at SS, clock slew 92.0 ps at TT), electrical (slew 460 ps at the fill buffer's clock leaves) and record (figures differ from release 1.0's run of record) fail; goals is open on the pending die area. `signoff run --early` on its placed database passes its five checks, as on r37's. Project checks: floorplan and scan chains, SLVT share 7.44% of 118,810 cells, scan port timing, scan shift and four-state reset simulation pass, sensor drop 0.24% VDD and 0.18% VSS | r36 |
 
 The Murphi models pass with the fixes that they found in the 1.1 plan and
