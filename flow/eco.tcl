@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5-M7 0.05
+set_global_routing_layer_adjustment M5-M7 0.0
 remove_fillers
 global_route -start_incremental
 # The resizer reads the global router's routes without loading them. Starting the incremental route on a loaded

@@ -11,11 +11,15 @@ if {$corners ne "ss"} {
 }
 
 # ROUTING LAYERS
-# Over the SRAMs only M6 runs horizontally. No cell pin sits on M5 to M7, so those layers keep nearly all their tracks.
+# Over the SRAMs only M6 runs horizontally. No cell pin sits on M5 to M7, so those layers keep all their tracks. With
+# 5% held back on them, r44's tree database routed with an overflow of 281 after 30 iterations in 30 minutes, in
+# gcells at the west edge of the bank 0 data column (x 80 to 120 um, 121 of it on M6 over the macros and 123 on M4),
+# and the slew repair that followed, whose every buffer reroutes its nets and rechecks the overflow, made no progress
+# report in 75 minutes. With none held back the same database routed with no overflow in 12 minutes (probe g1).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5-M7 0.05
+set_global_routing_layer_adjustment M5-M7 0.0
 
 # GLOBAL ROUTE
 file delete {*}[glob -nocomplain $reports/4_congestion*.rpt]

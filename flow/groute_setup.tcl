@@ -16,7 +16,7 @@ if {$corners ne "ss"} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5-M7 0.05
+set_global_routing_layer_adjustment M5-M7 0.0
 if {![grt::have_routes]} {
   utl::error FLW 63 "4_2_hold.odb has no global route guides."
 }
