@@ -45,10 +45,14 @@ SETTINGS = platform=$(FLOW_HOME)/platforms/asap7 netlist=$(NETLIST) sdc=$(SDC) v
 all: gds
 
 # SYNTHESIS
+# Synthesis reads the top and the RTL files from design.json, and only those count, so that a change to the bench's
+# runs does not run the layout again
+SYNTH_DESIGN := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(d["top"] + ":" + ",".join(d["files"]))')
+
 synth:
 	$(STAMP) $(BUILD)/synth.stamp --outputs $(SYNTH_NETLIST) --log $(LOGS)/synth.log \
-	  --inputs design.json $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/synth.tcl $(VIEWS)/thermal_sensor_SS.lib \
-	  --settings platform=$(FLOW_HOME)/platforms/asap7 coalesce=$(COALESCE_ENTRIES) threads=$(THREADS) \
+	  --inputs $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/synth.tcl $(VIEWS)/thermal_sensor_SS.lib \
+	  --settings platform=$(FLOW_HOME)/platforms/asap7 design=$(SYNTH_DESIGN) coalesce=$(COALESCE_ENTRIES) threads=$(THREADS) \
 	  -- $(YOSYS) -c flow/synth.tcl
 
 # PHYSICAL STAGES
