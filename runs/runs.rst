@@ -458,3 +458,23 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 1 routed, 0 after the hold ECO
      - 16,852 routed
      - r42
+   * - probe on the 1.1 RTL of ``60b8432`` at 8 threads, stopped in the first global-route repair
+     - ``22bdc2a``
+     - first setup repair on global routes (stopped)
+     - +43.7 placed; +10.1 after the tree; -34.5 on global routes when stopped
+     - 0 placed; -3,207 (endpoints) when stopped
+     - +15.0 at FF after the tree
+     - 0
+     - not routed
+     - not measured
+     - r43
+   * - the mended RTL, fresh clone, stopped in the first global-route repair
+     - ``9242cd5`` (stages to the tree; same flow inputs as ``110296a``)
+     - first setup repair on global routes (stopped)
+     - +51.3 placed; +9.9 after the tree
+     - 0 placed and after the tree
+     - +14.8 at FF after the tree
+     - 281
+     - not routed
+     - not measured
+     - r44
