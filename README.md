@@ -9,8 +9,8 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with 18 SRAM macros and a black-box thermal sensor. Release 1.0 has about
 55,000 standard cells, 13,160 of them scan flops in 16 chains. Release 1.1,
 now in work on `main`, keeps one stash every two cycles with 60-cycle home
-round trips and has about 102,000 cells after synthesis (r32); its first full
-pass of the flow is r36.
+round trips and has about 106,000 cells after synthesis (105,807 in r44);
+its first full pass of the flow is r36.
 
 ![isu routed, streamed GDS of run r23, the run of record](runs/r23_routed.png)
 
@@ -89,8 +89,8 @@ R5).
 | outline | die at most 56,762 um2 (the 1.1 outline) | die 332.64 x 170.64 um (56,761.7 um2), core 328.32 x 166.32 um, derived at 54% from the frozen netlist (14,930 um2 of cells after the scan swap); the die area row stays pending until a sign-off run shows the goal passing | r38, `make floorplan` (commit `2b5f177`) |
 | starting utilization | 54% (the floorplan check allows 2 points) | 54.6% on the RTL of `9242cd5` (15,323 um2 of cells after the scan swap); 53.8% before the mends | r44, r38, r41, `make floorplan` |
 | placed setup at SS | within about 5% of the period (-62 ps) before the full pass | +12.9 ps, TNS 0, after the placement stage's setup repair (-93.3 ps and TNS -134,893 ps before it) on the frozen RTL; the stage had no such repair in r34, which r36 continued from: -110.9 ps, TNS -147,076 ps, and +10.1 ps after the tree's repairs | r37 (commit `8b817b1`); r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
-| tree stages | no negative slack, no stall | r42: +10.5 ps at SS after the tree's setup repair (from -24.9 ps, 1,054 endpoints), no register skewed, 20 min; hold +26.1 ps at SS and +14.9 ps at FF after the tree stages; 34 min in all. The placement now sees the gates' and SRAMs' early clocks and repairs to a 60 ps margin. r41 had stalled at -21.0 and -28.0 ps from -85.7 ps | r42 (commit `c344481`), r41 |
-| global route | no overflow | r42: none after the router's 30 iterations (3 min 40 s, usage 31.9%); setup at SS on its parasitics -97.5 ps after slew repair, +15.4 ps after the repair (56 min for the stage); then -98.3 ps after hold repair on global routes, on hold buffers that the SNP valid's trunk shares with a clock gate's enable, and -10.3 ps after the second setup repair, which held there and was stopped. r36: 84 after 5 iterations | r42 (commit `799e392`), r36 |
+| tree stages | no negative slack, no stall | r44 (mended RTL): +10.7 ps at SS after the tree's setup repair (from -41.4 ps, 673 endpoints) in 7 min; hold +23.5 ps at SS and +14.8 ps at FF after the tree stages; 25 min in all. Wide leaves are split so that each register lies within 30 um of its leaf buffer (probe e3: clock slew at TT on placement parasitics 41.0 ps worst, against 86.1 ps on 19 pins without the split). r42: +10.5 ps from -24.9 ps, 34 min | r44 (commit `9242cd5`), e3 (commit `04b20c4`), r42 |
+| global route | no overflow | r44: 281 after the router's 30 iterations (30 min, usage 36.0%) with 5% of M5 to M7 held back, and the slew repair after it made no progress in 75 minutes; none in 12 min 22 s (usage 32.1%) on the same database with M5 to M7 kept whole (probe g1, commit `8161ba4`). r42 (RTL before the mends): none in 3 min 40 s, +15.4 ps at SS after the first repair on global routes. The repairs on global routes now stop their sizing phase at fixed iteration counts (r43 ran past 680 iterations) | r44, g1, r43, r42 |
 | detailed route | no violations | 1 after 61 passes (72,446 after the first): an M3 spacing at the edge of a data macro; 0 after the hold ECO's routes | r36 |
 | routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
@@ -134,6 +134,17 @@ rows raised the overflow and was taken out (r40), moving clock gates between
 taps did not shrink the gated subtrees' spread (r39), and giving critical
 nets priority in the global router made setup worse (r42).
 
+Since r42: the tree stage splits wide leaves so that each register lies
+within 30 um of its leaf buffer (commit `04b20c4`); both setup repairs on
+global routes stop their sizing phase at a fixed iteration count, and the
+second one repairs to 0 ps first and then the worst 1% of the endpoints to
+its 40 ps margin (commits `9cc8d09`, `d8f34ac`, `d8c59b7`); global routing
+keeps all of M5 to M7 (commit `8161ba4`); a hold ECO round whose route finds
+a pin without an access point runs again in a new session with that net
+routed again, and the SS rounds repair slew first (commits `c9ef067`,
+`110296a`); and synthesis no longer runs again when only the bench's runs
+in `design.json` change (commit `3281ae1`).
+
 Open for release 1.1:
 
 - the first pass is not clean (r36, SIGNOFF FAIL), and no pass since has
@@ -160,10 +171,19 @@ Open for release 1.1:
     well since `08a66dc`, not yet measured on a routed block;
   - record: the run's figures differ from release 1.0's run of record,
     which runs/signoff.csv holds;
-- the second setup repair on global routes held at -10.3 ps for over 120
-  iterations on r42 (the enable above) and was stopped; with the gate
-  enable change it reached +3.6 ps and then kept working towards its 40 ps
-  margin without a change, so it needs a bound;
+- the new layout of the mended RTL, r45 (`make signoff` from a fresh clone
+  of commit `3281ae1`, 12 threads), had not finished at this commit; r44 before it stopped at global-route overflow (runs/r44). No
+  block of the mended RTL has been routed or signed off, so sign-off's
+  report of the sensor alarm wire against its bound is still to come (it
+  reads 775.3 ps of slack at SS on r43's floorplan, runs/r43);
+- the bounds on the setup repairs on global routes, the hold ECO's retry in
+  a new session and its slew repair at SS have not yet run on a routed
+  block;
+- the bench's checks of the mends leave gaps: the livelock case needs seven
+  lines of one set with six coalescing entries (six showed none in about
+  120 trials), no case has WriteBackFull as the starved request or the
+  snoop's priority slot under load, and the pipeline model does not hold
+  the pinned way of a fill;
 - the first routed block of this flow (r42c, r42 before the gate enable
   change) has 1 DRC marker after 48 minutes of detailed routing, -100.2 ps
   of setup at SS (1,114 endpoints, mostly the bank 1 tag compare into the
