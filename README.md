@@ -172,10 +172,11 @@ Open for release 1.1:
   - record: the run's figures differ from release 1.0's run of record,
     which runs/signoff.csv holds;
 - the new layout of the mended RTL, r45 (`make signoff` from a fresh clone
-  of commit `3281ae1`, 12 threads), had not finished at this commit; r44 before it stopped at global-route overflow (runs/r44). No
-  block of the mended RTL has been routed or signed off, so sign-off's
-  report of the sensor alarm wire against its bound is still to come (it
-  reads 775.3 ps of slack at SS on r43's floorplan, runs/r43);
+  of commit `3281ae1`, 12 threads), had not finished at this commit; r44
+  before it stopped at global-route overflow (runs/r44). No block of the
+  mended RTL has been routed or signed off, so sign-off's report of the
+  sensor alarm wire against its bound is still to come (it reads 775.3 ps
+  of slack at SS on r43's floorplan, runs/r43);
 - the bounds on the setup repairs on global routes, the hold ECO's retry in
   a new session and its slew repair at SS have not yet run on a routed
   block;
