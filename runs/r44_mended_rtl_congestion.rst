@@ -115,7 +115,38 @@ it, so every stage would have run again. Commit ``3281ae1`` makes synthesis
 hash the top and the RTL file list alone, as settings, and the RTL files by
 content. r45 starts from there with an empty build folder.
 
+Probe p44: the global-route stages on r44's tree
+------------------------------------------------
+
+r45's synthesis and grid came out identical to r44's (same ``synth.v`` and
+``1_pdn.odb`` checksums). So the flow of ``3281ae1`` was run stage by stage, at
+12 threads, on r44's tree database beside r45, as a preview of its later
+stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - first global-route stage (4_1)
+     - 51 min
+     - global route 12 min 6 s, no overflow, usage 32.08%; slew repair 646
+       violations, 1,294 buffers; setup from -93.5 ps (1,068 endpoints) to
+       -14.6 ps at iteration 272, held there by the sizing phase to its
+       iteration limit of 500 (TNS -648 to -55 ps); useful skew on 9
+       registers, -0.9 ps; second part +9.3 ps; +3.6 ps at the end of the
+       stage
+   * - hold on global routes (4_2)
+     - 3 min
+     - hold -3.4 ps at FF on one endpoint, left to the hold ECO
+   * - second setup stage (4_3)
+     - 5 min
+     - +4.2 ps at SS, hold +20.0 ps at SS; 25 and 5 endpoints repaired in
+       the two parts
+
 Not run
 -------
 
-r44 was not routed. sign-off, the ECOs and the views did not run on it.
+At the time of this record, p44's detailed route had started, and r44 itself
+was not routed. sign-off, the ECOs and the views did not run on either.

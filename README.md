@@ -90,7 +90,7 @@ R5).
 | starting utilization | 54% (the floorplan check allows 2 points) | 54.6% on the RTL of `9242cd5` (15,323 um2 of cells after the scan swap); 53.8% before the mends | r44, r38, r41, `make floorplan` |
 | placed setup at SS | within about 5% of the period (-62 ps) before the full pass | +12.9 ps, TNS 0, after the placement stage's setup repair (-93.3 ps and TNS -134,893 ps before it) on the frozen RTL; the stage had no such repair in r34, which r36 continued from: -110.9 ps, TNS -147,076 ps, and +10.1 ps after the tree's repairs | r37 (commit `8b817b1`); r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
 | tree stages | no negative slack, no stall | r44 (mended RTL): +10.7 ps at SS after the tree's setup repair (from -41.4 ps, 673 endpoints) in 7 min; hold +23.5 ps at SS and +14.8 ps at FF after the tree stages; 25 min in all. Wide leaves are split so that each register lies within 30 um of its leaf buffer (probe e3: clock slew at TT on placement parasitics 41.0 ps worst, against 86.1 ps on 19 pins without the split). r42: +10.5 ps from -24.9 ps, 34 min | r44 (commit `9242cd5`), e3 (commit `04b20c4`), r42 |
-| global route | no overflow | r44: 281 after the router's 30 iterations (30 min, usage 36.0%) with 5% of M5 to M7 held back, and the slew repair after it made no progress in 75 minutes; none in 12 min 22 s (usage 32.1%) on the same database with M5 to M7 kept whole (probe g1, commit `8161ba4`). r42 (RTL before the mends): none in 3 min 40 s, +15.4 ps at SS after the first repair on global routes. The repairs on global routes now stop their sizing phase at fixed iteration counts (r43 ran past 680 iterations) | r44, g1, r43, r42 |
+| global route | no overflow | r44: 281 after the router's 30 iterations (30 min, usage 36.0%) with 5% of M5 to M7 held back, and the slew repair after it made no progress in 75 minutes; none in 12 min 22 s (usage 32.1%) on the same database with M5 to M7 kept whole (probe g1, commit `8161ba4`). The stages of `3281ae1` on that database (probe p44): setup at SS -93.5 ps after slew repair, +3.6 ps after the first stage (51 min), hold -3.4 ps at FF on one endpoint after the hold stage, +4.2 ps at SS after the second setup stage (5 min). r42 (RTL before the mends): none in 3 min 40 s, +15.4 ps at SS after the first repair on global routes. The repairs on global routes now stop their sizing phase at fixed iteration counts (r43 ran past 680 iterations) | r44, g1, p44, r43, r42 |
 | detailed route | no violations | 1 after 61 passes (72,446 after the first): an M3 spacing at the edge of a data macro; 0 after the hold ECO's routes | r36 |
 | routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
