@@ -177,9 +177,9 @@ Open for release 1.1:
   mended RTL has been routed or signed off, so sign-off's report of the
   sensor alarm wire against its bound is still to come (it reads 775.3 ps
   of slack at SS on r43's floorplan, runs/r43);
-- the bounds on the setup repairs on global routes, the hold ECO's retry in
-  a new session and its slew repair at SS have not yet run on a routed
-  block;
+- the hold ECO's retry in a new session and its slew repair at SS have not
+  yet run on a routed block, and no block routed since the leaf split has
+  had its clock slew or port register skew measured by sign-off;
 - the bench's checks of the mends leave gaps: the livelock case needs seven
   lines of one set with six coalescing entries (six showed none in about
   120 trials), no case has WriteBackFull as the starved request or the
