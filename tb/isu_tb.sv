@@ -3880,6 +3880,80 @@ module isu_tb;
     $display("order case: with one REQ credit a ReadUnique leaves at most %0d cycles after its message (bound %0d)", worst, bound);
   endtask
 
+  // WRITEBACKFULL: one REQ credit, returned 2 cycles after the flit that
+  // spent it, and stashes of new lines, so REQ carries ReadUnique and
+  // WriteBackFull in turn. A stash's WriteBackFull waits from its fill write,
+  // which comes before the CompAck of the line's fetch, and each other
+  // copy-back entry goes at most once meanwhile. So at most 40 - 1
+  // WriteBackFull leave between a line's CompAck and its own. REQ alternates
+  // while it waits, so at most one ReadUnique more than those leaves in that
+  // time. In the second pass the home holds CompData until all 40 fetch
+  // entries are open and then answers them together, so that the copy-back
+  // table fills with waiting stashes and the bound is reached.
+  task automatic case_write_back_full_order();
+    int bound = COPY_BACK_TABLE_ENTRIES - 1;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      bit bursts = pass == 1;
+      string load = bursts ? "one REQ credit and CompData in bursts" : "one REQ credit";
+      addr_t lines [$];
+      int worst = 0;
+      int longest = 0;
+      int unsigned write_backs_start;
+
+      flush();
+      home.line_log.delete();
+      write_backs_start = home.write_back_requests;
+      home.set_tx_limit(CH_REQ, 1);
+      home.return_delay[CH_REQ] = 2;
+      offer_new_lines(300, 0, lines);
+      while (bursts && ingress_queue.size() > 0) begin
+        home.hold_reads = 1;
+        while (home.fetches_open() < FETCH_TABLE_ENTRIES && ingress_queue.size() > 0) begin
+          @(posedge clk);
+        end
+        home.hold_reads = 0;
+        while (home.fetch_queue.size() > 0) begin
+          @(posedge clk);
+        end
+      end
+      settle(24, 8000);
+      home.set_tx_limit(CH_REQ, 8);
+      home.return_delay[CH_REQ] = 1;
+      if (home.write_back_requests != write_backs_start) begin
+        fail("bench setup: a line is evicted in the WriteBackFull case");
+        return;
+      end
+
+      foreach (lines[index]) begin
+        longint ack_at = home.first_event(lines[index], LOG_COMP_ACK);
+        longint request_at = home.first_event(lines[index], LOG_WRITE_BACK_FULL);
+        int overtaken;
+        int reads;
+        if (ack_at < 0 || request_at < 0) begin
+          fail($sformatf("bench setup: line %012h has no CompAck or no WriteBackFull in the WriteBackFull case", lines[index]));
+          return;
+        end
+        overtaken = events_between(LOG_WRITE_BACK_FULL, ack_at, request_at);
+        reads = events_between(LOG_READ_UNIQUE, ack_at, request_at);
+        if (overtaken > bound) begin
+          fail($sformatf("WriteBackFull order: the stash of line %012h sends its WriteBackFull %0d cycles after the CompAck of its fetch, behind %0d other WriteBackFull, more than the %0d that round robin over %0d copy-back entries allows",
+                         lines[index], request_at - ack_at, overtaken, bound, COPY_BACK_TABLE_ENTRIES));
+          return;
+        end
+        if (reads > overtaken + 1) begin
+          fail($sformatf("REQ alternation: %0d ReadUnique and %0d WriteBackFull leave between the CompAck of line %012h and its stash's WriteBackFull, but REQ must serve the two kinds in turn while the WriteBackFull waits",
+                         reads, overtaken, lines[index]));
+          return;
+        end
+        worst = overtaken > worst ? overtaken : worst;
+        longest = request_at - ack_at > longest ? int'(request_at - ack_at) : longest;
+      end
+      $display("order case: with %s a stash's WriteBackFull waits behind at most %0d others (bound %0d) and at most %0d cycles after its CompAck",
+               load, worst, bound, longest);
+    end
+  endtask
+
   // WRITE-BACK AHEAD OF STASHES: two DAT-out credits, both spent on a snoop's
   // data and withheld by the mesh stop. Six stash lines fetched 40 cycles apart
   // become ready, then a miss in a full set writes back a held line, and
@@ -3961,6 +4035,7 @@ module isu_tb;
     if (only == "" || only == "comp_ack") case_comp_ack_order();
     if (only == "" || only == "notification") case_notification_order();
     if (only == "" || only == "read_unique") case_read_unique_order();
+    if (only == "" || only == "write_back_full") case_write_back_full_order();
     home.keep_log = 0;
     finish_run();
   endtask
