@@ -151,9 +151,18 @@ most once while a request waits. The bounds are below.
        pipeline, 88 ReadUnique of 3 cycles (40 open fetches, 8 misses ahead,
        39 more once it has its entry, and its own) and 20 cycles for each of
        9 misses waiting for a fetch entry
+   * - WriteBackFull
+     - one REQ credit, back 2 cycles after the flit, ``ntf_ready`` high and
+       lines with ON and SN clear, once at steady load and once with
+       CompData held until all 40 fetch entries are open
+     - at most 39 WriteBackFull between the CompAck of a line's fetch and
+       its stash's WriteBackFull (the stash waits from its fill write,
+       which comes before the CompAck, and each other copy-back entry goes
+       once), and at most one ReadUnique more than those in that time
 
 Both runs take ``+case=NAME`` to run one case alone (``A``, ``B``, ``C``,
-``candidate``, ``comp_ack``, ``notification``, ``read_unique``).
+``candidate``, ``comp_ack``, ``notification``, ``read_unique``,
+``write_back_full``).
 
 In its measuring windows the home answers ReadUnique with its first CompData
 beat 4 cycles after the request and WriteBackFull with CompDBIDResp 3 cycles
