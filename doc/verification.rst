@@ -96,7 +96,7 @@ Runs
      - the order in which waiting requests of one kind are served under
        steady load: write-back data against stash data with DAT out held,
        CompAck with one RSP-out credit, notifications with ``ntf_ready`` at
-       30 to 60%, and ReadUnique with one REQ credit
+       30 to 60%, and ReadUnique and WriteBackFull with one REQ credit
 
 Fetched lines and service order
 ===============================
@@ -118,8 +118,8 @@ within (11 + Q)(T + 30) cycles of the last offer.
 
 ``+test=service_order`` offers a message for a new line whenever ``ing``
 takes one, so that the tables stay full behind one narrow port. In the
-CompAck, notification and ReadUnique cases the lines are spread over both
-banks and all sets, so none is evicted. Each request kind
+CompAck, notification, ReadUnique and WriteBackFull cases the lines are
+spread over both banks and all sets, so none is evicted. Each request kind
 is served in round robin order, so each other entry of its table goes at
 most once while a request waits. The bounds are below.
 
