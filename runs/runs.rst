@@ -478,3 +478,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - not routed
      - not measured
      - r44
+   * - the mended RTL, fresh clone, lost with its machine in detailed routing
+     - ``3281ae1``
+     - detailed route, third pass (lost)
+     - +51.3 placed; +9.9 after the tree; +4.2 after the second setup stage on global routes
+     - 0 placed and after the tree
+     - +14.8 at FF after the tree; -3.4 at FF on global routes
+     - 0
+     - 28,613 after the second pass
+     - not measured
+     - r45
