@@ -171,9 +171,11 @@ Open for release 1.1:
     well since `08a66dc`, not yet measured on a routed block;
   - record: the run's figures differ from release 1.0's run of record,
     which runs/signoff.csv holds;
-- the new layout of the mended RTL, r45 (`make signoff` from a fresh clone
-  of commit `3281ae1`, 12 threads), had not finished at this commit; r44
-  before it stopped at global-route overflow (runs/r44). No block of the
+- the new layout of the mended RTL, r46 (`make signoff` from a fresh clone
+  of commit `c537628`, the flow of `3281ae1`, 12 threads), had not finished
+  at this commit. r45 before it, on the same flow, was lost with its machine
+  in detailed routing (runs/r45), and r44 stopped at global-route overflow
+  (runs/r44). No block of the
   mended RTL has been routed or signed off, so sign-off's report of the
   sensor alarm wire against its bound is still to come (it reads 775.3 ps
   of slack at SS on r43's floorplan, runs/r43);
@@ -182,9 +184,8 @@ Open for release 1.1:
   had its clock slew or port register skew measured by sign-off;
 - the bench's checks of the mends leave gaps: the livelock case needs seven
   lines of one set with six coalescing entries (six showed none in about
-  120 trials), no case has WriteBackFull as the starved request or the
-  snoop's priority slot under load, and the pipeline model does not hold
-  the pinned way of a fill;
+  120 trials), no case has the snoop's priority slot under load, and the
+  pipeline model does not hold the pinned way of a fill;
 - the first routed block of this flow (r42c, r42 before the gate enable
   change) has 1 DRC marker after 48 minutes of detailed routing, -100.2 ps
   of setup at SS (1,114 endpoints, mostly the bank 1 tag compare into the
