@@ -212,10 +212,12 @@ the merges written in W and the coalescing entries taken by snoops.
 
 In r23 the nine runs of release 1.0 took about 2 s of simulation together,
 and release 1.1 adds ``+test=way_states``, ``+test=fill_vectors`` and
-``+test=service_order``. On the RTL of ``9242cd5`` the twelve runs take
-about 6.5 s of simulation, line coverage is 99.9% and branch coverage 99.7%,
-and the mutant runs catch 29 of 30 mutants over all modules and 20 of 20 in
-control logic (``signoff run --only lock,design,bench,coverage,mutants``).
+``+test=service_order``. On commit ``c537628`` (the RTL of ``9242cd5`` and
+the bench with the WriteBackFull case) the twelve runs took 12.1 s of
+simulation, in a run beside a placement at 12 threads, line coverage is 99.9%
+and branch coverage 99.7%, and the mutant runs catch 29 of 30 mutants over
+all modules and 20 of 20 in control logic (``signoff run --only
+lock,design,bench,coverage,mutants -j 2``).
 In r23 line coverage
 was 99.9% and branch coverage 99.4% against a bar of 90%, and the mutant runs
 caught 30 of 30 mutants over all modules and 20 of 20 in control logic.
