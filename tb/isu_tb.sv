@@ -126,10 +126,12 @@ module isu_tb;
   longint ntf_pulse_at = -1;               // ntf_ready is high in this cycle, held or not
   bit ntf_waiting = 0;
   logic [31:0] ntf_data_held = '0;
+  longint ntf_offered_at = 0;              // first cycle of the notification on ntf_valid
   int unsigned notifications = 0;
 
   typedef struct {
     longint              at;
+    longint              offered;
     logic [CORE_W-1:0]   core;
     logic [VECTOR_W-1:0] nv;
   } notice_t;
@@ -299,6 +301,9 @@ module isu_tb;
     if (ntf_waiting && (!ntf_valid || ntf_data !== ntf_data_held)) begin
       fail("ntf_valid or ntf_data changes before ntf_ready");
     end
+    if (ntf_valid && !ntf_waiting) begin
+      ntf_offered_at = cycle;
+    end
     if (ntf_valid) begin
       if (ntf_data[31:16] !== '0 || ntf_data[7] !== 1'b0) begin
         fail($sformatf("notification %08h has reserved bits set", ntf_data));
@@ -307,7 +312,7 @@ module isu_tb;
         board.notification(ntf_data[NTF_CORE_LSB +: CORE_W], ntf_data[NTF_NV_LSB +: VECTOR_W], cycle);
         notifications++;
         if (home.keep_log) begin
-          ntf_log.push_back('{at: cycle, core: ntf_data[NTF_CORE_LSB +: CORE_W], nv: ntf_data[NTF_NV_LSB +: VECTOR_W]});
+          ntf_log.push_back('{at: cycle, offered: ntf_offered_at, core: ntf_data[NTF_CORE_LSB +: CORE_W], nv: ntf_data[NTF_NV_LSB +: VECTOR_W]});
         end
       end
     end
@@ -4024,6 +4029,286 @@ module isu_tb;
     end
   endtask
 
+  // SNOOPS UNDER LOAD, RSP OUT: one RSP-out credit, returned 1 to 4 cycles
+  // after the flit that spent it, and installs of new lines, so CompAcks
+  // queue. The home snoops held lines, lines whose ReadUnique waits for data
+  // and lines whose message still waits at ing, one snoop at a time. SNP and
+  // RSP out are registered at the port, so the unit sees a snoop in cycle 1
+  // and a CompAck that it sent then may leave in cycle 1 with the only credit.
+  // That credit is granted again by cycle 5, and the snoop starts in cycle 6,
+  // five cycles later than an uncontended one. A fill write in its bank, from
+  // row read to write, may hold it two more cycles, since no merge, snoop
+  // read or stash competes with the fill here. The first response flit must
+  // therefore leave within 4 + 7 cycles without data and 5 + 7 with data, and
+  // no CompAck may leave from cycle 2 until it has.
+  localparam int SNOOP_CREDIT_WAIT = 5;
+  localparam int SNOOP_FILL_WAIT = 2;
+
+  task automatic case_snoop_response();
+    addr_t lines [$];
+    bit snooped [addr_t];
+    int worst [2] = '{0, 0};
+    int answers [2] = '{0, 0};
+    int contended = 0;
+    int unsigned write_backs_start;
+
+    flush();
+    home.line_log.delete();
+    write_backs_start = home.write_back_requests;
+    home.set_tx_limit(CH_RSP_OUT, 1);
+    home.return_spread[CH_RSP_OUT] = 3;
+    home.snoop_in_fetch = 1;
+    offer_new_lines(300, 1, lines);
+    while (ingress_queue.size() > 0) begin
+      addr_t target;
+      bit found = 0;
+      int kind = $urandom_range(2);
+      int first = $urandom_range(lines.size() - 1);
+
+      cycles($urandom_range(8, 2));
+
+      // The unit keeps its surplus credits until it has spent them, and with
+      // two or more a CompAck may rightly leave ahead of a snoop, so snoops
+      // wait until the mesh has taken the surplus back.
+      if (home.tx_owed[CH_RSP_OUT] < 0 || home.snoop_by_txn.size() > 0 || home.guest_queue.size() > 0) begin
+        continue;
+      end
+      if (kind == 0 && home.fetch_queue.size() > 0) begin
+        target = home.fetch_queue[$urandom_range(home.fetch_queue.size() - 1)].addr;
+        found = 1;
+      end else if (kind == 1) begin
+        for (int step = 0; step < lines.size() && !found; step++) begin
+          target = lines[(first + step) % lines.size()];
+          found = !snooped.exists(target) && home.first_event(target, LOG_COMP_ACK) >= 0;
+        end
+      end else if (kind == 2 && ingress_queue.size() > 0) begin
+        target = ingress_queue[$urandom_range(ingress_queue.size() - 1)].data[ING_ADDR_LSB +: LINE_ADDR_W];
+        found = 1;
+      end
+      if (found && !snooped.exists(target)) begin
+        snooped[target] = 1;
+        home.guest(target, GUEST_READ);
+      end
+    end
+    settle(24, 8000);
+    home.snoop_in_fetch = 0;
+    home.set_tx_limit(CH_RSP_OUT, 8);
+    home.return_spread[CH_RSP_OUT] = 0;
+    if (home.write_back_requests != write_backs_start) begin
+      fail("bench setup: a line is evicted in the snoop case");
+      return;
+    end
+
+    foreach (home.line_log[index]) begin
+      log_entry_t snoop = home.line_log[index];
+      longint answered_at = -1;
+      bit with_data;
+      int bound;
+      int latency;
+
+      if (snoop.kind != LOG_SNOOP) begin
+        continue;
+      end
+      for (int later = index + 1; later < home.line_log.size() && answered_at < 0; later++) begin
+        if (home.line_log[later].addr == snoop.addr &&
+            (home.line_log[later].kind == LOG_SNOOP_RESP || home.line_log[later].kind == LOG_SNOOP_DATA)) begin
+          answered_at = home.line_log[later].at;
+          with_data = home.line_log[later].kind == LOG_SNOOP_DATA;
+        end
+      end
+      if (answered_at < 0) begin
+        fail($sformatf("snoop order: the snoop of line %012h in cycle %0d is never answered", snoop.addr, snoop.at));
+        return;
+      end
+      latency = int'(answered_at - snoop.at);
+      bound = (with_data ? 5 : 4) + SNOOP_CREDIT_WAIT + SNOOP_FILL_WAIT;
+      if (latency > bound) begin
+        fail($sformatf("snoop order: the snoop of line %012h is answered %0d cycles after it is at the port, more than the %0d that one RSP-out credit kept for it allows",
+                       snoop.addr, latency, bound));
+        return;
+      end
+      foreach (home.line_log[other]) begin
+        if (home.line_log[other].kind == LOG_COMP_ACK && home.line_log[other].at >= snoop.at + 2 &&
+            home.line_log[other].at <= answered_at) begin
+          fail($sformatf("snoop order: a CompAck leaves in cycle %0d of the snoop of line %012h, answered in cycle %0d, with the RSP-out credit kept for the snoop",
+                         home.line_log[other].at - snoop.at, snoop.addr, latency));
+          return;
+        end
+      end
+      answers[with_data]++;
+      worst[with_data] = latency > worst[with_data] ? latency : worst[with_data];
+      if (latency > (with_data ? 5 : 4)) begin
+        contended++;
+      end
+    end
+    if (answers[0] == 0 || answers[1] == 0) begin
+      fail($sformatf("bench setup: %0d snoops answered without data and %0d with data in the snoop case", answers[0], answers[1]));
+      return;
+    end
+    $display("order case: with one RSP-out credit %0d snoops answered with SnpResp within %0d cycles (bound %0d) and %0d with data within %0d (bound %0d), %0d of them contended",
+             answers[0], worst[0], 4 + SNOOP_CREDIT_WAIT + SNOOP_FILL_WAIT, answers[1], worst[1],
+             5 + SNOOP_CREDIT_WAIT + SNOOP_FILL_WAIT, contended);
+  endtask
+
+  // SNOOPS UNDER LOAD, NOTIFICATIONS: ntf_ready high in 30 to 60% of cycles
+  // and never low for more than 64 in a row, and stashes of new lines. When
+  // at least three notifications are owed, the home snoops the owed line that
+  // round robin over stash indices would offer last, and holds back its
+  // CompDBIDResp until the answer. That notification must be accepted before
+  // the snoop data, and once the snoop has started it must be the next one
+  // offered, after any notification already on ntf_valid. An uncontended
+  // snoop has it on ntf_valid in cycle 3. Here a snoop can wait to start for
+  // a copy-back between its two beats and then for a fill write in its bank,
+  // from row read to write, so it starts at most 3 cycles late, and no other
+  // notification may be first offered from cycle 6 until the owed one is.
+  // A stash fill that waits for a copy-back entry is not counted, because no
+  // copy-back starts its data while a snoop waits, so that wait could not end.
+  localparam int SNOOP_START_WAIT = 3;
+
+  typedef logic [CORE_W+VECTOR_W-1:0] target_t;
+
+  function automatic target_t target_of(line_t line);
+    return {line[NDST_LSB +: CORE_W], line[NV_LSB +: VECTOR_W]};
+  endfunction
+
+  task automatic case_snoop_notification();
+    addr_t lines [$];
+    addr_t line_of [target_t];
+    bit acknowledged [addr_t];
+    bit responded [addr_t];
+    bit notified [addr_t];
+    int stash_index [addr_t];
+    addr_t snooped [$];
+    int waiting [addr_t];                  // other notifications owed when the line is snooped
+    addr_t holding [$];
+    int log_seen = 0;
+    int ntf_seen = 0;
+    int slot_start = 3 + SNOOP_START_WAIT;
+    int owed = 0;
+    int worst = 0;
+    int latest = -1;
+    int overtaken = 0;
+
+    flush();
+    home.line_log.delete();
+    ntf_log.delete();
+    ntf_ready_varies = 1;
+    offer_new_lines(300, 0, lines);
+    foreach (lines[index]) begin
+      line_of[target_of(home.memory[lines[index]])] = lines[index];
+    end
+    while (ingress_queue.size() > 0 || holding.size() > 0) begin
+      addr_t pending [$];
+      addr_t target;
+      int last = -1;
+      int farthest = -1;
+
+      cycles($urandom_range(6, 2));
+
+      // owed notifications as seen at the ports
+      for (; log_seen < home.line_log.size(); log_seen++) begin
+        if (home.line_log[log_seen].kind == LOG_COMP_ACK) begin
+          acknowledged[home.line_log[log_seen].addr] = 1;
+        end
+        if (home.line_log[log_seen].kind == LOG_COMP_DBID_RESP) begin
+          responded[home.line_log[log_seen].addr] = 1;
+        end
+      end
+      for (; ntf_seen < ntf_log.size(); ntf_seen++) begin
+        notified[line_of[{ntf_log[ntf_seen].core, ntf_log[ntf_seen].nv}]] = 1;
+      end
+      foreach (home.write_back_by_txn[txn]) begin
+        stash_index[home.write_back_by_txn[txn].addr] = txn_entry(txn);
+      end
+      for (int index = holding.size() - 1; index >= 0; index--) begin
+        if (home.first_event(holding[index], LOG_SNOOP_DATA) >= 0 || home.first_event(holding[index], LOG_SNOOP_RESP) >= 0) begin
+          home.write_back_held.delete(holding[index]);
+          holding.delete(index);
+        end
+      end
+      if (home.snoop_by_txn.size() > 0 || home.guest_queue.size() > 0 || ingress_queue.size() == 0) begin
+        continue;
+      end
+      foreach (acknowledged[addr]) begin
+        if (!notified.exists(addr)) begin
+          pending.push_back(addr);
+        end
+      end
+      if (pending.size() < 3) begin
+        continue;
+      end
+
+      // the last one in round robin after the notification last offered
+      if (ntf_log.size() > 0 && stash_index.exists(line_of[{ntf_log[$].core, ntf_log[$].nv}])) begin
+        last = stash_index[line_of[{ntf_log[$].core, ntf_log[$].nv}]];
+      end
+      foreach (pending[index]) begin
+        int distance;
+        if (responded.exists(pending[index]) || waiting.exists(pending[index]) || !stash_index.exists(pending[index])) begin
+          continue;
+        end
+        distance = (stash_index[pending[index]] - last - 1 + 2 * COPY_BACK_TABLE_ENTRIES) % COPY_BACK_TABLE_ENTRIES;
+        if (distance > farthest) begin
+          farthest = distance;
+          target = pending[index];
+        end
+      end
+      if (farthest < 0) begin
+        continue;
+      end
+      snooped.push_back(target);
+      waiting[target] = pending.size() - 1;
+      holding.push_back(target);
+      home.write_back_held[target] = 1;
+      home.guest(target, GUEST_READ);
+    end
+    settle(24, 8000);
+    ntf_ready_varies = 0;
+
+    foreach (snooped[order]) begin
+      addr_t addr = snooped[order];
+      longint snoop_at = home.first_event(addr, LOG_SNOOP);
+      longint data_at = home.first_event(addr, LOG_SNOOP_DATA);
+      int position = -1;
+      int ahead = 0;
+
+      foreach (ntf_log[index]) begin
+        if (line_of[{ntf_log[index].core, ntf_log[index].nv}] == addr) begin
+          position = index;
+        end
+      end
+      if (position < 0 || ntf_log[position].at < snoop_at) begin
+        continue;
+      end
+      if (data_at < 0 || data_at <= ntf_log[position].at) begin
+        fail($sformatf("notification slot: the snoop of line %012h in cycle %0d is answered with data in cycle %0d, before its owed notification is accepted in cycle %0d",
+                       addr, snoop_at, data_at, ntf_log[position].at));
+        return;
+      end
+      foreach (ntf_log[index]) begin
+        if (index == position || ntf_log[index].at < snoop_at || ntf_log[index].offered >= ntf_log[position].offered) begin
+          continue;
+        end
+        if (ntf_log[index].offered >= snoop_at + slot_start) begin
+          fail($sformatf("notification slot: the snoop of line %012h in cycle %0d owes a notification, but one for core %0d is first offered in snoop cycle %0d, ahead of the owed one in cycle %0d",
+                         addr, snoop_at, ntf_log[index].core, ntf_log[index].offered - snoop_at, ntf_log[position].offered - snoop_at));
+          return;
+        end
+        latest = int'(ntf_log[index].offered - snoop_at) > latest ? int'(ntf_log[index].offered - snoop_at) : latest;
+        ahead++;
+      end
+      owed++;
+      worst = ahead > worst ? ahead : worst;
+      overtaken = waiting[addr] - ahead > overtaken ? waiting[addr] - ahead : overtaken;
+    end
+    if (owed == 0) begin
+      fail("bench setup: no snoop finds its stash's notification owed in the snoop case");
+      return;
+    end
+    $display("order case: with ntf_ready at 30 to 60%% %0d of %0d snoops owe their stash's notification, which follows at most %0d others, the last first offered in snoop cycle %0d (bound %0d), and goes ahead of up to %0d owed before it",
+             owed, snooped.size(), worst, latest, slot_start - 1, overtaken);
+  endtask
+
   task automatic run_service_order();
     string only = "";
     void'($value$plusargs("case=%s", only));
@@ -4036,6 +4321,8 @@ module isu_tb;
     if (only == "" || only == "notification") case_notification_order();
     if (only == "" || only == "read_unique") case_read_unique_order();
     if (only == "" || only == "write_back_full") case_write_back_full_order();
+    if (only == "" || only == "snoop") case_snoop_response();
+    if (only == "" || only == "snoop") case_snoop_notification();
     home.keep_log = 0;
     finish_run();
   endtask
