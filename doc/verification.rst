@@ -96,7 +96,9 @@ Runs
      - the order in which waiting requests of one kind are served under
        steady load: write-back data against stash data with DAT out held,
        CompAck with one RSP-out credit, notifications with ``ntf_ready`` at
-       30 to 60%, and ReadUnique and WriteBackFull with one REQ credit
+       30 to 60%, ReadUnique and WriteBackFull with one REQ credit, and
+       snoops under the CompAck and notification loads, which must keep
+       their RSP-out credit and have their owed notification offered first
 
 Fetched lines and service order
 ===============================
@@ -121,7 +123,10 @@ takes one, so that the tables stay full behind one narrow port. In the
 CompAck, notification, ReadUnique and WriteBackFull cases the lines are
 spread over both banks and all sets, so none is evicted. Each request kind
 is served in round robin order, so each other entry of its table goes at
-most once while a request waits. The bounds are below.
+most once while a request waits. The snoop case uses the CompAck and
+notification loads in turn, and the home sends one snoop at a time. A snoop
+goes ahead of the round robin on RSP out and ``ntf``, so its bounds are
+counted in cycles from the snoop at the port. The bounds are below.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +164,26 @@ most once while a request waits. The bounds are below.
        its stash's WriteBackFull (the stash waits from its fill write,
        which comes before the CompAck, and each other copy-back entry goes
        once), and at most one ReadUnique more than those in that time
+   * - snoop
+     - first the CompAck load, with snoops of held lines, of lines whose
+       ReadUnique waits for data and of lines still queued at ``ing``. Then
+       the notification load, with a snoop whenever at least three
+       notifications are owed, of the owed line that round robin would
+       offer last, and its CompDBIDResp held until the answer
+     - the first response flit at most 11 cycles after the snoop for
+       SnpResp and 12 for SnpRespData, and no CompAck from snoop cycle 2
+       until then (a CompAck sent before the unit sees the snoop leaves in
+       cycle 1, its credit is back by cycle 5, and a fill write in the bank
+       adds 2 cycles). The owed notification accepted before the snoop
+       data, and no other notification first offered from snoop cycle 6
+       until it is (it is on ``ntf_valid`` in cycle 3 when uncontended, and
+       a copy-back's second beat and a fill write delay the start by at
+       most 3 cycles). A stash fill that waits for a copy-back entry is not
+       counted, since no copy-back starts its data while a snoop waits
 
 Both runs take ``+case=NAME`` to run one case alone (``A``, ``B``, ``C``,
 ``candidate``, ``comp_ack``, ``notification``, ``read_unique``,
-``write_back_full``).
+``write_back_full``, ``snoop``).
 
 In its measuring windows the home answers ReadUnique with its first CompData
 beat 4 cycles after the request and WriteBackFull with CompDBIDResp 3 cycles
