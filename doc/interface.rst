@@ -947,8 +947,9 @@ second data beat follows in cycle 6. A snoop is contended when any of the
 following holds:
 
 - A fill write is in progress in the snooped line's bank (the two cycles
-  from its tag row read to its write, and any wait for the data port or for
-  a copy-back entry).
+  from its tag row read to its write, and any wait for the data port). A
+  fill that waits for a copy-back entry does not hold a snoop, because no
+  copy-back starts its data while a snoop waits.
 - A victim that the bank has just chosen waits to be written into the
   copy-back table (the cycle after stage C).
 - An earlier snoop is still being handled.
@@ -1302,8 +1303,9 @@ Where the order is free, every outcome that the table allows is correct.
        its entry's vectors go with the response. The snoop stays uncontended.
        Merges of other lines in the bank may slip by one cycle.
    * - snoop, fill write in the same bank
-     - the snoop waits until the fill has written (contended), also while
-       the fill waits for a copy-back entry.
+     - the snoop waits until the fill has written (contended). A fill that
+       waits for a copy-back entry does not hold the snoop, and writes after
+       the snoop's tag read.
    * - snoop, CompData of the line in the fill buffer
      - error 4, see Errors.
    * - snoop, write-back of the line before its CompDBIDResp

@@ -178,8 +178,8 @@ counted in cycles from the snoop at the port. The bounds are below.
        data, and no other notification first offered from snoop cycle 6
        until it is (it is on ``ntf_valid`` in cycle 3 when uncontended, and
        a copy-back's second beat and a fill write delay the start by at
-       most 3 cycles). A stash fill that waits for a copy-back entry is not
-       counted, since no copy-back starts its data while a snoop waits
+       most 3 cycles). A stash fill that waits for a copy-back entry does
+       not hold a snoop
 
 Both runs take ``+case=NAME`` to run one case alone (``A``, ``B``, ``C``,
 ``candidate``, ``comp_ack``, ``notification``, ``read_unique``,
