@@ -184,8 +184,12 @@ Open for release 1.1:
   had its clock slew or port register skew measured by sign-off;
 - the bench's checks of the mends leave gaps: the livelock case needs seven
   lines of one set with six coalescing entries (six showed none in about
-  120 trials), no case has the snoop's priority slot under load, and the
-  pipeline model does not hold the pinned way of a fill;
+  120 trials), and the pipeline model does not hold the pinned way of a
+  fill. The snoop case of `+test=service_order` (commit `84c39bc`) holds
+  snoops under load to bounds derived from the port budgets, not stated in
+  the interface specification; it picks the snooped line by predicting the
+  round robin at the ports, and caught a scratch fault that lets CompAck
+  take the credit of a waiting snoop at 6 of 8 seeds;
 - the first routed block of this flow (r42c, r42 before the gate enable
   change) has 1 DRC marker after 48 minutes of detailed routing, -100.2 ps
   of setup at SS (1,114 endpoints, mostly the bank 1 tag compare into the
