@@ -233,9 +233,9 @@ the merges written in W and the coalescing entries taken by snoops.
 
 In r23 the nine runs of release 1.0 took about 2 s of simulation together,
 and release 1.1 adds ``+test=way_states``, ``+test=fill_vectors`` and
-``+test=service_order``. On commit ``c537628`` (the RTL of ``9242cd5`` and
-the bench with the WriteBackFull case) the twelve runs took 12.1 s of
-simulation, in a run beside a placement at 12 threads, line coverage is 99.9%
+``+test=service_order``. On commit ``78674b4`` (the RTL of ``9242cd5`` and
+the bench with the WriteBackFull and snoop cases) the twelve runs took 11.7 s
+of simulation, in a run beside a layout at 12 threads, line coverage is 99.9%
 and branch coverage 99.7%, and the mutant runs catch 29 of 30 mutants over
 all modules and 20 of 20 in control logic (``signoff run --only
 lock,design,bench,coverage,mutants -j 2``).
