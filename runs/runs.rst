@@ -488,3 +488,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 28,613 after the second pass
      - not measured
      - r45
+   * - the mended RTL, fresh clone, stopped in detailed routing
+     - ``c537628`` (the flow of ``3281ae1``)
+     - detailed route, tenth pass (stopped, not converging)
+     - +51.3 placed; +9.9 after the tree; +4.2 after the second setup stage on global routes
+     - 0 placed and after the tree
+     - +14.8 at FF after the tree; -3.4 at FF on global routes
+     - 0
+     - 5,383 after the ninth pass, all but one beside bank 0's tag pins
+     - not measured
+     - r46
