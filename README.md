@@ -90,8 +90,8 @@ R5).
 | starting utilization | 54% (the floorplan check allows 2 points) | 54.6% on the RTL of `9242cd5` (15,323 um2 of cells after the scan swap); 53.8% before the mends | r44, r38, r41, `make floorplan` |
 | placed setup at SS | within about 5% of the period (-62 ps) before the full pass | +12.9 ps, TNS 0, after the placement stage's setup repair (-93.3 ps and TNS -134,893 ps before it) on the frozen RTL; the stage had no such repair in r34, which r36 continued from: -110.9 ps, TNS -147,076 ps, and +10.1 ps after the tree's repairs | r37 (commit `8b817b1`); r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
 | tree stages | no negative slack, no stall | r44 (mended RTL): +10.7 ps at SS after the tree's setup repair (from -41.4 ps, 673 endpoints) in 7 min; hold +23.5 ps at SS and +14.8 ps at FF after the tree stages; 25 min in all. Wide leaves are split so that each register lies within 30 um of its leaf buffer (probe e3: clock slew at TT on placement parasitics 41.0 ps worst, against 86.1 ps on 19 pins without the split). r42: +10.5 ps from -24.9 ps, 34 min | r44 (commit `9242cd5`), e3 (commit `04b20c4`), r42 |
-| global route | no overflow | r44: 281 after the router's 30 iterations (30 min, usage 36.0%) with 5% of M5 to M7 held back, and the slew repair after it made no progress in 75 minutes; none in 12 min 22 s (usage 32.1%) on the same database with M5 to M7 kept whole (probe g1, commit `8161ba4`). The stages of `3281ae1` on that database (probe p44): setup at SS -93.5 ps after slew repair, +3.6 ps after the first stage (51 min), hold -3.4 ps at FF on one endpoint after the hold stage, +4.2 ps at SS after the second setup stage (5 min). r42 (RTL before the mends): none in 3 min 40 s, +15.4 ps at SS after the first repair on global routes. The repairs on global routes now stop their sizing phase at fixed iteration counts (r43 ran past 680 iterations) | r44, g1, p44, r43, r42 |
-| detailed route | no violations | 1 after 61 passes (72,446 after the first): an M3 spacing at the edge of a data macro; 0 after the hold ECO's routes | r36 |
+| global route | no overflow | r44: 281 after the router's 30 iterations (30 min, usage 36.0%) with 5% of M5 to M7 held back, and the slew repair after it made no progress in 75 minutes; none in 12 min 22 s (usage 32.1%) on the same database with M5 to M7 kept whole (probe g1, commit `8161ba4`). r45 and r46 (fresh clones with the flow of `3281ae1`) ran the same stages with the same figures: no overflow, usage 32.08%. The stages of `3281ae1` on r44's database (probe p44): setup at SS -93.5 ps after slew repair, +3.6 ps after the first stage (51 min), hold -3.4 ps at FF on one endpoint after the hold stage, +4.2 ps at SS after the second setup stage (5 min). r42 (RTL before the mends): none in 3 min 40 s, +15.4 ps at SS after the first repair on global routes. The repairs on global routes now stop their sizing phase at fixed iteration counts (r43 ran past 680 iterations) | r44, g1, p44, r43, r42, r46 |
+| detailed route | no violations | r46 (mended RTL): 5,383 after 9 passes in 2 h 40 min (81,861 after the first), not converging, all but one marker in a 60 x 80 um box at the pin edge of bank 0's tag macro; stopped. r36: 1 after 61 passes (72,446 after the first), an M3 spacing at the edge of a data macro, and 0 after the hold ECO's routes | r46, r36 |
 | routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
 | RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass on commit `78674b4` (RTL of `9242cd5`, bench with the WriteBackFull and snoop cases): 99.9% of lines, 99.7% of branches; mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only lock,design,bench,coverage,mutants` |
@@ -171,14 +171,18 @@ Open for release 1.1:
     well since `08a66dc`, not yet measured on a routed block;
   - record: the run's figures differ from release 1.0's run of record,
     which runs/signoff.csv holds;
-- the new layout of the mended RTL, r46 (`make signoff` from a fresh clone
-  of commit `c537628`, the flow of `3281ae1`, 12 threads), had not finished
-  at this commit. r45 before it, on the same flow, was lost with its machine
-  in detailed routing (runs/r45), and r44 stopped at global-route overflow
-  (runs/r44). No block of the
-  mended RTL has been routed or signed off, so sign-off's report of the
-  sensor alarm wire against its bound is still to come (it reads 775.3 ps
-  of slack at SS on r43's floorplan, runs/r43);
+- no block of the mended RTL has been routed or signed off. r46 (`make
+  signoff` from a fresh clone of commit `c537628`, the flow of `3281ae1`,
+  12 threads) closed every stage through the global routes (setup +4.2 ps
+  at SS, hold -3.4 ps at FF on one endpoint left to the hold ECO), but its
+  detailed route was stopped after 9 passes at 5,383 markers, nearly all
+  beside the pin edge of bank 0's tag macro, where standard cells fill
+  53.4% of the strip against 42.1% beside bank 1's (runs/r46). The
+  placement beside the tag pin edges has to be thinned out before the next
+  layout. r45, on the same flow, was lost with its machine in detailed
+  routing (runs/r45), and r44 stopped at global-route overflow (runs/r44).
+  Sign-off's report of the sensor alarm wire against its bound is still to
+  come (it reads 775.3 ps of slack at SS on r43's floorplan, runs/r43);
 - the hold ECO's retry in a new session and its slew repair at SS have not
   yet run on a routed block, and no block routed since the leaf split has
   had its clock slew or port register skew measured by sign-off;
