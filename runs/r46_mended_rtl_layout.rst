@@ -124,8 +124,11 @@ cell centre):
      - 1,131.9
      - 47.2%
 
-The next layout should keep the placement density beside the tag macros'
-pin edges down (a partial blockage or cell padding there) and be judged by
+By instance name, the strip beside bank 0's pins holds 395 hold buffers
+against 66 beside bank 1's, 166 input buffers against 31, 165 wire repair
+buffers and 336 cells of the stash engine's address registers; the repair
+buffers' nets were not traced. The next layout should keep the placement
+density beside the tag macros' pin edges down (a partial blockage or cell padding there) and be judged by
 the router's markers in that box after its first passes.
 
 Not run
