@@ -126,8 +126,12 @@ cell centre):
 
 By instance name, the strip beside bank 0's pins holds 395 hold buffers
 against 66 beside bank 1's, 166 input buffers against 31, 165 wire repair
-buffers and 336 cells of the stash engine's address registers; the repair
-buffers' nets were not traced. The next layout should keep the placement
+buffers and 336 cells of the stash engine's address registers. Traced by
+their drivers, the hold and input buffers there are mostly the hold repair
+of the DAT-in flit inputs: 168 hold buffers on ``datin_flit`` port nets,
+78 more behind other hold buffers, 66 behind input buffers, and 164 input
+buffers behind hold buffers. The DAT-in port pins and their hold chains
+therefore stand at bank 0's tag pin edge. The next layout should keep the placement
 density beside the tag macros' pin edges down (a partial blockage or cell padding there) and be judged by
 the router's markers in that box after its first passes.
 

@@ -177,9 +177,9 @@ Open for release 1.1:
   at SS, hold -3.4 ps at FF on one endpoint left to the hold ECO), but its
   detailed route was stopped after 9 passes at 5,383 markers, nearly all
   beside the pin edge of bank 0's tag macro, where standard cells fill
-  53.4% of the strip against 42.1% beside bank 1's (runs/r46). The
-  placement beside the tag pin edges has to be thinned out before the next
-  layout. r45, on the same flow, was lost with its machine in detailed
+  53.4% of the strip against 42.1% beside bank 1's, mostly hold buffer
+  chains of the `datin_flit` inputs (runs/r46). The placement beside the
+  tag pin edges has to be thinned out before the next layout. r45, on the same flow, was lost with its machine in detailed
   routing (runs/r45), and r44 stopped at global-route overflow (runs/r44).
   Sign-off's report of the sensor alarm wire against its bound is still to
   come (it reads 775.3 ps of slack at SS on r43's floorplan, runs/r43);
