@@ -230,11 +230,15 @@ ci-place: pdn
 check-floorplan: place
 	$(OR) scripts/check_floorplan.tcl
 
-# The same check must fail on a copy whose sensor has been moved, and on one with a chain cut open
+# The same check must fail on a copy whose sensor has been moved, on one with a DAT-in pin over tag 0, and on one with a
+# chain cut open
 check-floorplan-fails: place
 	$(OR) tests/cases/move_sensor.tcl
 	! env CHECK_DB=$(BUILD)/moved_sensor.odb $(OR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fails.log
 	grep '^FAIL sensor east side' $(LOGS)/check_floorplan_fails.log
+	$(OR) tests/cases/move_pin.tcl
+	! env CHECK_DB=$(BUILD)/moved_pin.odb $(OR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_pin_fails.log
+	grep '^FAIL port sides .*datin_flit\[0\]' $(LOGS)/check_floorplan_pin_fails.log
 	$(OR) tests/cases/cut_chain.tcl
 	! env CHECK_DB=$(BUILD)/cut_chain.odb $(OR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_chain_fails.log
 	grep '^FAIL scan chains' $(LOGS)/check_floorplan_chain_fails.log

@@ -14,7 +14,10 @@ specification.
 
 The pin spans, clock tree, power, sensor and test figures below are those of
 release 1.0, from its run of record r23, whose outline is 298.08 x 153.36
-um. Release 1.1 keeps the shape, edges and pin sides. Its outline was derived
+um. Release 1.1 keeps the shape, edges and pin sides, except that DAT in
+keeps to the part of the north-west span west of tag 0 (0 to 92.88 um on the
+1.1 outline), so that the hold chains of its inputs stay off tag 0's pin
+edge. Its outline was derived
 again at 54% from the frozen 1.1 netlist (die 332.64 x 170.64 um, core
 328.32 x 166.32 um, r38), and its other layout figures will come from its
 run of record.

@@ -1529,6 +1529,18 @@ The main sizes follow from the macros:
   which only M6 runs east and west. With the tags 30 um apart around the
   middle, the placed block's global-route probe overflowed by 1,989, and with
   the tags at the ends by 4 (r15).
+- The DAT-in pins keep to the north edge west of tag 0, and the REQ and
+  RSP-in pins share the north-west span up to the middle pairs. Every DAT-in
+  flit input has an input buffer and a chain of hold buffers at its pin, and
+  its capture registers follow the pins. Left free to take the whole span, the
+  pins stood over tag 0 and its pin edge, and those cells filled the rows in
+  front of the tag's pins, where the detailed router then stalled (r46).
+- Standard cells keep 5 um from each tag's pin edge, along the tag's height.
+  The read data pins take every M4 track of the lowest 12.3 um of the edge,
+  and the write data pins every track of another 12.3 um, so each route
+  leaves on its own track and steps to M3 or M5 within a few um. On r46,
+  3,844 of the detailed router's 5,383 markers lay within 4 um of tag 0's
+  pin edge.
 - The sensor's east side is 30 um from the die's east edge, its centre one
   third of the die height up from the south edge. It has a 3 um cell-free
   halo and a routing blockage on M1 to M4 over sensor and halo.

@@ -200,6 +200,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# KEEP-OUT AT THE TAG PIN EDGES
+# A tag macro's 256 read data pins take every M4 track (0.048 um apart) of the lowest 12.3 um of its pin edge, and its
+# 256 write data pins every track of another 12.3 um span. Each pin's route leaves on its own track and must step to M3
+# or M5 within a few um, in vias that stand apart in x, and cells at the edge take those tracks for their own pin access.
+# On r46 the detailed router stalled at 5,383 markers, 3,844 of them within 4 um of tag 0's pin edge, where cells filled
+# 45% of the first 6 um against 23% at tag 1's (y 122 to 135 um, beside the read data pins). A placement blockage the
+# height of the tag keeps cells 5 um from each pin edge. It is made after the taps, so that the rows and their taps are
+# those of the plain floorplan.
+set tag_keepout 5.0
+foreach name {u_bank0.u_tag.u_ram u_bank1.u_tag.u_ram} {
+  set box [[$block findInst $name] getBBox]
+  set width [expr {round($tag_keepout * $dbu)}]
+  if {[[$block findInst $name] getOrient] eq "MY"} {
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]
+  } else {
+    odb::dbBlockage_create $block [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]
+  }
+}
+
 # REPORT
 set floorplan_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 odb::dbDoubleProperty_create $block floorplan_utilization $floorplan_utilization

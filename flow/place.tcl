@@ -36,6 +36,11 @@ global_placement -skip_io -density $density
 # PINS BY SIDE
 # The CHI channels enter from the north. The snoop and response pins take the middle of the north edge, over the two
 # middle pairs, with the CHI requester pins to the west of them and DAT out to the east.
+# DAT in keeps to the part of the north-west span west of tag 0. Each of its flit inputs gets an input buffer and a
+# chain of hold buffers at its pin, and its capture registers follow the pins. On r46 the placer put the pins over
+# tag 0 and its pin edge (x 100 to 150 um), and those cells filled the strip east of the tag's pin edge to 57.5% in
+# its upper part (x 126 to 146, y 140 to 168), against 45.0% beside tag 1's: 337 hold buffers, 166 input buffers and
+# 139 cells of the coherence engine. Detailed routing stalled there at 5,383 markers.
 set banks_x0 1e9
 set banks_x1 -1e9
 foreach inst [$block getInsts] {
@@ -45,6 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 set pair_width [expr {($banks_x1 - $banks_x0) / 4.0}]
+set tag0_x0 [expr {[[[$block findInst u_bank0.u_tag.u_ram] getBBox] xMin] / double($dbu)}]
 set middle_x0 [expr {$banks_x0 + $pair_width}]
 set middle_x1 [expr {$banks_x0 + 3 * $pair_width}]
 set die [$block getDieArea]
@@ -52,7 +58,8 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
 set sides [list \
-  north_west [list top:0-$middle_x0 {datin_* req_* rspin_*}] \
+  north_west_dat [list top:0-$tag0_x0 {datin_*}] \
+  north_west [list top:0-$middle_x0 {req_* rspin_*}] \
   north_middle [list top:$middle_x0-$middle_x1 {snp_* rspout_* link_* clk}] \
   north_east [list top:$middle_x1-$die_x1 {datout_*}] \
   west [list left:0-$die_y1 {ing_*}] \

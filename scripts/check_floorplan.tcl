@@ -104,13 +104,16 @@ foreach inst [$block getInsts] {
     set banks_x1 [expr {max($banks_x1, [um [[$inst getBBox] xMax]])}]
   }
 }
+set tag0_x0 [um [[$tag0 getBBox] xMin]]
 set middle_x0 [expr {$banks_x0 + ($banks_x1 - $banks_x0) / 4.0}]
 set middle_x1 [expr {$banks_x0 + 3 * ($banks_x1 - $banks_x0) / 4.0}]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
-# pattern side from to
+# pattern side from to; the first rule whose pattern matches a port applies to it. DAT in keeps west of tag 0, so
+# that its hold chains stay away from the tag's pin edge (flow/place.tcl).
 set port_rules [list \
-  {datin_* req_* rspin_*} north 0 $middle_x0 \
+  {datin_*} north 0 $tag0_x0 \
+  {req_* rspin_*} north 0 $middle_x0 \
   {snp_* rspout_* link_* clk} north $middle_x0 $middle_x1 \
   {datout_*} north $middle_x1 $die_x1 \
   {ing_*} west 0 $die_y1 \
@@ -216,6 +219,32 @@ foreach tag [list $tag0 $tag1] {
 }
 result "tag macros flush north" [expr {[llength $not_north] == 0}] \
   [expr {[llength $not_north] ? $not_north : "both tags on the north core edge"}]
+
+# Standard cells keep 5 um from each tag's pin edge along the tag's height (flow/floorplan.tcl); taps are not counted
+set tag_keepout 5.0
+set in_keepout {}
+foreach tag [list $tag0 $tag1] {
+  set box [$tag getBBox]
+  if {[$tag getOrient] eq "MY"} {
+    set kx0 [um [$box xMax]]
+    set kx1 [expr {$kx0 + $tag_keepout}]
+  } else {
+    set kx1 [um [$box xMin]]
+    set kx0 [expr {$kx1 - $tag_keepout}]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq "TAPCELL_ASAP7_75t_R"} {
+      continue
+    }
+    set ib [$inst getBBox]
+    if {[um [$ib xMax]] > $kx0 + 1e-6 && [um [$ib xMin]] < $kx1 - 1e-6 && [$ib yMax] > [$box yMin] && [$ib yMin] < [$box yMax]} {
+      lappend in_keepout [$inst getName]
+    }
+  }
+}
+result "tag pin edge keep-outs" [expr {[llength $in_keepout] == 0}] \
+  "[llength $in_keepout] cells within [format %.1f $tag_keepout] um of a tag's pin edge [lrange $in_keepout 0 4]"
 
 set srams [concat $data [list $tag0 $tag1]]
 set narrow {}
