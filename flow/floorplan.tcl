@@ -205,19 +205,47 @@ foreach inst [$block getInsts] {
 # 256 write data pins every track of another 12.3 um span. Each pin's route leaves on its own track and must step to M3
 # or M5 within a few um, in vias that stand apart in x, and cells at the edge take those tracks for their own pin access.
 # On r46 the detailed router stalled at 5,383 markers, 3,844 of them within 4 um of tag 0's pin edge, where cells filled
-# 45% of the first 6 um against 23% at tag 1's (y 122 to 135 um, beside the read data pins). A placement blockage the
-# height of the tag keeps cells 5 um from each pin edge. It is made after the taps, so that the rows and their taps are
-# those of the plain floorplan.
-set tag_keepout 5.0
-foreach name {u_bank0.u_tag.u_ram u_bank1.u_tag.u_ram} {
-  set box [[$block findInst $name] getBBox]
-  set width [expr {round($tag_keepout * $dbu)}]
-  if {[[$block findInst $name] getOrient] eq "MY"} {
-    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]
-  } else {
-    odb::dbBlockage_create $block [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]
+# 45% of the first 6 um against 23% at tag 1's (y 122 to 135 um, beside the read data pins). Standard cells therefore
+# keep 5 um from each pin edge along the tag's height. The taps already stand at the row ends there, and a blockage
+# over a tap fails the placement check, so each row beside the edge gets a placement blockage of its own from its last
+# tap to 5 um from the edge.
+set tag_keepout [expr {round(5.0 * $dbu)}]
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    lappend taps [$inst getBBox]
   }
 }
+set tag_blockages 0
+foreach name {u_bank0.u_tag.u_ram u_bank1.u_tag.u_ram} {
+  set tag [$block findInst $name]
+  set box [$tag getBBox]
+  set east [expr {[$tag getOrient] eq "MY"}]
+  set edge [expr {$east ? [$box xMax] : [$box xMin]}]
+  set far [expr {$east ? $edge + $tag_keepout : $edge - $tag_keepout}]
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$rb yMin] < [$box yMin] || [$rb yMax] > [$box yMax] || [$rb xMax] <= min($edge, $far)
+        || [$rb xMin] >= max($edge, $far)} {
+      continue
+    }
+    set near $edge
+    foreach ib $taps {
+      if {[$ib yMin] != [$rb yMin] || [$ib xMax] <= min($edge, $far) || [$ib xMin] >= max($edge, $far)} {
+        continue
+      }
+      set near [expr {$east ? max($near, [$ib xMax]) : min($near, [$ib xMin])}]
+    }
+    if {$east} {
+      odb::dbBlockage_create $block $near [$rb yMin] $far [$rb yMax]
+    } else {
+      odb::dbBlockage_create $block $far [$rb yMin] $near [$rb yMax]
+    }
+    incr tag_blockages
+  }
+}
+utl::info FLW 21 "Placement blockages at the tag pin edges: $tag_blockages rows."
 
 # REPORT
 set floorplan_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
