@@ -207,8 +207,10 @@ foreach inst [$block getInsts] {
 # On r46 the detailed router stalled at 5,383 markers, 3,844 of them within 4 um of tag 0's pin edge, where cells filled
 # 45% of the first 6 um against 23% at tag 1's (y 122 to 135 um, beside the read data pins). Standard cells therefore
 # keep 5 um from each pin edge along the tag's height. The taps already stand at the row ends there, and a blockage
-# over a tap fails the placement check, so each row beside the edge gets a placement blockage of its own from its last
-# tap to 5 um from the edge.
+# over a tap fails the placement check, so each row that reaches beside the edge gets placement blockages over the
+# pieces between its taps, up to 5 um from the edge. On r47 one blockage a row from its last tap on left the row that
+# straddles the tag's lower edge open, and the gaps between the taps and the end caps beside tag 1, and 37 cells
+# stood there.
 set tag_keepout [expr {round(5.0 * $dbu)}]
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set taps {}
@@ -226,26 +228,40 @@ foreach name {u_bank0.u_tag.u_ram u_bank1.u_tag.u_ram} {
   set far [expr {$east ? $edge + $tag_keepout : $edge - $tag_keepout}]
   foreach row [$block getRows] {
     set rb [$row getBBox]
-    if {[$rb yMin] < [$box yMin] || [$rb yMax] > [$box yMax] || [$rb xMax] <= min($edge, $far)
+    if {[$rb yMax] <= [$box yMin] || [$rb yMin] >= [$box yMax] || [$rb xMax] <= min($edge, $far)
         || [$rb xMin] >= max($edge, $far)} {
       continue
     }
-    set near $edge
+    # The free pieces of the row between the edge and the far limit, with the taps cut out
+    set pieces [list [list [expr {min($edge, $far)}] [expr {max($edge, $far)}]]]
     foreach ib $taps {
-      if {[$ib yMin] != [$rb yMin] || [$ib xMax] <= min($edge, $far) || [$ib xMin] >= max($edge, $far)} {
+      if {[$ib yMin] != [$rb yMin]} {
         continue
       }
-      set near [expr {$east ? max($near, [$ib xMax]) : min($near, [$ib xMin])}]
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece x0 x1
+        if {[$ib xMax] <= $x0 || [$ib xMin] >= $x1} {
+          lappend cut $piece
+          continue
+        }
+        if {[$ib xMin] > $x0} {
+          lappend cut [list $x0 [$ib xMin]]
+        }
+        if {[$ib xMax] < $x1} {
+          lappend cut [list [$ib xMax] $x1]
+        }
+      }
+      set pieces $cut
     }
-    if {$east} {
-      odb::dbBlockage_create $block $near [$rb yMin] $far [$rb yMax]
-    } else {
-      odb::dbBlockage_create $block $far [$rb yMin] $near [$rb yMax]
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      odb::dbBlockage_create $block $x0 [$rb yMin] $x1 [$rb yMax]
+      incr tag_blockages
     }
-    incr tag_blockages
   }
 }
-utl::info FLW 21 "Placement blockages at the tag pin edges: $tag_blockages rows."
+utl::info FLW 21 "Placement blockages at the tag pin edges: $tag_blockages."
 
 # REPORT
 set floorplan_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
