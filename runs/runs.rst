@@ -498,3 +498,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 5,383 after the ninth pass, all but one beside bank 0's tag pins
      - not measured
      - r46
+   * - the mended RTL with the DAT-in pins west of tag 0 and the tag pin-edge keep-out, stopped in the setup repair after the tree
+     - ``184d9bd`` (r46's synthesis)
+     - first setup repair after the tree (stopped)
+     - +40.3 placed; -79.3 on the tree, -27.1 after 41 minutes of repair
+     - 0 placed
+     - +11.2 at FF placed
+     - not routed
+     - not routed
+     - 30,865 placed
+     - r47
