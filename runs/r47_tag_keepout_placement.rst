@@ -121,6 +121,38 @@ r46's placement and c's: the fetch table's address registers from (40.8,
 (6.9, 51.6) to (13.0, 57.3), and the DAT-in registers from (110.6, 135.3) to
 (79.4, 159.2).
 
+The tree itself is slower than r46's. A probe on both tree databases
+(placement parasitics, SS alone) grouped the registers by the clock gate or
+port whose tree clocks them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - r46 tree, ps
+     - r47 tree, ps
+   * - all 18,197, mean clock arrival
+     - 566.8
+     - 615.0
+   * - earliest and latest register
+     - 479.4 and 617.3
+     - 545.1 and 680.3
+   * - the 5,853 on no clock gate, mean
+     - about 38 ps earlier than on r47
+     - the largest share of the rise in the mean
+   * - the gates of 48 or 54 registers that move most (14 gates)
+     - 531.6 to 583.4
+     - 629.0 to 673.0 (88 to 134 ps later)
+   * - the gates of 256 registers
+     - 604.0 to 607.1
+     - 605.1 to 608.3
+
+The gate of the worst path's launch register, ``_187290_``, stands at (49.2,
+96.9) um on r47 behind 12 buffers, 7 of them delay buffers the tree builder
+added, against (60.2, 96.1) behind 14 buffers (8 delay buffers) on r46; its
+registers arrive at 671.7 ps on average against 583.4. Why the tree builder
+balanced these subtrees later on this placement was not found.
+
 Not run
 -------
 
