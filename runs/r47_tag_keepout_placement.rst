@@ -137,9 +137,9 @@ port whose tree clocks them:
    * - earliest and latest register
      - 479.4 and 617.3
      - 545.1 and 680.3
-   * - the 5,853 on no clock gate, mean
-     - about 38 ps earlier than on r47
-     - the largest share of the rise in the mean
+   * - the 5,853 on no clock gate: mean, earliest, latest
+     - 579.7, 551.9, 617.3
+     - 617.4, 593.7, 664.9
    * - the gates of 48 or 54 registers that move most (14 gates)
      - 531.6 to 583.4
      - 629.0 to 673.0 (88 to 134 ps later)
