@@ -143,7 +143,10 @@ keeps all of M5 to M7 (commit `8161ba4`); a hold ECO round whose route finds
 a pin without an access point runs again in a new session with that net
 routed again, and the SS rounds repair slew first (commits `c9ef067`,
 `110296a`); and synthesis no longer runs again when only the bench's runs
-in `design.json` change (commit `3281ae1`).
+in `design.json` change (commit `3281ae1`). Since r46: the DAT-in pins keep
+to the north edge west of tag 0, and standard cells keep 5 um from both tag
+macros' pin edges by placement blockages between the row-end taps (commits
+`92ccaf5`, `8633610`); the floorplan check holds both (runs/r47).
 
 Open for release 1.1:
 
