@@ -393,6 +393,143 @@ while {$offset > 0.0 && [llength $chain] > 0} {
   utl::info FLW 38 [format "Delay buffer bypassed: ungated registers %.1f ps from the mean" $offset]
 }
 
+# LATE GATED SUBTREES
+# The tree builder balances each clock gate's input pin and then hangs the gate's own subtree below it, and on some
+# placements the gated registers then arrive well after the rest. On r47's tree the fetch table's gates of 48 registers
+# arrived 88 to 134 ps later than on r46's (up to 673 ps against a mean of 615 ps at SS on placement parasitics), and
+# the setup repair after the tree started at -79.3 ps on a path from such a register into the ungated tree. The delay
+# buffers ahead of those gates also fed gates whose registers arrive near the mean, so none of them can simply go.
+# Instead a gate whose registers arrive more than late_limit after the mean takes its clock from another tap of the
+# tree, one whose arrival lies nearer the gate's share of the lateness, as the SRAMs do; each um of extra wire counts as
+# three ps. The caller has propagated clocks and placement parasitics, and legalizes afterwards.
+
+# The registers below a net, through buffers and clock gates
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[registers_below [$output getNet]]
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc clock_arrival {pin_name} {
+  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+# Buffer outputs that reach the clock port through buffers alone, never behind a clock gate, with their arrival and
+# place; the tree builder's delay chains are left out
+proc port_taps {block} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [$net getFirstOutput]
+    }
+    if {$driver ne "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set arrival [clock_arrival "[$inst getName]/[[$output getMTerm] getName]"]
+    lappend taps [list [$output getNet] $arrival {*}[lrange [$output getAvgXY] 1 2]]
+  }
+  return $taps
+}
+
+proc retap_late_gates {block late_limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] ||
+        [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set sum [expr {$sum + [clock_arrival "[$inst getName]/CLK"]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set taps [port_taps $block]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [$gate getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set registers [registers_below [$output getNet]]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set gate_sum 0.0
+    foreach register $registers {
+      set gate_sum [expr {$gate_sum + [clock_arrival "[$register getName]/CLK"]}]
+    }
+    set late [expr {$gate_sum / [llength $registers] - $mean}]
+    if {$late <= $late_limit} {
+      continue
+    }
+    set pin [$gate findITerm CLK]
+    set now [clock_arrival "[$gate getName]/CLK"]
+    set target [expr {$now - $late}]
+    lassign [lrange [$pin getAvgXY] 1 2] x y
+    set best ""
+    set best_cost 1e18
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $target) + 3.0 * $distance}]
+      if {$cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+    lassign $best net arrival tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    # Only a tap that is earlier by a third of the lateness, wire included, is worth the move
+    if {$best eq "" || $net eq [$pin getNet] || $arrival + 1.0 * $distance > $now - $late / 3.0} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $net
+    incr moved
+    utl::info FLW 48 [format "%s: %d registers %.1f ps after the mean of %.1f ps; clock pin from %.1f ps to a tap at %.1f ps,\
+      %.1f um away" [$gate getName] [llength $registers] $late $mean $now $arrival $distance]
+  }
+  return $moved
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set moved [retap_late_gates $block 30.0]
+  estimate_parasitics -placement
+  utl::info FLW 49 "Late gated subtrees, round $round: $moved clock gates moved to an earlier tap"
+  if {$moved == 0} {
+    break
+  }
+}
+
 # TAPS ON THE TREE
 # Buffer outputs that reach the clock port through buffers alone, never behind a clock gate, with their arrival. The
 # delay chains that the tree builder adds are left out, because the register clock gate's chain goes below.
