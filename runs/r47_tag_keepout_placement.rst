@@ -153,6 +153,42 @@ added, against (60.2, 96.1) behind 14 buffers (8 delay buffers) on r46; its
 registers arrive at 671.7 ps on average against 583.4. Why the tree builder
 balanced these subtrees later on this placement was not found.
 
+Clock gates moved to earlier taps
+---------------------------------
+
+Bypassing the delay buffers ahead of the late gates would have moved gates
+whose registers arrive near the mean too: a probe that bypassed a buffer only
+where no register below it would end more than 20 ps before the mean found
+none to bypass. A second probe on r47's tree database moved the clock pin of
+each gate whose registers arrive more than 30 ps after the mean onto an
+earlier tap of the tree, chosen as the SRAMs' taps are, at three ps an um of
+extra wire (SS alone, placement parasitics, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - gates moved
+     - setup WNS at SS, ps
+     - setup TNS at SS, ps
+   * - r47's tree
+     - none
+     - -79.3
+     - -42,461
+   * - first round
+     - 30, the farthest tap 8.6 um away
+     - -62.0
+     - -22,376
+   * - second round
+     - 5
+     - -48.6
+     - -14,122
+
+The worst endpoints left are the coalescing buffer's ``second`` registers.
+The tree stage does this in up to three rounds since commit ``164bf18``
+(``flow/cts.tcl``, late gated subtrees). Hold after the move was not read in
+the probe.
+
 Not run
 -------
 

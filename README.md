@@ -146,7 +146,10 @@ routed again, and the SS rounds repair slew first (commits `c9ef067`,
 in `design.json` change (commit `3281ae1`). Since r46: the DAT-in pins keep
 to the north edge west of tag 0, and standard cells keep 5 um from both tag
 macros' pin edges by placement blockages between the row-end taps (commits
-`92ccaf5`, `8633610`); the floorplan check holds both (runs/r47).
+`92ccaf5`, `8633610`); the floorplan check holds both (runs/r47). The tree
+stage moves the clock pin of a gate whose registers arrive more than 30 ps
+after the mean onto an earlier tap of the tree (commit `164bf18`; on r47's
+tree the setup start of the next repair went from -79.3 to -48.6 ps).
 
 Open for release 1.1:
 
