@@ -475,6 +475,17 @@ proc retap_late_gates {block late_limit} {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
+    # Only a gate clocked from the port through buffers alone: a gate behind another gate (the register clock gate's
+    # subtree) must keep that gate's clock, and the register clock gate has its own step below
+    set net [[$gate findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [$net getFirstOutput]
+    }
+    if {$driver ne "NULL" || [llength [$net getBTerms]] == 0 || [$gate getName] eq "u_regs.u_clock_gate.u_icg"} {
+      continue
+    }
     set output [$gate getFirstOutput]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
