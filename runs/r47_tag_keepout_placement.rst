@@ -194,4 +194,4 @@ Not run
 
 The hold repairs after the tree, global routing and its repairs, detailed
 routing and everything after it. r48 starts from the floorplan of
-``8633610`` with the same placement and tree steps.
+``8633610``, with the late clock gates moved in the tree stage.
