@@ -1,0 +1,93 @@
+r48: the tag keep-outs and the late clock gates, through the tree stages
+=========================================================================
+
+r48 is ``make groute`` in the working build folder from the floorplan of
+``8633610`` (DAT-in pins west of tag 0, cells 5 um from both tag pin edges),
+with r46's synthesis (the same netlist), at the pinned 12 threads. Its tree
+stage is that of ``164bf18`` and ``af03069``, which move the clock pin of a
+gate whose registers arrive more than 30 ps after the mean onto an earlier
+tap of the tree. The stages below had finished when this record was written;
+the first global-route stage was running.
+
+Stages
+------
+
+Setup is at SS and hold at FF unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - floorplan and grid
+     - 40 s and 160 s
+     - 784 placement blockages at the tag pin edges
+   * - placement
+     - 3,101 s
+     - setup +44.1 ps, TNS 0; hold +11.4 ps; cell area 30,871 um2. The
+       floorplan check passes: every port on its span, no cell in the
+       keep-outs. The same check fails on a copy with ``datin_flit[0]``
+       moved over tag 0.
+   * - tree (3_1)
+     - 740 s
+     - mean clock arrival 587.5 ps at SS on placement parasitics; 13 gates
+       moved to an earlier tap in the first round and 1 in the second, their
+       registers 31 to 39 ps after the mean, each pin at most 10.9 um from
+       its new tap
+   * - setup repair after the tree (3_2)
+     - 703 s
+     - from -36.3 ps on 699 endpoints to +10.2 ps
+   * - hold, setup again, hold at the end (3_3 to 3_cts)
+     - 202, 232 and 174 s
+     - hold +12.7 ps; setup +10.2 ps and hold +20.4 ps at SS; hold +15.0
+       ps at the end; cell area 31,893 um2
+
+The setup repair after the tree started where r46's did (-41.4 ps on 673
+endpoints) and not where r47's did (-79.3 ps on 1,805, runs/r47).
+
+A first attempt of the tree stage, with ``164bf18`` alone, also moved the
+register clock gate and one gate behind it, ``_187240_``, whose registers'
+arrivals are counted from the register clock and read 525 ps late. Moving
+``_187240_`` onto the core clock tree changes its registers' clock, so the
+run was stopped in the next stage. ``af03069`` moves only gates that the
+clock port feeds through buffers alone, and leaves the register clock gate to
+its own step; the tree stage was then run again from the placement above.
+
+Cell fill after the tree stages
+-------------------------------
+
+Cell area by cell centre over box area on ``3_cts.odb`` (a probe script
+outside the flow), against r46's database of the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - box, um
+     - r46
+     - r48
+   * - x 126 to 146, y 100 to 168, east of tag 0's pins (keep-out included)
+     - not measured at this stage; 53.4% before detailed routing
+     - 39.1%, with 40 hold buffers
+   * - x 233 to 253, y 100 to 168, west of tag 1's pins
+     - not measured at this stage
+     - 33.5%
+   * - x 131 to 151, y 100 to 168
+     - 51.2%
+     - 47.9%
+   * - x 92 to 110, y 95 to 115, the strip under tag 0
+     - 52.1%
+     - 47.9%
+   * - x 269.5 to 287.5, y 95 to 115, its mirror under tag 1
+     - 44.2%
+     - 43.7%
+   * - x 60 to 93, y 140 to 168, under the DAT-in pins
+     - 43.9%
+     - 49.2%
+
+Not run
+-------
+
+Global routing and its repairs were running when the session ended, and
+detailed routing, the ECO stages, the GDS, the views and sign-off have not
+run on this floorplan.
