@@ -1596,7 +1596,10 @@ The flow's stages, each a Tcl file in ``flow/`` and a database in
        than 40 um from their leaf buffer move to a leaf of the same clock
        gate at most half as far, the ungated subtree's delay chain is
        trimmed until those registers arrive no later than the mean on
-       placement parasitics, each SRAM gets its own buffer on the tap whose
+       placement parasitics, a clock gate fed from the port through buffers
+       whose registers arrive more than 30 ps after the mean takes its clock
+       from an earlier tap (three ps for each um of extra wire; up to three
+       rounds), each SRAM gets its own buffer on the tap whose
        arrival brings its pin 60 ps ahead of the registers' mean, and the
        register clock gate moves to the tap that brings ``clk_reg`` to the
        mean
