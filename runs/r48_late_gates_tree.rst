@@ -7,7 +7,7 @@ with r46's synthesis (the same netlist), at the pinned 12 threads. Its tree
 stage is that of ``164bf18`` and ``af03069``, which move the clock pin of a
 gate whose registers arrive more than 30 ps after the mean onto an earlier
 tap of the tree. The stages below had finished when this record was written;
-the first global-route stage was running.
+the setup repair of the first global-route stage was running.
 
 Stages
 ------
@@ -42,6 +42,12 @@ Setup is at SS and hold at FF unless a row says otherwise.
      - 202, 232 and 174 s
      - hold +12.7 ps; setup +10.2 ps and hold +20.4 ps at SS; hold +15.0
        ps at the end; cell area 31,893 um2
+
+In the first global-route stage (4_1) the router ended with no overflow
+at 29.60% usage and 1,657,825 um of wire (r46: 32.08% and 1,789,412 um; M4
+38.51% against 41.57%). The slew repair after it inserted 499 buffers on 247
+nets, and the setup repair on the global routes began at -75.1 ps on 1,695
+endpoints (r46's stages from -93.5 ps, runs/r44's probe p44).
 
 The setup repair after the tree started where r46's did (-41.4 ps on 673
 endpoints) and not where r47's did (-79.3 ps on 1,805, runs/r47).
