@@ -47,7 +47,7 @@ In the first global-route stage (4_1) the router ended with no overflow
 at 29.60% usage and 1,657,825 um of wire (r46: 32.08% and 1,789,412 um; M4
 38.51% against 41.57%). The slew repair after it inserted 499 buffers on 247
 nets, and the setup repair on the global routes began at -75.1 ps on 1,695
-endpoints (r46's stages from -93.5 ps, runs/r44's probe p44).
+endpoints (r46's at -93.5 ps, the figure of probe p44, which r46 repeated).
 
 The setup repair after the tree started where r46's did (-41.4 ps on 673
 endpoints) and not where r47's did (-79.3 ps on 1,805, runs/r47).
