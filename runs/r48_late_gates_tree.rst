@@ -6,8 +6,8 @@ r48 is ``make groute`` in the working build folder from the floorplan of
 with r46's synthesis (the same netlist), at the pinned 12 threads. Its tree
 stage is that of ``164bf18`` and ``af03069``, which move the clock pin of a
 gate whose registers arrive more than 30 ps after the mean onto an earlier
-tap of the tree. The stages below had finished when this record was written;
-the setup repair of the first global-route stage was running.
+tap of the tree. It ran through the last global-route stage (4_3), and
+detailed routing was not started before the session ended.
 
 Stages
 ------
@@ -43,7 +43,31 @@ Setup is at SS and hold at FF unless a row says otherwise.
      - hold +12.7 ps; setup +10.2 ps and hold +20.4 ps at SS; hold +15.0
        ps at the end; cell area 31,893 um2
 
-In the first global-route stage (4_1) the router ended with no overflow
+Global-route stages
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - first global-route stage (4_1)
+     - 2,805 s (r46: 74 min)
+     - no overflow, usage 29.60%; setup from -75.1 ps to +6.0 ps in the
+       first repair and +16.5 ps after the second; cell area 31,956 um2
+   * - hold on global routes (4_2)
+     - 232 s
+     - hold from -28.0 ps (TNS -505.9 ps) to +6.4 ps at FF
+   * - second setup stage on global routes (4_3)
+     - 366 s
+     - setup from -99.6 ps (TNS -1,564.8 ps) to +16.0 ps at SS; hold +19.8
+       ps at SS; cell area 32,009 um2
+
+r46 ended the same stages at +4.2 ps of setup at SS with one endpoint at
+-3.4 ps of hold at FF left to the hold ECO.
+
+In the first global-route stage the router ended with no overflow
 at 29.60% usage and 1,657,825 um of wire (r46: 32.08% and 1,789,412 um; M4
 38.51% against 41.57%). The slew repair after it inserted 499 buffers on 247
 nets, and the setup repair on the global routes began at -75.1 ps on 1,695
@@ -94,6 +118,6 @@ outside the flow), against r46's database of the same stage:
 Not run
 -------
 
-Global routing and its repairs were running when the session ended, and
-detailed routing, the ECO stages, the GDS, the views and sign-off have not
-run on this floorplan.
+Detailed routing, the fill, the ECO stages, the GDS, the views and sign-off
+have not run on this floorplan. The stages above are kept in the build
+folder, whose stamps let the next ``make`` start at detailed routing.
