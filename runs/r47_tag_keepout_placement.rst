@@ -140,7 +140,7 @@ port whose tree clocks them:
    * - the 5,853 on no clock gate: mean, earliest, latest
      - 579.7, 551.9, 617.3
      - 617.4, 593.7, 664.9
-   * - the gates of 48 or 54 registers that move most (14 gates)
+   * - the gates of 48 to 54 registers that move most (14 gates)
      - 531.6 to 583.4
      - 629.0 to 673.0 (88 to 134 ps later)
    * - the gates of 256 registers
