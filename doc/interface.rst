@@ -1061,13 +1061,18 @@ Order on the outgoing channels:
   their data ahead of it.
 - REQ out alternates between ReadUnique and WriteBackFull when both wait.
   Waiting requests of one kind are served in round-robin order of table
-  index (TxnID bits 5:0), starting after the index served last, so a waiting
-  ReadUnique or WriteBackFull is passed by at most 39 others of its kind.
+  index (TxnID bits 5:0). The next one is chosen when the previous one
+  leaves, the first waiting above it, else the lowest, and one that starts
+  to wait while none is chosen is chosen at once. A waiting ReadUnique or
+  WriteBackFull is therefore passed by at most 39 others of its kind.
 - RSP out sends SnpResp ahead of CompAck. Waiting CompAcks are served in
-  round-robin order of fetch index, starting after the index served last, so
-  a CompAck leaves after at most 39 other CompAcks once its fill is written.
-  While a snoop waits to start or is being answered, CompAck leaves one
-  RSP-out credit for it, and no copy-back sends a first CopyBackWrData beat.
+  round-robin order of fetch index. The next one is chosen when the previous
+  one leaves, the first waiting above it, else the lowest, and one that
+  starts to wait while none is chosen is chosen at once. A CompAck therefore
+  leaves after at most 39 other CompAcks once its fill is written. While a
+  snoop waits to start or is being answered, CompAck leaves one RSP-out
+  credit for it, and no copy-back sends a first CopyBackWrData beat after
+  cycle 1 of the snoop.
 - ``ntf`` offers the notification owed to a snooped line first. The others
   are offered in round-robin order of stash index (TxnID bits 5:0 of the
   stash's WriteBackFull), starting after the one last offered, so a waiting
@@ -1344,7 +1349,7 @@ Where the order is free, every outcome that the table allows is correct.
        park.
    * - copy-back table full (40 WriteBackFull outstanding or waiting)
      - misses that need a victim and fills that owe a stash wait. A fill
-       that waits holds off merges and snoops of its bank and stops the
+       that waits holds off merges of its bank and stops the
        fills behind it, so the fill buffer fills and DAT-in credits stop.
        Copy-backs go on and free entries.
    * - fill buffer full (``FILL_LINES`` lines)

@@ -40,33 +40,16 @@ figures are under "Release 1.1".
 Release 1.0's RTL was frozen at commit `6c86bbc` (the files in `rtl/` of
 commit `dece32a`). That freeze is lifted for release 1.1 only, for review
 case P3 and the locked goal of 500 stashes a kilocycle with 60-cycle round
-trips (commit `29f5710`). The 1.1 RTL is frozen: the
-files in `rtl/` of commit `60b8432`, on which the first full pass of the flow
-ran (r36). From here an RTL change needs a reason from a report, a review
+trips (commit `29f5710`). The 1.1 RTL was frozen as the files in `rtl/` of
+commit `60b8432`, on which the first full pass of the flow ran (r36). From here an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit, and lifts the freeze for
 that change only.
 
-The freeze was lifted for four mends of defects found at the ports, each
-named in its commit, and the RTL is frozen again as the files in `rtl/` of
-commit `9242cd5`, on which the layout r44 runs:
-
-- a fetched line could leave, as a stash or a write-back, without the
-  vectors that waited for it in a coalescing entry, and under load a set
-  could livelock. The bank now pins a filled way until that entry has
-  merged (`f2a7199`);
-- ReadUnique, CompAck, WriteBackFull, notifications and copy-backs were
-  served lowest table index first, so a request could wait as long as the
-  load lasted. Each is now served in round-robin order (`a015111`,
-  `e5c0aee`);
-- ACCEPTED counted messages when they left the ingress queue, and now
-  counts the `ing` handshake (`e852c2b`);
-- a bank's copy-back candidate could load a stash ahead of a ready
-  write-back of its bank (`e2c41be`).
-
-The sensor's alarm wire had no bound, since the sensor's Liberty gave the
-alarm pin no arc, and the hold check of the reset path into its
-synchronizer was waived instead. The alarm pin now has a `clk` arc as a
-start point, and the bound runs through it (`f3ff745`).
+Commits `f2a7199`, `a015111`, `e5c0aee`, `e852c2b` and `e2c41be` lifted the
+freeze for mends of defects found at the ports, and the RTL is frozen again as
+the files in `rtl/` of commit `9242cd5`, on which the layout r44 runs. Commit
+`f3ff745` lifted it for the sensor's views and the func and shift
+constraints.
 
 ## Release 1.1
 
