@@ -1344,19 +1344,24 @@ Where the order is free, every outcome that the table allows is correct.
        behind it wait too, even for lines that have an entry. ``ing_ready``
        falls once the queue is full.
    * - fetch table full (40 ReadUnique outstanding)
-     - misses wait in the coalescing buffer. Merges to held lines go on
-       while the buffer has room, and messages for lines being fetched still
-       park.
+     - misses wait in the coalescing buffer. Waiting misses take fetch
+       entries, copy-back entries and ways in the order in which they first
+       waited, so one waits behind at most ``COALESCE_ENTRIES`` - 1 others.
+       Merges to held lines go on while the buffer has room, and messages
+       for lines being fetched still park.
    * - copy-back table full (40 WriteBackFull outstanding or waiting)
-     - misses that need a victim and fills that owe a stash wait. A fill
-       that waits holds off merges of its bank and stops the
-       fills behind it, so the fill buffer fills and DAT-in credits stop.
+     - misses that need a victim and fills that owe a stash wait, the
+       misses in the order in which they first waited. A fill that waits
+       holds off merges of its bank and stops the fills behind it, so the
+       fill buffer fills and DAT-in credits stop.
        Copy-backs go on and free entries.
    * - fill buffer full (``FILL_LINES`` lines)
      - no DAT-in credit is granted, so the home holds further CompData.
    * - no free way in a set
      - misses in the set wait in the coalescing buffer until a copy-back
-       completes, a fill is written or a CompAck is sent.
+       completes, a fill is written or a CompAck is sent. Misses of other
+       sets that come later wait behind them, since misses allocate in the
+       order in which they first waited.
    * - no REQ credit
      - ReadUnique and WriteBackFull wait. The tables above fill in turn back
        to ``ing_ready``.

@@ -478,6 +478,16 @@ free copy-back entry, waits. A waiting entry returns to ready whenever a
 copy-back completes, a fill is written or a CompAck leaves. As in release 1.0,
 an entry that goes to wait in the cycle of such an event is woken by it too.
 
+Waiting misses form a queue in the order in which they first waited, and an
+entry keeps its place when it tries again. While the queue holds a miss, only
+the first in it may take a way and a fetch entry in C, and any other miss that
+reaches C waits and joins the queue. When a miss leaves the queue, because it
+has its fetch entry or a snoop has taken its vectors, the waiting entries are
+woken as well, so that the next one tries at once. Without the queue a woken
+miss could lose every freed fetch entry to a newer miss that was in C when it
+freed. The queue order is held in a matrix of flops, as is the age of ready
+entries.
+
 Hazards and how they are closed:
 
 - Two merges for one line are never in a pipeline together, because the
@@ -793,7 +803,8 @@ below. Port-level outcomes are in the interface specification.
    * - miss in a set with no INVALID or HELD way, or with no free fetch
        entry, or with a victim and no free copy-back entry
      - the entry waits in the coalescing buffer and is woken by the next
-       copy-back completion, fill write or CompAck.
+       copy-back completion, fill write, CompAck or departure from the queue
+       of waiting misses. Only the first miss of that queue allocates.
    * - victim choice and a way whose copy-back has just completed
      - a write-back's way goes to RESERVED, never INVALID, so it is not
        taken. A stash's way goes to INVALID and may then be taken.

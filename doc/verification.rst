@@ -121,7 +121,9 @@ within (11 + Q)(T + 30) cycles of the last offer.
 ``+test=service_order`` offers a message for a new line whenever ``ing``
 takes one, so that the tables stay full behind one narrow port. In the
 CompAck, notification, ReadUnique and WriteBackFull cases the lines are
-spread over both banks and all sets, so none is evicted. Each request kind
+spread over both banks and all sets, so none is evicted. The one-bank
+ReadUnique case sends stashes of new lines of one bank, so that every miss
+of the run competes for the same fetch entries. Each request kind
 is served in round robin order, so each other entry of its table goes at
 most once while a request waits. The snoop case uses the CompAck and
 notification loads in turn, and the home sends one snoop at a time. A snoop
@@ -155,7 +157,18 @@ counted in cycles from the snoop at the port. The bounds are below.
      - at most 451 cycles from the message to its ReadUnique: 7 cycles of
        pipeline, 88 ReadUnique of 3 cycles (40 open fetches, 8 misses ahead,
        39 more once it has its entry, and its own) and 20 cycles for each of
-       9 misses waiting for a fetch entry
+       9 misses waiting for a fetch entry, which waiting misses take in the
+       order in which they first waited
+   * - ReadUnique in one bank
+     - one REQ credit, back 2 cycles after the flit, and 1,200 stashes of
+       new lines of bank 0, the sets in turn, with ON and SN clear, the home
+       answering ReadUnique after 60 cycles
+     - at most 1,438 cycles from the message to its ReadUnique: 7 cycles of
+       pipeline, the same 88 ReadUnique and one WriteBackFull beside each and
+       one more, 3 cycles each, and for each of the 9 misses up to this one
+       at most 100 cycles in which REQ idles, since every open fetch has sent
+       its ReadUnique and the next entry frees within one round trip and 40
+       cycles
    * - WriteBackFull
      - one REQ credit, back 2 cycles after the flit, ``ntf_ready`` high and
        lines with ON and SN clear, once at steady load and once with
@@ -183,7 +196,7 @@ counted in cycles from the snoop at the port. The bounds are below.
 
 Both runs take ``+case=NAME`` to run one case alone (``A``, ``B``, ``C``,
 ``candidate``, ``comp_ack``, ``notification``, ``read_unique``,
-``write_back_full``, ``snoop``).
+``read_unique_bank``, ``write_back_full``, ``snoop``).
 
 In its measuring windows the home answers ReadUnique with its first CompData
 beat 4 cycles after the request and WriteBackFull with CompDBIDResp 3 cycles

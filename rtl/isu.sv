@@ -144,6 +144,8 @@ module isu
   logic [1:0][ENTRY_W-1:0]          t_entry;
   logic [1:0]                       c_fetch;
   logic [1:0]                       c_wait;
+  logic [1:0]                       c_queue;
+  logic [1:0]                       c_turn;
   logic [1:0]                       c_cancel;
   logic [1:0][ENTRY_W-1:0]          c_entry;
   logic [1:0]                       w_retire;
@@ -189,6 +191,8 @@ module isu
     .t_entry        (t_entry),
     .c_fetch        (c_fetch),
     .c_wait         (c_wait),
+    .c_queue        (c_queue),
+    .c_turn         (c_turn),
     .c_cancel       (c_cancel),
     .c_entry        (c_entry),
     .w_retire       (w_retire),
@@ -271,6 +275,8 @@ module isu
     .t_entry          (t_entry[0]),
     .c_fetch          (c_fetch[0]),
     .c_wait           (c_wait[0]),
+    .c_queue          (c_queue[0]),
+    .c_turn           (c_turn[0]),
     .c_cancel         (c_cancel[0]),
     .c_entry          (c_entry[0]),
     .w_retire         (w_retire[0]),
@@ -331,6 +337,8 @@ module isu
     .t_entry          (t_entry[1]),
     .c_fetch          (c_fetch[1]),
     .c_wait           (c_wait[1]),
+    .c_queue          (c_queue[1]),
+    .c_turn           (c_turn[1]),
     .c_cancel         (c_cancel[1]),
     .c_entry          (c_entry[1]),
     .w_retire         (w_retire[1]),

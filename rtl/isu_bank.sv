@@ -21,6 +21,8 @@ module isu_bank
   output logic [ENTRY_W-1:0]        t_entry,
   output logic                      c_fetch,
   output logic                      c_wait,
+  output logic                      c_queue,
+  input  logic                      c_turn,
   output logic                      c_cancel,
   output logic [ENTRY_W-1:0]        c_entry,
   output logic                      w_retire,
@@ -386,12 +388,13 @@ module isu_bank
 
   assign take_found = (|free_ways) || (|victim_ways);
   assign take_victim = !(|free_ways);
-  assign c_take = c_miss && take_found && fetch_room && (!take_victim || copy_room);
+  assign c_take = c_miss && take_found && fetch_room && (!take_victim || copy_room) && c_turn;
   assign c_retry = c_miss && !take_found && (|held_ways);
 
   assign c_fetch = c_take;
   assign c_cancel = c_valid && (c_snooped || c_retry);
-  assign c_wait = c_hit_wait || (c_miss && !c_take && !c_retry);
+  assign c_queue = c_miss && !c_take && !c_retry;
+  assign c_wait = c_hit_wait || c_queue;
   assign fetch_way = take_way;
   assign fetch_evict = take_victim;
 

@@ -27,6 +27,8 @@ module isu_coalesce
   input  logic [1:0][ENTRY_W-1:0]           t_entry,
   input  logic [1:0]                        c_fetch,
   input  logic [1:0]                        c_wait,
+  input  logic [1:0]                        c_queue,        // the wait is a miss's, for a fetch entry, copy-back entry or way
+  output logic [1:0]                        c_turn,         // the entry in C may allocate
   input  logic [1:0]                        c_cancel,
   input  logic [1:0][ENTRY_W-1:0]           c_entry,
   input  logic [1:0]                        w_retire,
@@ -134,6 +136,7 @@ module isu_coalesce
   logic [ENTRIES-1:0] to_fetch;
   logic [ENTRIES-1:0] moved;
   logic [ENTRIES-1:0] to_wait;
+  logic [ENTRIES-1:0] to_queue;
   logic [ENTRIES-1:0] awaited;      // FETCHING for the line in the fill writer
   logic [ENTRIES-1:0] filled;
 
@@ -154,6 +157,8 @@ module isu_coalesce
       filled[i] = fill_done && awaited[i];
       to_wait[i] = (c_wait[0] && c_entry[0] == ENTRY_W'(i))
                 || (c_wait[1] && c_entry[1] == ENTRY_W'(i));
+      to_queue[i] = (c_queue[0] && c_entry[0] == ENTRY_W'(i))
+                 || (c_queue[1] && c_entry[1] == ENTRY_W'(i));
     end
   end
 
@@ -249,6 +254,96 @@ module isu_coalesce
     end
   end
 
+  // ORDER OF WAITING MISSES
+  // A miss that finds no fetch entry, copy-back entry or way joins the queue
+  // and keeps its place when it tries again. While the queue holds a miss,
+  // only the first may allocate in stage C and any other miss joins behind
+  // it, so freed entries and ways go to the misses in the order in which they
+  // first waited. Without the queue, a released miss could lose every freed
+  // entry to a newer miss that happened to be in C when it freed.
+  logic [ENTRIES-1:0]              queued;
+  logic [ENTRIES-1:0]              join_queue;
+  logic [ENTRIES-1:0]              leave_queue;
+  logic [ENTRIES-1:0][ENTRIES-1:0] queued_before;   // queued_before[i][j]: i joined before j
+  logic [ENTRIES-1:0]              first_queued;
+  logic [ENTRIES-1:0]              turn;
+  logic                            queue_moved;
+  logic                            release_wait;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      join_queue[i] = to_queue[i] && !queued[i];
+      leave_queue[i] = queued[i] && (to_fetch[i] || retire[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!rst_n) begin
+        queued[i] <= 1'b0;
+      end else if (join_queue[i]) begin
+        queued[i] <= 1'b1;
+      end else if (leave_queue[i]) begin
+        queued[i] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_queue_row
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_queue_col
+      if (i < j) begin : g_stored
+        logic before_q;
+        always_ff @(posedge clk) begin
+          if (join_queue[j]) begin
+            before_q <= 1'b1;
+          end else if (join_queue[i]) begin
+            before_q <= 1'b0;
+          end
+        end
+        assign queued_before[i][j] = before_q;
+      end else if (i > j) begin : g_mirror
+        assign queued_before[i][j] = !queued_before[j][i];
+      end else begin : g_self
+        assign queued_before[i][j] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      first_queued[i] = queued[i];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (queued[j] && queued_before[j][i]) begin
+          first_queued[i] = 1'b0;
+        end
+      end
+      turn[i] = !(|queued) || first_queued[i];
+    end
+  end
+
+  always_comb begin
+    c_turn = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (c_entry[b] == ENTRY_W'(i)) begin
+          c_turn[b] = turn[i];
+        end
+      end
+    end
+  end
+
+  // The next miss in the queue waits for no event, so it tries again once the
+  // first has left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_moved <= 1'b0;
+    end else begin
+      queue_moved <= |leave_queue;
+    end
+  end
+
+  assign release_wait = wait_release || queue_moved;
+
   // ENTRY STATE
   logic [ENTRIES-1:0] to_ready;
 
@@ -258,8 +353,8 @@ module isu_coalesce
                  || (retire[i] && incoming[i] && !moved[i])
                  || filled[i]
                  || (!retire[i] && cancel[i])
-                 || (to_wait[i] && wait_release)
-                 || (state[i] == WAITING && wait_release);
+                 || (to_wait[i] && release_wait)
+                 || (state[i] == WAITING && release_wait);
     end
   end
 
@@ -280,8 +375,8 @@ module isu_coalesce
       end else if (to_fetch[i]) begin
         state[i] <= FETCHING;
       end else if (to_wait[i]) begin
-        state[i] <= wait_release ? READY : WAITING;
-      end else if (state[i] == WAITING && wait_release) begin
+        state[i] <= release_wait ? READY : WAITING;
+      end else if (state[i] == WAITING && release_wait) begin
         state[i] <= READY;
       end else if (filled[i]) begin
         state[i] <= READY;
@@ -447,6 +542,12 @@ module isu_coalesce
 
   a_one_w_a_cycle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(w_retire[0] && w_retire[1]));
+
+  a_one_first_queued: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    $onehot0(first_queued) && ((|queued) == (|first_queued)));
+
+  a_queue_in_use: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (queued & ~in_use) == '0);
 
   a_one_c_a_cycle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(c_fetch[0] && c_fetch[1]));

@@ -3885,6 +3885,56 @@ module isu_tb;
     $display("order case: with one REQ credit a ReadUnique leaves at most %0d cycles after its message (bound %0d)", worst, bound);
   endtask
 
+  // READUNIQUE IN ONE BANK: one REQ credit as above, and stashes of new lines
+  // of bank 0, the sets in turn, whose ReadUnique the home answers after the
+  // long round trip T. Each line needs REQ twice, so the fetch table stays
+  // full and misses wait for its entries, which they take in the order in
+  // which they first waited. Until a message's ReadUnique leaves, REQ sends
+  // at most the 88 ReadUnique counted above and one WriteBackFull beside each
+  // and one more, 3 cycles each. REQ idles only while every open fetch has
+  // sent its ReadUnique, and each such stretch ends within T + 40 cycles,
+  // when an entry frees and the next of the 9 misses up to this one takes it.
+  task automatic case_read_unique_one_bank();
+    addr_t lines [$];
+    int count = 1200;
+    int bound = FETCH_DEPTH + REQ_CREDIT_LOOP * (2 * (2 * FETCH_TABLE_ENTRIES + 8) + 1) + 9 * (LONG_TRIP_CYCLES + 40);
+    int worst = 0;
+    addr_t worst_line;
+
+    flush();
+    home.line_log.delete();
+    taken_at.delete();
+    home.set_tx_limit(CH_REQ, 1);
+    home.return_delay[CH_REQ] = 2;
+    home.read_latency = LONG_TRIP_CYCLES;
+    for (int index = 0; index < count; index++) begin
+      addr_t addr = home.new_line(SET_W'(index), 1'b0, 1'b0, 1'b0);
+      lines.push_back(addr);
+      send(addr, any_vector());
+    end
+    settle(24, 40 * count);
+    home.set_tx_limit(CH_REQ, 8);
+    home.return_delay[CH_REQ] = 1;
+    home.read_latency = 4;
+    foreach (lines[index]) begin
+      longint sent_at = home.first_event(lines[index], LOG_READ_UNIQUE);
+      if (sent_at < 0 || !taken_at.exists(lines[index])) begin
+        fail($sformatf("bench setup: line %012h has no ReadUnique or was never taken in the one-bank ReadUnique case", lines[index]));
+        return;
+      end
+      if (sent_at - taken_at[lines[index]] > worst) begin
+        worst = int'(sent_at - taken_at[lines[index]]);
+        worst_line = lines[index];
+      end
+    end
+    if (worst > bound) begin
+      fail($sformatf("ReadUnique order in one bank: the ReadUnique of line %012h leaves %0d cycles after ing took its message, more than the %0d that one REQ credit, %0d-cycle round trips and waiting misses served in turn allow",
+                     worst_line, worst, bound, LONG_TRIP_CYCLES));
+      return;
+    end
+    $display("order case: with one REQ credit and stashes of new lines of one bank a ReadUnique leaves at most %0d cycles after its message (bound %0d)", worst, bound);
+  endtask
+
   // WRITEBACKFULL: one REQ credit, returned 2 cycles after the flit that
   // spent it, and stashes of new lines, so REQ carries ReadUnique and
   // WriteBackFull in turn. A stash's WriteBackFull waits from its fill write,
@@ -4320,6 +4370,7 @@ module isu_tb;
     if (only == "" || only == "comp_ack") case_comp_ack_order();
     if (only == "" || only == "notification") case_notification_order();
     if (only == "" || only == "read_unique") case_read_unique_order();
+    if (only == "" || only == "read_unique_bank") case_read_unique_one_bank();
     if (only == "" || only == "write_back_full") case_write_back_full_order();
     if (only == "" || only == "snoop") case_snoop_response();
     if (only == "" || only == "snoop") case_snoop_notification();
