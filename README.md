@@ -45,9 +45,9 @@ commit `60b8432`, on which the first full pass of the flow ran (r36). From here 
 finding or a failing test, named in its commit, and lifts the freeze for
 that change only.
 
-Commits `f2a7199`, `a015111`, `e5c0aee`, `e852c2b` and `e2c41be` lifted the
-freeze for mends of defects found at the ports, and the RTL is frozen again as
-the files in `rtl/` of commit `9242cd5`, on which the layout r44 runs. Commit
+Commits `f2a7199`, `a015111`, `e5c0aee`, `e852c2b`, `e2c41be` and `62ac891`
+lifted the freeze for mends of defects found at the ports, and the RTL is
+frozen again as the files in `rtl/` of commit `62ac891`. Commit
 `f3ff745` lifted it for the sensor's views and the func and shift
 constraints.
 
