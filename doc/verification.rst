@@ -210,7 +210,8 @@ in a way and could evict a held one, so that DAT out carries only stashes.
 
    * - figure
      - release 1.0 (r23)
-     - release 1.1 (``signoff run --only bench``, RTL of ``9242cd5``)
+     - release 1.1 (``signoff run --only bench`` on commit ``a38cb97``, RTL of
+       ``62ac891``)
      - target
    * - ``accepted_per_kcycle``
      - 1000
@@ -238,7 +239,7 @@ in a way and could evict a held one, so that DAT out carries only stashes.
      - at least 500 (none in release 1.0)
    * - ``stashes_mixed_long_trip_per_kcycle``
      - not measured
-     - 89
+     - 86
      - none
 
 MERGES counts one merge for each fill written with parked vectors, besides
@@ -246,12 +247,11 @@ the merges written in W and the coalescing entries taken by snoops.
 
 In r23 the nine runs of release 1.0 took about 2 s of simulation together,
 and release 1.1 adds ``+test=way_states``, ``+test=fill_vectors`` and
-``+test=service_order``. On commit ``78674b4`` (the RTL of ``9242cd5`` and
-the bench with the WriteBackFull and snoop cases) the twelve runs took 11.7 s
-of simulation, in a run beside a layout at 12 threads, line coverage is 99.9%
-and branch coverage 99.7%, and the mutant runs catch 29 of 30 mutants over
-all modules and 20 of 20 in control logic (``signoff run --only
-lock,design,bench,coverage,mutants -j 2``).
+``+test=service_order``. On commit ``a38cb97`` (the RTL of ``62ac891``) the
+twelve runs took 13.0 s of simulation, in a run beside a layout at 12
+threads, line coverage is 99.9% and branch coverage 99.7%, and the mutant
+runs catch 29 of 30 mutants over all modules and 20 of 20 in control logic
+(``signoff run --only lock,design,bench,coverage,mutants -j 3``).
 In r23 line coverage
 was 99.9% and branch coverage 99.4% against a bar of 90%, and the mutant runs
 caught 30 of 30 mutants over all modules and 20 of 20 in control logic.
