@@ -6,8 +6,9 @@ r48 is ``make groute`` in the working build folder from the floorplan of
 with r46's synthesis (the same netlist), at the pinned 12 threads. Its tree
 stage is that of ``164bf18`` and ``af03069``, which move the clock pin of a
 gate whose registers arrive more than 30 ps after the mean onto an earlier
-tap of the tree. It ran through the last global-route stage (4_3), and
-detailed routing was not started before the session ended.
+tap of the tree. It ran through the last global-route stage (4_3), and then
+``make route`` in the next session through three passes of detailed routing,
+where it was stopped for the layout of the RTL of ``62ac891`` (r49).
 
 Stages
 ------
@@ -115,9 +116,44 @@ outside the flow), against r46's database of the same stage:
      - 43.9%
      - 49.2%
 
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - r48 markers
+     - r46 markers
+   * - 1
+     - 22 min
+     - 62,192
+     - 81,861
+   * - 2
+     - 22 min
+     - 14,696
+     - 29,077
+   * - 3
+     - 16 min
+     - 12,154
+     - 27,396
+   * - 4
+     - stopped at 90% of the pass
+     - 3,392 at that point
+     - 9,464
+
+After the third pass the router's report (``4_route_drc.rpt-2.rpt``) holds
+1,538 markers (12.7%) in the box x 80 to 140 um, y 80 to 160 um around tag
+0's pin edge, against 13,303 (54.8%) of the 24,296 in r46's report written
+after the same pass. The rest are spread over the core rows, in 20 um boxes
+of at most 617 markers (x 160 to 180, y 120 to 160, between the banks).
+Half of them are end-of-line keep-outs (6,088), and 6,848 lie on M2. We stopped the run in the fourth pass, since the RTL of
+``62ac891`` needs a layout of its own and the machine runs one layout at a
+time.
+
 Not run
 -------
 
-Detailed routing, the fill, the ECO stages, the GDS, the views and sign-off
-have not run on this floorplan. The stages above are kept in the build
-folder, whose stamps let the next ``make`` start at detailed routing.
+The rest of detailed routing, the fill, the ECO stages, the GDS, the views
+and sign-off have not run on this floorplan with r46's netlist.

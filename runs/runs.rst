@@ -510,11 +510,11 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - r47
    * - the mended RTL with the tag keep-outs and the late clock gates moved to earlier taps, through the tree stages
      - ``af03069`` (floorplan of ``8633610``; r46's synthesis)
-     - second setup stage on global routes (4_3); detailed routing not started
+     - detailed route, fourth pass (stopped for r49)
      - +44.1 placed; -36.3 on the tree, +10.2 after the tree's repairs; +16.0 after the second setup stage on global routes
      - 0 placed, after the tree and on global routes
      - +15.0 at FF after the tree; +6.4 at FF on global routes
      - 0
-     - not yet routed
+     - 12,154 after the third pass (r46: 27,396), 12.7% of them around tag 0's pin edge
      - 32,009 on global routes
      - r48
