@@ -183,8 +183,10 @@ Open for release 1.1:
   strip east of tag 0's pins and 47.9% of the strip under tag 0 (52.1% on
   r46). Its global-route stages closed too: no overflow at 29.60% usage
   (r46: 32.08%), setup +16.0 ps at SS and hold +6.4 ps at FF after them, in
-  57 minutes against r46's 86 (runs/r48). Detailed routing has not been
-  started on it, so whether it now converges beside tag 0 is not known yet. r45, on the same flow, was lost with its machine in detailed
+  57 minutes against r46's 86 (runs/r48). Its detailed route had 12,154
+  markers after the third pass against r46's 27,396, 12.7% of them around
+  tag 0's pin edge against 54.8%, and was stopped in the fourth pass for
+  the layout of the RTL of `62ac891` (r49). r45, on the same flow, was lost with its machine in detailed
   routing (runs/r45), and r44 stopped at global-route overflow (runs/r44).
   Sign-off's report of the sensor alarm wire against its bound is still to
   come (it reads 775.3 ps of slack at SS on r43's floorplan, runs/r43);
