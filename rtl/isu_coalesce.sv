@@ -265,6 +265,7 @@ module isu_coalesce
   logic [ENTRIES-1:0]              join_queue;
   logic [ENTRIES-1:0]              leave_queue;
   logic [ENTRIES-1:0][ENTRIES-1:0] queued_before;   // queued_before[i][j]: i joined before j
+  logic [ENTRIES-1:0][ENTRIES-1:0] queued_ahead;    // queued_ahead[i][j]: j joined before i
   logic [ENTRIES-1:0]              first_queued;
   logic [ENTRIES-1:0]              turn;
   logic                            queue_moved;
@@ -309,16 +310,12 @@ module isu_coalesce
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      first_queued[i] = queued[i];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (queued[j] && queued_before[j][i]) begin
-          first_queued[i] = 1'b0;
-        end
-      end
-      turn[i] = !(|queued) || first_queued[i];
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_first
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_behind
+      assign queued_ahead[i][j] = queued_before[j][i];
     end
+    assign first_queued[i] = queued[i] && !(|(queued & queued_ahead[i]));
+    assign turn[i] = !(|queued) || first_queued[i];
   end
 
   always_comb begin
