@@ -46,8 +46,9 @@ finding or a failing test, named in its commit, and lifts the freeze for
 that change only.
 
 Commits `f2a7199`, `a015111`, `e5c0aee`, `e852c2b`, `e2c41be` and `62ac891`
-lifted the freeze for mends of defects found at the ports, and the RTL is
-frozen again as the files in `rtl/` of commit `62ac891`. Commit
+lifted the freeze for mends of defects found at the ports, and `6bca41d`
+rewrote a loop of `62ac891` for Icarus without a change of logic. The RTL is
+frozen again as the files in `rtl/` of commit `6bca41d`. Commit
 `f3ff745` lifted it for the sensor's views and the func and shift
 constraints.
 
