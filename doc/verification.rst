@@ -210,8 +210,8 @@ in a way and could evict a held one, so that DAT out carries only stashes.
 
    * - figure
      - release 1.0 (r23)
-     - release 1.1 (``signoff run --only bench`` on commit ``a38cb97``, RTL of
-       ``62ac891``)
+     - release 1.1 (``signoff run --only bench`` in CI on commit
+       ``6bca41d``)
      - target
    * - ``accepted_per_kcycle``
      - 1000
@@ -247,11 +247,11 @@ the merges written in W and the coalescing entries taken by snoops.
 
 In r23 the nine runs of release 1.0 took about 2 s of simulation together,
 and release 1.1 adds ``+test=way_states``, ``+test=fill_vectors`` and
-``+test=service_order``. On commit ``a38cb97`` (the RTL of ``62ac891``) the
-twelve runs took 13.0 s of simulation, in a run beside a layout at 12
-threads, line coverage is 99.9% and branch coverage 99.7%, and the mutant
-runs catch 29 of 30 mutants over all modules and 20 of 20 in control logic
-(``signoff run --only lock,design,bench,coverage,mutants -j 3``).
+``+test=service_order``. In CI on commit ``6bca41d`` the twelve runs took
+13.6 s of simulation, beside a layout at 12 threads, line coverage is 99.9%
+and branch coverage 99.7%, and the mutant runs catch 29 of 30 mutants over
+all modules and 20 of 20 in control logic (``signoff run --only
+lock,design,bench,coverage,mutants``).
 In r23 line coverage
 was 99.9% and branch coverage 99.4% against a bar of 90%, and the mutant runs
 caught 30 of 30 mutants over all modules and 20 of 20 in control logic.

@@ -64,7 +64,7 @@ R5).
 
 | target | limit | result so far | from |
 |---|---|---|---|
-| stashes, 60-cycle round trips | 500 a kilocycle | 500 | bench `+test=workload` on commit `a38cb97` (RTL of `62ac891`) |
+| stashes, 60-cycle round trips | 500 a kilocycle | 500 | bench `+test=workload` in CI on commit `6bca41d` |
 | stashes, mixed, 60-cycle round trips | none | 86 (89 on the RTL of `9242cd5`, 91 on that of `60b8432`) | same run |
 | messages accepted, merges, stashes at the short round trips | 1000, 1000, 500 a kilocycle | 1000, 1000, 500 | same run |
 | stashes, mixed, short round trips | none | 96 (95 on the RTL of `60b8432`) | same run |
@@ -78,7 +78,7 @@ R5).
 | detailed route | no violations | r46 (mended RTL): 5,383 after 9 passes in 2 h 40 min (81,861 after the first), not converging, all but one marker in a 60 x 80 um box at the pin edge of bank 0's tag macro; stopped. Since then the DAT-in pins keep west of tag 0 and cells keep 5 um from both tags' pin edges (commits `92ccaf5`, `8633610`); r47 placed that floorplan (cells fill 38.1% of the 20 um strip east of tag 0's pins, against 45.8% on r46's placement) but was stopped before routing. r48 (that floorplan, r46's netlist): 62,192, 14,696 and 12,154 after the first three passes (r46: 81,861, 29,077 and 27,396), 12.7% of them around tag 0's pin edge against r46's 54.8%; stopped in the fourth pass for the layout of the RTL of `62ac891`. r36: 1 after 61 passes (72,446 after the first), an M3 spacing at the edge of a data macro, and 0 after the hold ECO's routes | r46, r47, r36 |
 | routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
-| RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass on commit `a38cb97` (RTL of `62ac891`): 99.9% of lines, 99.7% of branches; mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only lock,design,bench,coverage,mutants` |
+| RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass in CI on commit `6bca41d`: 99.9% of lines, 99.7% of branches; mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only lock,design,bench,coverage,mutants` |
 | sign-off | SIGNOFF PASS | not signed off. `signoff run` on the first pass: SIGNOFF FAIL in 2 h 13 min. 23 checks pass (LVS clean, DRC deck clean on 113 of 561 windows, 0 routing violations, static drop 0.90% VDD and 1.54% VSS, gate-level simulation, netlist against synthesis); rtl (req_flit[0] differs), slack (func setup -27.1 ps at SS, hold -18.3 ps at SS and -0.15 ps at FF), clocks (port register skew 72.3 ps at SS, clock slew 92.0 ps at TT), electrical (slew 460 ps at the fill buffer's clock leaves) and record (figures differ from release 1.0's run of record) fail; goals is open on the pending die area. `signoff run --early` on its placed database passes its five checks, as on r37's. Project checks: floorplan and scan chains, SLVT share 7.44% of 118,810 cells, scan port timing, scan shift and four-state reset simulation pass, sensor drop 0.24% VDD and 0.18% VSS | r36 |
 
 The Murphi models pass with the fixes that they found in the 1.1 plan and
