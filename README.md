@@ -201,7 +201,15 @@ Open for release 1.1:
   snoops under load to bounds derived from the port budgets, not stated in
   the interface specification; it picks the snooped line by predicting the
   round robin at the ports, and caught a scratch fault that lets CompAck
-  take the credit of a waiting snoop at 6 of 8 seeds;
+  take the credit of a waiting snoop at 6 of 8 seeds. The one-bank
+  ReadUnique case's bound (1,438 cycles) is derived for its own load alone:
+  six coalescing entries and one REQ credit back after 2 cycles. Probes of
+  the same case outside the bench, with 16 entries, lines of both banks,
+  ON set, 4-cycle round trips and credit returns of 2 to 6 cycles, saw at
+  most 1,311 cycles in runs of 2,000 lines and the same worst in a run of
+  5,000, but those loads have no derived bound. While a miss waits for a way
+  of its set, misses of other sets wait behind it, which costs the mixed
+  stash figure with 60-cycle trips 3 a kilocycle (89 to 86);
 - the first routed block of this flow (r42c, r42 before the gate enable
   change) has 1 DRC marker after 48 minutes of detailed routing, -100.2 ps
   of setup at SS (1,114 endpoints, mostly the bank 1 tag compare into the
