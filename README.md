@@ -206,8 +206,9 @@ Open for release 1.1:
   six coalescing entries and one REQ credit back after 2 cycles. Probes of
   the same case outside the bench, with 16 entries, lines of both banks,
   ON set, 4-cycle round trips and credit returns of 2 to 6 cycles, saw at
-  most 1,311 cycles in runs of 2,000 lines and the same worst in a run of
-  5,000, but those loads have no derived bound. While a miss waits for a way
+  most 1,311 cycles in runs of 2,000 lines, and one of these loads gave the
+  same worst (830 cycles) with 5,000 lines, but those loads have no derived
+  bound. While a miss waits for a way
   of its set, misses of other sets wait behind it, which costs the mixed
   stash figure with 60-cycle trips 3 a kilocycle (89 to 86);
 - the first routed block of this flow (r42c, r42 before the gate enable
