@@ -1,0 +1,55 @@
+r49: the layout of the RTL of 6bca41d
+=====================================
+
+r49 is ``make groute`` and then ``make route`` in a worktree of ``main`` at
+``6bca41d``, whose RTL adds the queue of waiting misses (``62ac891``) to the
+mends that r46 and r48 carry. It uses the flow of ``af03069`` and the
+floorplan of ``8633610`` (DAT-in pins west of tag 0, cells 5 um from both
+tags' pin edges), at the pinned 12 threads, from a new synthesis. A first
+start on the RTL of ``62ac891`` was stopped in placement, because the
+four-state check could not compile one of its loops; ``6bca41d`` rewrites
+that loop with the same logic, and the run began again from synthesis.
+
+Stages
+------
+
+Setup is at SS and hold at FF unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - r49
+     - r48 (r46's netlist)
+   * - synthesis
+     - 223 s
+     - 104,558 standard cells, 13,899 um2
+     - 105,788 cells, 13,997 um2 (r46)
+   * - floorplan and grid
+     - 41 s and 184 s
+     - starting utilization 54.4%
+     - 54.6%
+   * - placement
+     - 3,041 s
+     - setup +44.8 ps, TNS 0; hold +15.7 ps; cell area 30,852 um2. The
+       floorplan check passes
+     - +44.1 ps; +11.4 ps; 30,871 um2
+   * - tree (3_1)
+     - 690 s
+     - mean register clock arrival 551.8 ps at SS on placement parasitics;
+       34 gates moved to an earlier tap in three rounds (23, 8 and 3),
+       their registers 30.1 to 48.5 ps after the mean, each pin at most
+       14.9 um from its new tap
+     - 587.5 ps; 14 gates in two rounds
+   * - setup repair after the tree (3_2)
+     - 621 s
+     - from -32.3 ps on 1,424 endpoints to +10.1 ps
+     - from -36.3 ps on 699 endpoints to +10.2 ps
+   * - hold, setup again, hold at the end (3_3 to 3_cts)
+     - 188, 271 and 147 s
+     - hold +8.1 ps with 2,148 hold buffers; setup +10.1 ps and hold +19.4
+       ps at SS; hold +15.0 ps at the end; cell area 31,866 um2
+     - hold +12.7 ps; +10.2 ps and +20.4 ps at SS; +15.0 ps; 31,893 um2
+
+The tree stages took 32 minutes (r48: 34).
