@@ -518,3 +518,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 12,154 after the third pass (r46: 27,396), 12.7% of them around tag 0's pin edge
      - 32,009 on global routes
      - r48
+   * - the RTL of ``6bca41d`` (waiting misses in order) on r48's floorplan and flow, in progress
+     - ``6bca41d`` (the flow of ``af03069``)
+     - tree stages
+     - +44.8 placed; -32.3 on the tree, +10.1 after the tree's repairs
+     - 0 placed and after the tree
+     - +15.0 at FF after the tree
+     - not yet routed
+     - not yet routed
+     - 31,866 after the tree
+     - r49
