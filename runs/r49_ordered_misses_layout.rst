@@ -53,3 +53,35 @@ Setup is at SS and hold at FF unless a row says otherwise.
      - hold +12.7 ps; +10.2 ps and +20.4 ps at SS; +15.0 ps; 31,893 um2
 
 The tree stages took 32 minutes (r48: 34).
+
+Global-route stages
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - r49
+     - r48
+   * - first global-route stage (4_1)
+     - 4,375 s (r48: 2,805 s)
+     - no overflow, usage 30.20%, 1,687,434 um of wire; 702 buffers on 367
+       nets for 411 slew violations; setup from -78.0 ps on 1,993 endpoints
+       to +6.4 ps in the first repair and +18.8 ps after the second; cell
+       area 31,962 um2
+     - no overflow, 29.60%, 1,657,825 um; from -75.1 ps on 1,695 endpoints
+       to +6.0 ps and +16.5 ps
+   * - hold on global routes (4_2)
+     - 279 s
+     - hold from -21.2 ps (TNS -575.1 ps) to +15.0 ps at FF with 768 hold
+       buffers
+     - from -28.0 ps to +6.4 ps
+   * - second setup stage on global routes (4_3)
+     - 626 s
+     - setup from -99.3 ps (TNS -1,332.9 ps) to +13.4 ps at SS; hold +15.2
+       ps at SS; cell area 32,040 um2
+     - from -99.6 ps to +16.0 ps; +19.8 ps; 32,009 um2
+
+The three stages took 88 minutes (r48: 57). Detailed routing started
+once they had ended, on the database of 4_3.
