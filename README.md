@@ -161,36 +161,19 @@ Open for release 1.1:
     well since `08a66dc`, not yet measured on a routed block;
   - record: the run's figures differ from release 1.0's run of record,
     which runs/signoff.csv holds;
-- no block of the mended RTL has been routed or signed off. r46 (`make
-  signoff` from a fresh clone of commit `c537628`, the flow of `3281ae1`,
-  12 threads) closed every stage through the global routes (setup +4.2 ps
-  at SS, hold -3.4 ps at FF on one endpoint left to the hold ECO), but its
-  detailed route was stopped after 9 passes at 5,383 markers, nearly all
-  beside the pin edge of bank 0's tag macro, where standard cells fill
-  53.4% of the strip against 42.1% beside bank 1's, mostly hold buffer
-  chains of the `datin_flit` inputs (runs/r46). The DAT-in pins now keep
-  to the north edge west of tag 0, and standard cells keep 5 um from both
-  tags' pin edges (commits `92ccaf5`, `8633610`). r47 placed that floorplan
-  (setup +40.3 ps at SS with ideal clocks; the strip east of tag 0's pins
-  38.1% full against 45.8% on r46's placement), but its setup repair after
-  the tree began at -79.3 ps on 1,805 endpoints, against -41.4 ps on 673 on
-  r46, and was stopped at -27.1 ps after 41 minutes. Its worst path leaves a
-  fetch table register behind a clock gate 144 ps after the coalescing
-  buffer register that takes it is clocked (runs/r47). The tree stage now
-  moves such gates onto earlier taps of the tree (commits `164bf18`,
-  `af03069`). r48, on that flow, closed the tree stages: the repair after
-  the tree went from -36.3 ps on 699 endpoints to +10.2 ps in 12 minutes,
-  hold is +15.0 ps at FF after them, and after them cells fill 39.1% of the
-  strip east of tag 0's pins and 47.9% of the strip under tag 0 (52.1% on
-  r46). Its global-route stages closed too: no overflow at 29.60% usage
-  (r46: 32.08%), setup +16.0 ps at SS and hold +6.4 ps at FF after them, in
-  57 minutes against r46's 86 (runs/r48). Its detailed route had 12,154
-  markers after the third pass against r46's 27,396, 12.7% of them around
-  tag 0's pin edge against 54.8%, and was stopped in the fourth pass for
-  the layout of the RTL of `62ac891` (r49). r45, on the same flow, was lost with its machine in detailed
-  routing (runs/r45), and r44 stopped at global-route overflow (runs/r44).
-  Sign-off's report of the sensor alarm wire against its bound is still to
-  come (it reads 775.3 ps of slack at SS on r43's floorplan, runs/r43);
+- no block of the RTL of `6bca41d` has been routed or signed off. r49
+  (that RTL, the flow of `af03069` and the floorplan of `8633610`, 12
+  threads) closed every stage through the global routes, with setup +13.4
+  ps at SS and hold +15.0 ps at FF, and its detailed route had 64,211 and
+  15,095 markers after its first two passes when this was written
+  (runs/r49). The floorplan keeps the DAT-in pins west of tag 0 and cells 5
+  um from both tags' pin edges, because r46's detailed route stalled at
+  5,383 markers beside tag 0's pin edge (runs/r46). On r48's placement of
+  that floorplan, with r46's netlist, the markers after the third pass fell
+  from r46's 27,396 to 12,154, 12.7% of them around tag 0's pin edge
+  against 54.8% (runs/r48). Sign-off's report of the sensor alarm wire
+  against its bound is still to come (775.3 ps of slack at SS on r43's
+  floorplan, runs/r43);
 - the hold ECO's retry in a new session and its slew repair at SS have not
   yet run on a routed block, and no block routed since the leaf split has
   had its clock slew or port register skew measured by sign-off;
