@@ -85,3 +85,29 @@ Global-route stages
 
 The three stages took 88 minutes (r48: 57). Detailed routing started
 once they had ended, on the database of 4_3.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - r49 markers
+     - r48 markers
+     - r46 markers
+   * - 1
+     - 64,211
+     - 62,192
+     - 81,861
+   * - 2
+     - 15,095
+     - 14,696
+     - 29,077
+
+Not run
+-------
+
+When this record was written, detailed routing was in its third pass. The
+rest of detailed routing, the fill, the ECO stages, the GDS, the views and
+sign-off have not run on r49.
