@@ -104,10 +104,18 @@ Detailed routing
      - 15,095
      - 14,696
      - 29,077
+   * - 3
+     - 12,334
+     - 12,154
+     - 27,396
+
+After the third pass the router's report holds 1,931 markers (15.7%) in the
+box x 80 to 140 um, y 80 to 160 um around tag 0's pin edge, against 1,538
+(12.7%) on r48 and 13,303 (54.8%) on r46.
 
 Not run
 -------
 
-When this record was written, detailed routing was in its third pass. The
+When this record was written, detailed routing was in its fourth pass. The
 rest of detailed routing, the fill, the ECO stages, the GDS, the views and
 sign-off have not run on r49.

@@ -164,9 +164,9 @@ Open for release 1.1:
 - no block of the RTL of `6bca41d` has been routed or signed off. r49
   (that RTL, the flow of `af03069` and the floorplan of `8633610`, 12
   threads) closed every stage through the global routes, with setup +13.4
-  ps at SS and hold +15.0 ps at FF, and its detailed route had 64,211 and
-  15,095 markers after its first two passes when this was written
-  (runs/r49). The floorplan keeps the DAT-in pins west of tag 0 and cells 5
+  ps at SS and hold +15.0 ps at FF, and its detailed route had 64,211,
+  15,095 and 12,334 markers after its first three passes when this was
+  written, 15.7% of them around tag 0's pin edge (runs/r49). The floorplan keeps the DAT-in pins west of tag 0 and cells 5
   um from both tags' pin edges, because r46's detailed route stalled at
   5,383 markers beside tag 0's pin edge (runs/r46). On r48's placement of
   that floorplan, with r46's netlist, the markers after the third pass fell
