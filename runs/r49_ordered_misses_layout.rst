@@ -89,6 +89,11 @@ once they had ended, on the database of 4_3.
 Detailed routing
 ----------------
 
+Detailed routing ended with no violation after ten passes, in 6,012 s for
+the stage (r46 was stopped at 5,383 markers after nine passes in 2 h 40
+min). The passes left 64,211, 15,095, 12,334, 775, 87, 53, 53, 3, 3 and 0
+markers. r48 and r46 ran the same first passes on the older netlist:
+
 .. list-table::
    :header-rows: 1
 
@@ -108,14 +113,24 @@ Detailed routing
      - 12,334
      - 12,154
      - 27,396
+   * - 4
+     - 775
+     - stopped
+     - 9,464
 
 After the third pass the router's report holds 1,931 markers (15.7%) in the
 box x 80 to 140 um, y 80 to 160 um around tag 0's pin edge, against 1,538
 (12.7%) on r48 and 13,303 (54.8%) on r46.
 
+The routed block has 1,438,412 um of wire and 1,650,414 vias, and the
+antenna check after routing finds no net or pin violation. Setup at SS on
+the routed database, before fill and extraction, is -11.6 ps with TNS -89.3
+ps. The worst path runs from the sensor's code into ``u_sensor_if``, and the
+next from a snoop head register into the snoop mask.
+
 Not run
 -------
 
-When this record was written, detailed routing was in its fourth pass. The
-rest of detailed routing, the fill, the ECO stages, the GDS, the views and
+When this record was written, the fill, extraction and the ECO stages had
+started (``make vt``). The ECO stages' results, the GDS, the views and
 sign-off have not run on r49.

@@ -520,11 +520,11 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - r48
    * - the RTL of ``6bca41d`` (waiting misses in order) on r48's floorplan and flow, in progress
      - ``6bca41d`` (the flow of ``af03069``)
-     - detailed routing
-     - +44.8 placed; -32.3 on the tree, +10.1 after the tree's repairs; +13.4 after the second setup stage on global routes
+     - detailed route (ECO stages started)
+     - +44.8 placed; -32.3 on the tree, +10.1 after the tree's repairs; +13.4 after the second setup stage on global routes; -11.6 routed, before extraction
      - 0 placed, after the tree and on global routes
      - +15.0 at FF after the tree and on global routes
      - 0
-     - not yet routed
-     - 32,040 on global routes
+     - 0 after ten passes (64,211 after the first)
+     - 32,040 routed
      - r49
