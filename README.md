@@ -75,7 +75,7 @@ R5).
 | placed setup at SS | within about 5% of the period (-62 ps) before the full pass | +12.9 ps, TNS 0, after the placement stage's setup repair (-93.3 ps and TNS -134,893 ps before it) on the frozen RTL; the stage had no such repair in r34, which r36 continued from: -110.9 ps, TNS -147,076 ps, and +10.1 ps after the tree's repairs | r37 (commit `8b817b1`); r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
 | tree stages | no negative slack, no stall | r49 (RTL of `6bca41d`, r48's flow): +10.1 ps at SS after the tree's setup repair (from -32.3 ps, 1,424 endpoints) in 10 min; hold +15.0 ps at FF after the tree stages; 32 min in all. r48 (mended RTL, tag keep-outs, late gates on earlier taps): +10.2 ps at SS after the tree's setup repair (from -36.3 ps, 699 endpoints) in 12 min; hold +15.0 ps at FF after the tree stages; 34 min in all. r47 (tag keep-outs without the late gates step): repair from -79.3 ps stopped at -27.1 ps after 41 min. r44: +10.7 ps at SS after the tree's setup repair (from -41.4 ps, 673 endpoints) in 7 min; hold +23.5 ps at SS and +14.8 ps at FF after the tree stages; 25 min in all. Wide leaves are split so that each register lies within 30 um of its leaf buffer (probe e3: clock slew at TT on placement parasitics 41.0 ps worst, against 86.1 ps on 19 pins without the split). r42: +10.5 ps from -24.9 ps, 34 min | r49, r48, r47, r44 (commit `9242cd5`), e3 (commit `04b20c4`), r42 |
 | global route | no overflow | r49 (RTL of `6bca41d`, r48's flow): none, usage 30.20%; setup +13.4 ps at SS and hold +15.0 ps at FF after the three stages (88 min). r44: 281 after the router's 30 iterations (30 min, usage 36.0%) with 5% of M5 to M7 held back, and the slew repair after it made no progress in 75 minutes; none in 12 min 22 s (usage 32.1%) on the same database with M5 to M7 kept whole (probe g1, commit `8161ba4`). r45 and r46 (fresh clones with the flow of `3281ae1`) ran the same stages with the same figures: no overflow, usage 32.08%. The stages of `3281ae1` on r44's database (probe p44): setup at SS -93.5 ps after slew repair, +3.6 ps after the first stage (51 min), hold -3.4 ps at FF on one endpoint after the hold stage, +4.2 ps at SS after the second setup stage (5 min). r48 (tag keep-outs, late gates on earlier taps): none, usage 29.60%; setup +16.0 ps at SS and hold +6.4 ps at FF after the three stages (57 min). r42 (RTL before the mends): none in 3 min 40 s, +15.4 ps at SS after the first repair on global routes. The repairs on global routes now stop their sizing phase at fixed iteration counts (r43 ran past 680 iterations) | r49, r48, r44, g1, p44, r43, r42, r46 |
-| detailed route | no violations | r46 (mended RTL): 5,383 after 9 passes in 2 h 40 min (81,861 after the first), not converging, all but one marker in a 60 x 80 um box at the pin edge of bank 0's tag macro; stopped. Since then the DAT-in pins keep west of tag 0 and cells keep 5 um from both tags' pin edges (commits `92ccaf5`, `8633610`); r47 placed that floorplan (cells fill 38.1% of the 20 um strip east of tag 0's pins, against 45.8% on r46's placement) but was stopped before routing. r48 (that floorplan, r46's netlist): 62,192, 14,696 and 12,154 after the first three passes (r46: 81,861, 29,077 and 27,396), 12.7% of them around tag 0's pin edge against r46's 54.8%; stopped in the fourth pass for the layout of the RTL of `62ac891`. r36: 1 after 61 passes (72,446 after the first), an M3 spacing at the edge of a data macro, and 0 after the hold ECO's routes | r46, r47, r36 |
+| detailed route | no violations | r49 (RTL of `6bca41d`, the floorplan of `8633610`): 0 after ten passes in 100 min (64,211 after the first), no antenna violation; setup at SS -11.6 ps before extraction. r46 (mended RTL): 5,383 after 9 passes in 2 h 40 min (81,861 after the first), not converging, all but one marker in a 60 x 80 um box at the pin edge of bank 0's tag macro; stopped. Since then the DAT-in pins keep west of tag 0 and cells keep 5 um from both tags' pin edges (commits `92ccaf5`, `8633610`); r47 placed that floorplan (cells fill 38.1% of the 20 um strip east of tag 0's pins, against 45.8% on r46's placement) but was stopped before routing. r48 (that floorplan, r46's netlist): 62,192, 14,696 and 12,154 after the first three passes (r46: 81,861, 29,077 and 27,396), 12.7% of them around tag 0's pin edge against r46's 54.8%; stopped in the fourth pass for the layout of the RTL of `62ac891`. r36: 1 after 61 passes (72,446 after the first), an M3 spacing at the edge of a data macro, and 0 after the hold ECO's routes | r49, r46, r48, r47, r36 |
 | routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
 | RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass in CI on commit `6bca41d`: 99.9% of lines, 99.7% of branches; mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only lock,design,bench,coverage,mutants` |
@@ -164,9 +164,11 @@ Open for release 1.1:
 - no block of the RTL of `6bca41d` has been routed or signed off. r49
   (that RTL, the flow of `af03069` and the floorplan of `8633610`, 12
   threads) closed every stage through the global routes, with setup +13.4
-  ps at SS and hold +15.0 ps at FF, and its detailed route had 64,211,
-  15,095 and 12,334 markers after its first three passes when this was
-  written, 15.7% of them around tag 0's pin edge (runs/r49). The floorplan keeps the DAT-in pins west of tag 0 and cells 5
+  ps at SS and hold +15.0 ps at FF, and its detailed route ended with no
+  violation after ten passes in 100 minutes (64,211 markers after the
+  first; runs/r49). Setup at SS on the routed database before extraction
+  is -11.6 ps (TNS -89.3 ps), left to the ECO stages, which had not ended
+  when this was written. The floorplan keeps the DAT-in pins west of tag 0 and cells 5
   um from both tags' pin edges, because r46's detailed route stalled at
   5,383 markers beside tag 0's pin edge (runs/r46). On r48's placement of
   that floorplan, with r46's netlist, the markers after the third pass fell
