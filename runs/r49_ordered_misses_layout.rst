@@ -128,9 +128,16 @@ the routed database, before fill and extraction, is -11.6 ps with TNS -89.3
 ps. The worst path runs from the sensor's code into ``u_sensor_if``, and the
 next from a snoop head register into the snoop mask.
 
+Fill and extraction
+-------------------
+
+The fill and extraction stage (5_final) took 342 s. On the extracted block
+setup at SS is -11.6 ps (TNS -89.3 ps) and hold at FF -14.2 ps (TNS -56.5
+ps), which the hold ECO's first round read before its repair.
+
 Not run
 -------
 
-When this record was written, the fill, extraction and the ECO stages had
-started (``make vt``). The ECO stages' results, the GDS, the views and
+When this record was written, the hold ECO's first round was rerouting its
+changed nets. The ECO stages' results, the GDS, the views and
 sign-off have not run on r49.
