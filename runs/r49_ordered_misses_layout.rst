@@ -135,9 +135,23 @@ The fill and extraction stage (5_final) took 342 s. On the extracted block
 setup at SS is -11.6 ps (TNS -89.3 ps) and hold at FF -14.2 ps (TNS -56.5
 ps), which the hold ECO's first round read before its repair.
 
+Hold ECO, first round
+---------------------
+
+The first round at FF found 50 endpoints with hold violations, inserted 21
+hold buffers, moved 73 new hold buffers onto their loads, and routed again
+2,629 nets: those of the 73 new or changed cells and 2,483 nets of their
+neighbours. The router's passes left 5,145 and then 316 markers, and the
+third pass stopped at a pin without an access point
+(``u_coherence.u_snoop.kept_beat[230]$_DFF_P_/SI``, DRT-1231). The stage's
+retry then ran the round again in a new session with that pin's net added,
+2,630 nets in all, so it did not route the whole block again as r42c's retry
+did.
+
 Not run
 -------
 
-When this record was written, the hold ECO's first round was rerouting its
-changed nets. The ECO stages' results, the GDS, the views and
+When this record was written, the retry of the first round was routing. Its
+result, the rest of the hold ECO, the threshold voltage ECO, the GDS, the
+views and sign-off have not run on r49. The ECO stages' results, the GDS, the views and
 sign-off have not run on r49.
