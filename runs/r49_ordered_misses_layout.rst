@@ -146,12 +146,17 @@ third pass stopped at a pin without an access point
 (``u_coherence.u_snoop.kept_beat[230]$_DFF_P_/SI``, DRT-1231). The stage's
 retry then ran the round again in a new session with that pin's net added,
 2,630 nets in all, so it did not route the whole block again as r42c's retry
-did.
+did. That second attempt's first router pass left 5,141 markers, and it
+stopped in turn at another pin without an access point
+(``u_stash.staging_line[370]$_DFF_P_/SE``). The third and last attempt that
+the stage allows had started when this record was written. Two attempts in
+a row ending at a new inaccessible pin of a scan flop beside the changed
+cells means the retry does not yet end the round on this block.
 
 Not run
 -------
 
-When this record was written, the retry of the first round was routing. Its
-result, the rest of the hold ECO, the threshold voltage ECO, the GDS, the
+When this record was written, the third attempt of the first round was
+routing. Its result, the rest of the hold ECO, the threshold voltage ECO, the GDS, the
 views and sign-off have not run on r49. The ECO stages' results, the GDS, the views and
 sign-off have not run on r49.

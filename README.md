@@ -176,9 +176,10 @@ Open for release 1.1:
   against 54.8% (runs/r48). Sign-off's report of the sensor alarm wire
   against its bound is still to come (775.3 ps of slack at SS on r43's
   floorplan, runs/r43);
-- the hold ECO's retry in a new session started on r49 after a pin without
-  an access point, with 2,630 nets to route again rather than the whole
-  block, but had not ended when this was written. Its slew repair at SS has
+- the hold ECO's retry in a new session ran on r49 after a pin without an
+  access point, with 2,630 nets to route again rather than the whole block,
+  but its second attempt stopped at another such pin (a scan flop's SE),
+  and the third and last attempt had not ended when this was written. Its slew repair at SS has
   not yet run on a routed block, and no block routed since the leaf split
   has had its clock slew or port register skew measured by sign-off;
 - the bench's checks of the mends leave gaps: the livelock case needs seven
