@@ -114,7 +114,7 @@ final: route
 # neighbours' nets are routed again, and each round is extracted afresh (flow/eco_rounds.sh)
 eco: final
 	$(STAMP) $(BUILD)/6_eco.stamp --outputs $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef --log $(LOGS)/6_eco.log \
-	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/eco_rounds.sh flow/eco.tcl flow/report_corner.tcl \
+	  --inputs $(BUILD)/5_final.stamp $(SETUP) flow/eco_rounds.sh flow/eco.tcl flow/flavours.tcl flow/report_corner.tcl \
 	  --settings $(SETTINGS) max_rounds=$(ECO_ROUNDS) \
 	  -- env MAX_ROUNDS=$(ECO_ROUNDS) OPENROAD=$(OPENROAD) sh flow/eco_rounds.sh hold
 
@@ -124,7 +124,7 @@ eco: final
 vt: eco
 	$(STAMP) $(BUILD)/6_1_vt.stamp --outputs $(BUILD)/6_1_vt.odb $(BUILD)/6_1_vt.spef $(BUILD)/6_1_vt_kept.txt \
 	  --log $(LOGS)/6_1_vt.log \
-	  --inputs $(BUILD)/6_eco.stamp $(SETUP) flow/eco_rounds.sh flow/eco_vt.tcl flow/report_corner.tcl \
+	  --inputs $(BUILD)/6_eco.stamp $(SETUP) flow/eco_rounds.sh flow/eco_vt.tcl flow/flavours.tcl flow/report_corner.tcl \
 	  --settings $(SETTINGS) max_rounds=$(ECO_ROUNDS) \
 	  -- env MAX_ROUNDS=$(ECO_ROUNDS) OPENROAD=$(OPENROAD) sh flow/eco_rounds.sh vt
 

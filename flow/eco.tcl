@@ -10,6 +10,7 @@ set input_db $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report_corner.tcl
+source flow/flavours.tcl
 
 # Rounds at FF come first; rounds at SS then take the SRAM read paths, whose typical views miss hold at SS alone
 if {$corners ni {ff ss}} {
@@ -85,6 +86,83 @@ if {$corners eq "ff"} {
   # As flow/setup.tcl's repair_hold, with the round's margin
   set_timing_derate -late -data -cell_delay 2.3 [get_lib_cells */HB*]
 }
+
+# SLOWER FLAVOURS FIRST
+# A data cell on a path within the hold margin is swapped one flavour slower (SLVT to LVT, LVT to RVT), step by step.
+# A swap changes no wire (flow/flavours.tcl), so the cells that it mends need no hold buffer, no placement and no new
+# route: on r49 the round's 21 hold buffers took 2,629 nets to route again, and that route stopped twice at pins
+# without an access point (DRT-1231). A swap that leaves a setup path through the cell within 20 ps of setup, as this
+# session judges it (at FF with the late derates above, at SS directly), is undone and not tried again. Hold buffers
+# and flops are not swapped. What the swaps leave goes to the hold repair below.
+set slower_setup_margin 20.0
+set slower_from [dict create]
+set slower_barred [dict create]
+# The worst setup slack at a cell's outputs, in ps, from its timer instance
+proc output_setup_slack {sta_inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $sta_inst] {
+    if {[get_property $pin direction] eq "output"} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+for {set step 1} {$step <= 4} {incr step} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]
+  set chosen {}
+  set timer_insts [dict create]
+  foreach path_end $ends {
+    foreach pair [path_cell_pairs $path_end] {
+      lassign $pair inst sta_inst
+      set master [$inst getMaster]
+      if {[string match HB* [$master getName]] || [$master isSequential] || [slower_master $master] eq "NULL" ||
+          [dict exists $slower_barred [$inst getName]] || [dict exists $timer_insts $inst]} {
+        continue
+      }
+      lappend chosen $inst
+      dict set timer_insts $inst $sta_inst
+    }
+  }
+  if {[llength $chosen] == 0} {
+    break
+  }
+  set step_from [dict create]
+  foreach inst $chosen {
+    set name [$inst getName]
+    dict set step_from $name [[$inst getMaster] getName]
+    if {![dict exists $slower_from $name]} {
+      dict set slower_from $name [[$inst getMaster] getName]
+    }
+    $inst swapMaster [slower_master [$inst getMaster]]
+  }
+  set undone 0
+  foreach inst $chosen {
+    set name [$inst getName]
+    if {[output_setup_slack [dict get $timer_insts $inst]] < $slower_setup_margin} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $step_from $name]]
+      dict set slower_barred $name 1
+      if {[dict get $slower_from $name] eq [dict get $step_from $name]} {
+        dict unset slower_from $name
+      }
+      incr undone
+    }
+  }
+  utl::info FLW 60 "Slower flavours, step $step: [llength $ends] endpoints within $hold_margin ps of hold,\
+    [llength $chosen] cells swapped slower, $undone undone for setup; hold at $corners [hold_wns] ps"
+}
+set slower_file [open $build/$::env(ECO_TO).slower.txt w]
+puts $slower_file "# Cells swapped to a slower flavour for hold by flow/eco.tcl: instance, old master, new master"
+dict for {name old_master} $slower_from {
+  puts $slower_file "$name $old_master [[[$block findInst $name] getMaster] getName]"
+}
+close $slower_file
+set swapped_slower [dict size $slower_from]
+utl::info FLW 61 "$swapped_slower cells swapped slower for hold, listed in $build/$::env(ECO_TO).slower.txt"
+
+# HOLD BUFFERS
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -108,7 +186,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     continue
   }
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+  # A cell swapped to another flavour keeps its outline and pins, so it is neither placed nor routed again
+  if {![dict exists $cells_before $name] ||
+      ![same_cell [lindex [dict get $cells_before $name] 0] [[$inst getMaster] getName]]} {
     lappend moved $inst
   } else {
     $inst setPlacementStatus LOCKED
@@ -283,7 +363,8 @@ write_db $build/$::env(ECO_TO).odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$::env(ECO_TO).spef
 read_spef -corner $corners $build/$::env(ECO_TO).spef
-report_stage $::env(ECO_TO) [list "$changed_cells new or changed cells" "[dict size $reroute] nets routed again"]
+report_stage $::env(ECO_TO) [list "$swapped_slower cells swapped slower" "$changed_cells new or changed cells" \
+  "[dict size $reroute] nets routed again"]
 
 # ROUND STATUS
 # Endpoints still within the hold margin on the parasitics just extracted decide whether flow/eco_rounds.sh runs
@@ -293,6 +374,7 @@ set left [llength [find_timing_paths -path_delay min -group_path_count 100000 -e
 set handle [open $build/$::env(ECO_TO).status w]
 puts $handle "hold_before $hold_before"
 puts $handle "hold_after [hold_wns]"
+puts $handle "swapped_slower $swapped_slower"
 puts $handle "changed_cells $changed_cells"
 puts $handle "nets_routed [dict size $reroute]"
 puts $handle "endpoints_left $left"

@@ -4,8 +4,9 @@
 # sessions of its own on the parasitics that the round before extracted, until nothing is left to mend, a round
 # changes nothing, or MAX_ROUNDS rounds have passed. A late block whose misses exceed one round then still closes.
 #
-#   hold  6_eco_ff_rN, then 6_eco_ss_rN: hold repaired with FF alone, then with SS alone, new cells placed, their nets
-#         and their neighbours' routed again and the block extracted. Another round at the same corner follows while
+#   hold  6_eco_ff_rN, then 6_eco_ss_rN: hold repaired with FF alone, then with SS alone, first by slower flavours of
+#         the cells on the failing paths, then by hold buffers; new cells placed, their nets and their neighbours'
+#         routed again and the block extracted. Another round at the same corner follows while
 #         an endpoint is within the 5 ps hold margin there.
 #   vt    6_1_vt_rN_setup: cells on paths within 5 ps of setup at SS swapped to a faster flavour (SS alone);
 #         6_1_vt_rN: swaps that bring a path within 1 ps of hold reverted (FF alone) and the block extracted. Another
@@ -59,14 +60,16 @@ hold)
         attempt=$((attempt + 1))
       done
       status=$build/$to.status
+      slower=$(field "$status" swapped_slower)
       changed=$(field "$status" changed_cells)
       left=$(field "$status" endpoints_left)
       echo "$corner round $round: $(field "$status" hold_before) ps hold at $corner before," \
-        "$(field "$status" hold_after) ps after; $changed new or changed cells, $(field "$status" nets_routed) nets" \
-        "routed again; $left endpoints within the margin after extraction" >> "$summary"
+        "$(field "$status" hold_after) ps after; $slower cells swapped slower, $changed new or changed cells," \
+        "$(field "$status" nets_routed) nets routed again; $left endpoints within the margin after extraction" \
+        >> "$summary"
       from=$to
       rounds=$((rounds + 1))
-      if [ "$left" -eq 0 ] || [ "$changed" -eq 0 ] || [ "$round" -ge "$max_rounds" ]; then
+      if [ "$left" -eq 0 ] || [ "$((changed + slower))" -eq 0 ] || [ "$round" -ge "$max_rounds" ]; then
         break
       fi
       round=$((round + 1))

@@ -23,6 +23,7 @@ set input_db $::env(BUILD_DIR)/[expr {$phase eq "setup" ? $from : "${round_name}
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report_corner.tcl
+source flow/flavours.tcl
 set spef $build/$from.spef
 foreach corner $corners {
   read_spef -corner $corner $spef
@@ -38,38 +39,6 @@ set hold_margin 1.0
 
 proc worst_slack {corner check} {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $check]]]
-}
-
-proc faster_master {master} {
-  set name [$master getName]
-  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
-    return [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
-  }
-  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
-    return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-  }
-  return "NULL"
-}
-
-# Data cells along a path: instances that a pin of the path belongs to, whose output drives no clock net
-proc path_cells {path_end} {
-  set cells {}
-  foreach pin [[$path_end path] pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || $inst eq "" || [lsearch -exact $cells $inst] >= 0} {
-      continue
-    }
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![string match *_ASAP7_75t_* [$master getName]]} {
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
-      continue
-    }
-    lappend cells $inst
-  }
-  return $cells
 }
 
 if {$phase eq "setup"} {
