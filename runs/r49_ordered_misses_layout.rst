@@ -135,28 +135,83 @@ The fill and extraction stage (5_final) took 342 s. On the extracted block
 setup at SS is -11.6 ps (TNS -89.3 ps) and hold at FF -14.2 ps (TNS -56.5
 ps), which the hold ECO's first round read before its repair.
 
-Hold ECO, first round
----------------------
+Hold ECO with hold buffers alone (flow of 6bca41d)
+--------------------------------------------------
 
 The first round at FF found 50 endpoints with hold violations, inserted 21
-hold buffers, moved 73 new hold buffers onto their loads, and routed again
-2,629 nets: those of the 73 new or changed cells and 2,483 nets of their
-neighbours. The router's passes left 5,145 and then 316 markers, and the
-third pass stopped at a pin without an access point
-(``u_coherence.u_snoop.kept_beat[230]$_DFF_P_/SI``, DRT-1231). The stage's
-retry then ran the round again in a new session with that pin's net added,
-2,630 nets in all, so it did not route the whole block again as r42c's retry
-did. That second attempt's first router pass left 5,141 markers, and it
-stopped in turn at another pin without an access point
-(``u_stash.staging_line[370]$_DFF_P_/SE``). The third and last attempt that
-the stage allows had started when this record was written. Two attempts in
-a row ending at a new inaccessible pin of a scan flop beside the changed
-cells means the retry does not yet end the round on this block.
+hold buffers (73 buffer cells), and routed again 2,629 nets: those of the
+73 new cells and 2,483 nets of their neighbours. The router's passes left
+5,145 and then 316 markers, and the third pass stopped at a pin without an
+access point (``u_coherence.u_snoop.kept_beat[230]$_DFF_P_/SI``, DRT-1231).
+The retry in a new session with that pin's net added stopped in its third
+pass at another such pin (``u_stash.staging_line[370]$_DFF_P_/SE``). Each
+attempt took about 40 minutes. The third attempt was stopped with the
+session that ran it, in its second pass.
 
-Not run
--------
+Hold ECO with slower flavours first (commit 4a0c279)
+----------------------------------------------------
 
-When this record was written, the third attempt of the first round was
-routing. Its result, the rest of the hold ECO, the threshold voltage ECO, the GDS, the
-views and sign-off have not run on r49. The ECO stages' results, the GDS, the views and
-sign-off have not run on r49.
+Each round now swaps the data cells on the paths within the 5 ps hold
+margin one flavour slower (SLVT to LVT, LVT to RVT), step by step, and
+undoes a swap that leaves a setup path through the cell within 20 ps; hold
+buffers go only where the swaps leave a miss. A swap keeps the cell's
+outline and pins, so a swapped cell is neither placed nor routed again.
+``make eco`` ran the stage again from the database of 5_final in 9,505 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - hold before
+     - swaps
+     - hold buffer cells
+     - nets routed again
+     - hold after extraction
+   * - FF 1
+     - -14.2 ps at FF
+     - 51 (two steps: -9.9 ps, then -2.9 ps)
+     - 25 at 4 places
+     - 1,224
+     - +4.5 ps at FF, 3 endpoints within 5 ps
+   * - FF 2
+     - +4.5 ps
+     - 2
+     - none
+     - none
+     - +2.8 ps, 6 endpoints within 5 ps
+   * - FF 3
+     - +2.8 ps
+     - 3
+     - 3
+     - 182
+     - +5.0 ps, none within 5 ps
+   * - SS 1
+     - +35.5 ps at SS
+     - none
+     - 1 slew buffer
+     - 79
+     - +35.5 ps at SS, none within 5 ps
+
+Of the 56 swaps, 35 went from SLVT to RVT, 11 from SLVT to LVT and 10 from
+LVT to RVT; none was undone for setup. Without swaps the first round had
+needed 73 buffer cells and 2,629 nets. Round FF 1's first attempt stopped
+again at ``u_stash.staging_line[370]$_DFF_P_/SE`` in the router's third
+pass; the retry with that net added ended at 0 violations after eight
+passes (3,677 markers after the first, 211 after the second). The routes of
+FF 3 and SS 1 ended at 0 violations as well. Round FF 2 swapped cells only
+and routed nothing, yet its hold after extraction read 1.7 ps worse than
+before its swaps; the cause was not looked into. Setup at SS after the
+hold rounds is -10.0 ps, left to the threshold voltage ECO.
+
+The same scan flop's SE pin stopped the first attempt in both runs, with
+different changed cells around it, so the pin's lack of access is likely a
+property of the routed block rather than of the changes; each such stop
+costs a 40-minute attempt. Keeping the pins that a round found without
+access for the later rounds was not tried.
+
+Not run yet
+-----------
+
+When this record was written, ``make signoff SIGNOFF_ARGS=--record`` had
+started on this build folder after the hold ECO: the threshold voltage ECO
+was running, and the GDS, the views and sign-off were still to run.
