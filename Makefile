@@ -39,7 +39,7 @@ endif
 SETUP = flow/setup.tcl $(SDC) constraints/func.sdc $(wildcard $(VIEWS)/thermal_sensor*)
 SETTINGS = platform=$(FLOW_HOME)/platforms/asap7 netlist=$(NETLIST) sdc=$(SDC) views=$(VIEWS) threads=$(THREADS)
 
-.PHONY: all ci synth floorplan pdn place cts groute route final vt gds eco views ci-place check-floorplan check-floorplan-fails \
+.PHONY: all ci synth floorplan pdn place cts groute route final vt budgets gds eco views ci-place check-floorplan check-floorplan-fails \
 	signoff clean
 
 all: gds
@@ -128,12 +128,21 @@ vt: eco
 	  --settings $(SETTINGS) max_rounds=$(ECO_ROUNDS) \
 	  -- env MAX_ROUNDS=$(ECO_ROUNDS) OPENROAD=$(OPENROAD) sh flow/eco_rounds.sh vt
 
+# HOLD ON THE PORT BUDGETS OF THE EXTRACTED BLOCK
+# The SDC read again after the parasitics, so that port budgets count from the extracted mean clock arrival as in
+# sign-off, and the last hold misses closed by slower flavours, which change no wire (flow/eco_budgets.tcl)
+budgets: vt
+	$(STAMP) $(BUILD)/6_2_budgets.stamp --outputs $(BUILD)/6_2_budgets.odb $(BUILD)/6_2_budgets.spef \
+	  $(BUILD)/6_2_budgets.slower.txt --log $(LOGS)/6_2_budgets.log \
+	  --inputs $(BUILD)/6_1_vt.stamp $(SETUP) flow/eco_budgets.tcl flow/flavours.tcl flow/report_corner.tcl \
+	  --settings $(SETTINGS) -- env CORNER=ff STAGE=flow/eco_budgets.tcl $(STAGE_RUN)
+
 # SIGN-OFF DATABASE AND GDS
-gds: vt
+gds: budgets
 	$(STAMP) $(BUILD)/final.stamp --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef \
 	  $(BUILD)/final.gds --log $(LOGS)/final.log \
-	  --inputs $(BUILD)/6_1_vt.stamp $(SETUP) flow/stream.tcl scripts/stream_gds.py --settings $(SETTINGS) \
-	  -- env STREAM_FROM=6_1_vt STAGE=flow/stream.tcl $(STAGE_RUN)
+	  --inputs $(BUILD)/6_2_budgets.stamp $(SETUP) flow/stream.tcl scripts/stream_gds.py --settings $(SETTINGS) \
+	  -- env STREAM_FROM=6_2_budgets STAGE=flow/stream.tcl $(STAGE_RUN)
 
 # HAND-OFF VIEWS
 # The corner-free views are written from the functional constraints, and each corner's Liberty in a session of its own
