@@ -209,9 +209,51 @@ property of the routed block rather than of the changes; each such stop
 costs a 40-minute attempt. Keeping the pins that a round found without
 access for the later rounds was not tried.
 
-Not run yet
------------
+Threshold voltage ECO, GDS and views
+------------------------------------
 
-When this record was written, ``make signoff SIGNOFF_ARGS=--record`` had
-started on this build folder after the hold ECO: the threshold voltage ECO
-was running, and the GDS, the views and sign-off were still to run.
+``make signoff SIGNOFF_ARGS=--record`` continued from the hold ECO on the
+same build folder with the flow of ``4a0c279``. The threshold voltage ECO
+took setup at SS from -10.0 ps to +5.1 ps in one round, swapping 263 cells
+faster and reverting none for hold (hold +5.0 ps at FF after extraction);
+its second round found no path within the margin (759 s). The GDS took
+124 s and the views about 8 minutes. The routed picture is
+``runs/r49_routed.png`` (``scripts/gds_png.py`` on ``build/isu/final.gds``).
+
+Sign-off on the database of the threshold voltage ECO
+-----------------------------------------------------
+
+``signoff run`` started at 23:38 of the run's clock, from ``/work/main`` at
+``2a0da14`` (the flow of ``4a0c279``). Checks that pass: lock, size, design,
+structure, bench, coverage, equiv (the routed netlist against synthesis),
+grid, gatesim (24 runs), mutants, lvs, drc, crossings, placement, power,
+macros, electrical, parasitics, corners and ir. Two checks fail:
+
+- slack, 43 of 45 items: hold at FF misses by 0.41 ps in func and 0.24 ps
+  in shift on one endpoint, from ``ntf_ready`` through ``hold37832``,
+  ``hold35739`` and ``input605`` (all BUFx4 SLVT) and an AND3 into
+  ``u_regs.increment[3][0]``. Sign-off counts the input's budget from
+  ``u_bank0.plru_q[38]``'s clock at 304.4 ps; the flow's stages count it from
+  ``u_coherence.u_fetch.fetch_addr[1715]``'s at 314.5 ps and read +9.7 ps on
+  this path, because ``flow/setup.tcl`` reads the SDC, and with it
+  ``at_mean_arrival``, before any parasitics;
+- rtl, 3 of 6 items: 32 of 543 outputs (``datout_flit[28]`` to ``[70]``),
+  7,642 of 18,222 registers and 1,128 of 1,731 macro inputs are not proved
+  equal to the RTL. Two registers are reported as differing,
+  ``u_coalesce.queued`` and ``u_regs.increment[1]``; 229 registers of the
+  RTL and 97 of the final netlist have no partner. Among them are
+  ``u_coherence.u_fetch.ack_pick[0..39]``, ``request_pick[0..39]`` and
+  ``u_coalesce.queued[0..5]``, which stand under the same names in both
+  lists, and registers of the RTL that the synthesized netlist does not hold
+  as flops: ``datout_flit[28]`` to ``[70]`` are driven by gates there, and
+  53 bits of ``fill_word``, ``fill_nv``, ``fill_core``, ``fill_addr`` and
+  ``copy_settling`` have no flop of their own. The cause was not found in
+  this session. The gate-level runs of the bench (gatesim) and the proof of
+  the routed netlist against synthesis (equiv) pass on the same block.
+
+Not ended yet
+-------------
+
+When this record was written, the sign-off run's timing audit at SS was
+still running, so clocks, goals, levels, faults and record had not reported
+and the run had no verdict.
