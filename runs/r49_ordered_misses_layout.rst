@@ -223,7 +223,7 @@ its second round found no path within the margin (759 s). The GDS took
 Sign-off on the database of the threshold voltage ECO
 -----------------------------------------------------
 
-``signoff run`` started at 23:38 of the run's clock, from ``/work/main`` at
+``signoff run`` started once the views were written, in ``/work/main`` at
 ``2a0da14`` (the flow of ``4a0c279``). Checks that pass: lock, size, design,
 structure, bench, coverage, equiv (the routed netlist against synthesis),
 grid, gatesim (24 runs), mutants, lvs, drc, crossings, placement, power,
@@ -237,19 +237,25 @@ macros, electrical, parasitics, corners and ir. Two checks fail:
   ``u_coherence.u_fetch.fetch_addr[1715]``'s at 314.5 ps and read +9.7 ps on
   this path, because ``flow/setup.tcl`` reads the SDC, and with it
   ``at_mean_arrival``, before any parasitics;
-- rtl, 3 of 6 items: 32 of 543 outputs (``datout_flit[28]`` to ``[70]``),
-  7,642 of 18,222 registers and 1,128 of 1,731 macro inputs are not proved
-  equal to the RTL. Two registers are reported as differing,
-  ``u_coalesce.queued`` and ``u_regs.increment[1]``; 229 registers of the
-  RTL and 97 of the final netlist have no partner. Among them are
-  ``u_coherence.u_fetch.ack_pick[0..39]``, ``request_pick[0..39]`` and
+- rtl, 3 of 6 items: 32 of 543 outputs (``datout_flit[28]``, ``[39]`` to
+  ``[68]`` and ``[70]``), 7,642 of 18,222 registers and 1,128 of 1,731
+  macro inputs are not proved equal to the RTL. Two registers are reported
+  as differing, ``u_coalesce.queued`` and ``u_regs.increment[1]``; 229
+  registers of the RTL and 97 of the final netlist have no partner, among
+  them ``u_coherence.u_fetch.ack_pick[0..39]``, ``request_pick[0..39]`` and
   ``u_coalesce.queued[0..5]``, which stand under the same names in both
-  lists, and registers of the RTL that the synthesized netlist does not hold
-  as flops: ``datout_flit[28]`` to ``[70]`` are driven by gates there, and
-  53 bits of ``fill_word``, ``fill_nv``, ``fill_core``, ``fill_addr`` and
-  ``copy_settling`` have no flop of their own. The cause was not found in
-  this session. The gate-level runs of the bench (gatesim) and the proof of
-  the routed netlist against synthesis (equiv) pass on the same block.
+  lists. Synthesis merged registers that are loaded alike: in
+  ``build/isu/synth.v`` the 33 ports ``datout_flit[28]`` and ``[39]`` to
+  ``[70]`` are all driven, through one inverter and buffers, by the single
+  flop ``u_coherence.datout_flit[69]``, and ``fill_word`` keeps only bits 38
+  and 39 as flops of its own (``u_coherence.u_fetch.fill_word[38]``,
+  ``[39]``); the RTL's ``fill_nv``, ``fill_core`` and ``copy_settling`` have
+  no flop of that name. The check pairs registers by name, so every cone
+  that reads a merged register is left unpaired or undecided. Why the
+  registers with equal names in both lists are not paired was not found.
+  The gate-level runs of the bench (gatesim) and the proof of the routed
+  netlist against synthesis (equiv) pass on the same block. A synthesis
+  that keeps equal registers apart needs a new layout.
 
 Not ended yet
 -------------

@@ -76,10 +76,10 @@ R5).
 | tree stages | no negative slack, no stall | r49 (RTL of `6bca41d`, r48's flow): +10.1 ps at SS after the tree's setup repair (from -32.3 ps, 1,424 endpoints) in 10 min; hold +15.0 ps at FF after the tree stages; 32 min in all. r48 (mended RTL, tag keep-outs, late gates on earlier taps): +10.2 ps at SS after the tree's setup repair (from -36.3 ps, 699 endpoints) in 12 min; hold +15.0 ps at FF after the tree stages; 34 min in all. r47 (tag keep-outs without the late gates step): repair from -79.3 ps stopped at -27.1 ps after 41 min. r44: +10.7 ps at SS after the tree's setup repair (from -41.4 ps, 673 endpoints) in 7 min; hold +23.5 ps at SS and +14.8 ps at FF after the tree stages; 25 min in all. Wide leaves are split so that each register lies within 30 um of its leaf buffer (probe e3: clock slew at TT on placement parasitics 41.0 ps worst, against 86.1 ps on 19 pins without the split). r42: +10.5 ps from -24.9 ps, 34 min | r49, r48, r47, r44 (commit `9242cd5`), e3 (commit `04b20c4`), r42 |
 | global route | no overflow | r49 (RTL of `6bca41d`, r48's flow): none, usage 30.20%; setup +13.4 ps at SS and hold +15.0 ps at FF after the three stages (88 min). r44: 281 after the router's 30 iterations (30 min, usage 36.0%) with 5% of M5 to M7 held back, and the slew repair after it made no progress in 75 minutes; none in 12 min 22 s (usage 32.1%) on the same database with M5 to M7 kept whole (probe g1, commit `8161ba4`). r45 and r46 (fresh clones with the flow of `3281ae1`) ran the same stages with the same figures: no overflow, usage 32.08%. The stages of `3281ae1` on r44's database (probe p44): setup at SS -93.5 ps after slew repair, +3.6 ps after the first stage (51 min), hold -3.4 ps at FF on one endpoint after the hold stage, +4.2 ps at SS after the second setup stage (5 min). r48 (tag keep-outs, late gates on earlier taps): none, usage 29.60%; setup +16.0 ps at SS and hold +6.4 ps at FF after the three stages (57 min). r42 (RTL before the mends): none in 3 min 40 s, +15.4 ps at SS after the first repair on global routes. The repairs on global routes now stop their sizing phase at fixed iteration counts (r43 ran past 680 iterations) | r49, r48, r44, g1, p44, r43, r42, r46 |
 | detailed route | no violations | r49 (RTL of `6bca41d`, the floorplan of `8633610`): 0 after ten passes in 100 min (64,211 after the first), no antenna violation; setup at SS -11.6 ps before extraction. r46 (mended RTL): 5,383 after 9 passes in 2 h 40 min (81,861 after the first), not converging, all but one marker in a 60 x 80 um box at the pin edge of bank 0's tag macro; stopped. Since then the DAT-in pins keep west of tag 0 and cells keep 5 um from both tags' pin edges (commits `92ccaf5`, `8633610`); r47 placed that floorplan (cells fill 38.1% of the 20 um strip east of tag 0's pins, against 45.8% on r46's placement) but was stopped before routing. r48 (that floorplan, r46's netlist): 62,192, 14,696 and 12,154 after the first three passes (r46: 81,861, 29,077 and 27,396), 12.7% of them around tag 0's pin edge against r46's 54.8%; stopped in the fourth pass for the layout of the RTL of `62ac891`. r36: 1 after 61 passes (72,446 after the first), an M3 spacing at the edge of a data macro, and 0 after the hold ECO's routes | r49, r46, r48, r47, r36 |
-| routed timing, ECO stages | no negative slack | hold ECO at FF alone: -15.1 ps, then -0.1 ps after 3 rounds; threshold voltage ECO at SS alone: -84.2 ps, then +7.1 ps after two rounds that swapped 3,350 cells; hold -0.1 ps at FF after them | r36 |
+| routed timing, ECO stages | no negative slack | r49: on the extracted block setup -11.6 ps at SS, hold -14.2 ps at FF; hold ECO (slower flavours first, commit `4a0c279`) in three rounds at FF and one at SS: hold +5.0 ps at FF and +35.5 ps at SS, 56 cells swapped slower, 29 buffer cells, every route at 0 violations; threshold voltage ECO at SS alone: -10.0 ps, then +5.1 ps with 263 cells swapped faster in one round, none reverted; hold +5.0 ps at FF after it. r36: hold -15.1 to -0.1 ps at FF, setup -84.2 to +7.1 ps at SS with 3,350 swaps | r49, r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
 | RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass in CI on commit `6bca41d`: 99.9% of lines, 99.7% of branches; mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only lock,design,bench,coverage,mutants` |
-| sign-off | SIGNOFF PASS | not signed off. `signoff run` on the first pass: SIGNOFF FAIL in 2 h 13 min. 23 checks pass (LVS clean, DRC deck clean on 113 of 561 windows, 0 routing violations, static drop 0.90% VDD and 1.54% VSS, gate-level simulation, netlist against synthesis); rtl (req_flit[0] differs), slack (func setup -27.1 ps at SS, hold -18.3 ps at SS and -0.15 ps at FF), clocks (port register skew 72.3 ps at SS, clock slew 92.0 ps at TT), electrical (slew 460 ps at the fill buffer's clock leaves) and record (figures differ from release 1.0's run of record) fail; goals is open on the pending die area. `signoff run --early` on its placed database passes its five checks, as on r37's. Project checks: floorplan and scan chains, SLVT share 7.44% of 118,810 cells, scan port timing, scan shift and four-state reset simulation pass, sensor drop 0.24% VDD and 0.18% VSS | r36 |
+| sign-off | SIGNOFF PASS | not signed off. `signoff run` on r49 (the RTL of `6bca41d`): slack fails on hold at FF by 0.41 ps on one port path, and rtl on registers that synthesis merged; lock, size, design, structure, bench, coverage, equiv, grid, gatesim, mutants, lvs, drc, crossings, placement, power, macros, electrical, parasitics, corners and ir pass. r36, the first pass: SIGNOFF FAIL in 2 h 13 min, with rtl, slack, clocks, electrical and record failing | r49, r36 |
 
 The Murphi models pass with the fixes that they found in the 1.1 plan and
 with parking closed at the fill writer's pick and the snoop start held while
@@ -137,51 +137,34 @@ tree the setup start of the next repair went from -79.3 to -48.6 ps).
 
 Open for release 1.1:
 
-- the first pass is not clean (r36, SIGNOFF FAIL), and no pass since has
-  been signed off:
-  - rtl: the routed netlist held one flop for REQ flit bits 1 and 0, and the
-    check found req_flit[0] differing. Synthesis now keeps the bits apart
-    and the check passes on r37's placed netlist, but no routed block has
-    been checked with that change yet. Release 1.0's synthesis merged the
-    same two bits and passed; why 1.1's netlist failed was not found;
-  - electrical and clocks: one tree buffer of the fill buffer's gated clock
-    drove ten leaf buffers 40 to 90 um away, which gave up to 460 ps of slew
-    (limit 320), 92 ps of clock slew at TT (limit 60) and 72.3 ps of port
-    register skew at SS (limit 62.5). The tree stage now moves such buffers
-    onto their loads (101 moved on r42's tree); port skew and clock slew
-    after routing have not been measured by sign-off since;
-  - slack: the SNP input. On r36 setup missed by 27.1 ps at SS behind a
-    hold buffer on the port's wire, and on r42's global routes by 97.6 ps at
-    a clock gate's enable behind hold buffers on the trunk of `snp_flitv`.
-    Hold repair now keeps its buffers off the nets that lead to a gate's
-    enable (commit `14ddd38`), and the worst path becomes -53.1 ps on five
-    snoop head registers behind a hold buffer at the register (probe on
-    r42), which the threshold voltage ECO has not yet been run on. Hold at
-    SS on data macro outputs (-18.3 ps on r36) has been repaired at SS as
-    well since `08a66dc`, not yet measured on a routed block;
-  - record: the run's figures differ from release 1.0's run of record,
-    which runs/signoff.csv holds;
-- no block of the RTL of `6bca41d` has been routed or signed off. r49
-  (that RTL, the flow of `af03069` and the floorplan of `8633610`, 12
-  threads) closed every stage through the global routes, with setup +13.4
-  ps at SS and hold +15.0 ps at FF, and its detailed route ended with no
-  violation after ten passes in 100 minutes (64,211 markers after the
-  first; runs/r49). Setup at SS on the routed database before extraction
-  is -11.6 ps (TNS -89.3 ps), left to the ECO stages, which had not ended
-  when this was written. The floorplan keeps the DAT-in pins west of tag 0 and cells 5
-  um from both tags' pin edges, because r46's detailed route stalled at
-  5,383 markers beside tag 0's pin edge (runs/r46). On r48's placement of
-  that floorplan, with r46's netlist, the markers after the third pass fell
-  from r46's 27,396 to 12,154, 12.7% of them around tag 0's pin edge
-  against 54.8% (runs/r48). Sign-off's report of the sensor alarm wire
-  against its bound is still to come (775.3 ps of slack at SS on r43's
-  floorplan, runs/r43);
-- the hold ECO's retry in a new session ran on r49 after a pin without an
-  access point, with 2,630 nets to route again rather than the whole block,
-  but its second attempt stopped at another such pin (a scan flop's SE),
-  and the third and last attempt had not ended when this was written. Its slew repair at SS has
-  not yet run on a routed block, and no block routed since the leaf split
-  has had its clock slew or port register skew measured by sign-off;
+- no block of release 1.1 is signed off. r49 is the layout of the RTL of
+  `6bca41d`, which carries every mend (the flow of `af03069` through
+  detailed routing, `4a0c279` for the ECO stages, the floorplan of
+  `8633610`, 12 threads; runs/r49). It routed with no violation after ten
+  passes in 100 minutes; the hold ECO took hold at FF from -14.2 to +5.0 ps
+  and the threshold voltage ECO setup at SS from -10.0 to +5.1 ps. Its
+  `signoff run` fails two checks:
+  - slack: hold at FF misses by 0.41 ps (func) and 0.24 ps (shift) on one
+    endpoint, `ntf_ready` to `u_regs.increment[3][0]`. The flow read the
+    SDC before any parasitics, so its port budgets counted from a clock
+    arrival 10.1 ps later than sign-off's. The stage `6_2_budgets`
+    (commit `6237c90`) reads the SDC again after the parasitics, reads the
+    same -0.4 ps and closes it with three slower flavours (+4.3 ps); its
+    sign-off run is r49b (runs/r49);
+  - rtl: synthesis merged registers that are loaded alike (the 33 ports
+    `datout_flit[28]` and `[39]` to `[70]` come from one flop), and the
+    check pairs registers by name, so 7,642 of 18,222 registers, 32
+    outputs and 1,128 macro inputs are left unpaired or undecided. Gate
+    level runs of the bench and the proof of the routed netlist against
+    synthesis pass. Keeping equal registers apart needs a new synthesis
+    and layout;
+- the hold ECO's route on r49 stopped twice at pins without an access
+  point (DRT-1231) while each round placed hold buffers alone, the second
+  time at a scan flop's SE pin (`u_stash.staging_line[370]`) that also
+  stopped the first attempt of the ECO with slower flavours first. The retry
+  with that net routed again then ended at 0 violations; each such stop
+  costs about 40 minutes, and a pin found so is not yet kept for the later
+  rounds (runs/r49);
 - the bench's checks of the mends leave gaps: the livelock case needs seven
   lines of one set with six coalescing entries (six showed none in about
   120 trials), and the pipeline model does not hold the pinned way of a
