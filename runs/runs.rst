@@ -518,13 +518,13 @@ setup and at FF for hold, in ps; area is standard-cell area in um2.
      - 12,154 after the third pass (r46: 27,396), 12.7% of them around tag 0's pin edge
      - 32,009 on global routes
      - r48
-   * - the RTL of ``6bca41d`` (waiting misses in order) on r48's floorplan and flow, in progress
-     - ``6bca41d`` (the flow of ``af03069``)
-     - detailed route (ECO stages started)
-     - +44.8 placed; -32.3 on the tree, +10.1 after the tree's repairs; +13.4 after the second setup stage on global routes; -11.6 routed, before extraction
-     - 0 placed, after the tree and on global routes
-     - +15.0 at FF after the tree and on global routes
+   * - the RTL of ``6bca41d`` (waiting misses in order) on r48's floorplan and flow
+     - ``6bca41d`` (the flow of ``af03069``); ECO stages of ``4a0c279``
+     - sign-off: FAIL on slack (hold at FF -0.41 ps on one port path) and rtl (registers merged by synthesis)
+     - +44.8 placed; -32.3 on the tree, +10.1 after the tree's repairs; +13.4 after the second setup stage on global routes; -11.6 extracted; +5.1 after the threshold voltage ECO
+     - 0 placed, after the tree and on global routes; 0 after the threshold voltage ECO
+     - +15.0 at FF after the tree and on global routes; -14.2 extracted; +5.0 after the hold ECO
      - 0
-     - 0 after ten passes (64,211 after the first)
-     - 32,040 routed
+     - 0 after ten passes (64,211 after the first); 0 after each hold ECO route
+     - 32,043 after the ECO stages
      - r49

@@ -9,8 +9,8 @@ CHI mesh and notifies the core. It is one flat ASAP7 block, `isu`, at 800 MHz,
 with 18 SRAM macros and a black-box thermal sensor. Release 1.0 has about
 55,000 standard cells, 13,160 of them scan flops in 16 chains. Release 1.1,
 now in work on `main`, keeps one stash every two cycles with 60-cycle home
-round trips and has about 106,000 cells after synthesis (105,807 in r44);
-its first full pass of the flow is r36.
+round trips and has about 105,000 cells after synthesis (104,577 in r49);
+its latest layout, r49, carries every mend and is not signed off.
 
 ![isu routed, streamed GDS of run r23, the run of record](runs/r23_routed.png)
 
@@ -380,7 +380,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command (about 17 minutes on release 1.1): unit benches, the four-state reset check and its failing case, the sensor drop check's failing case, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks of constraints, macros and supplies, `signoff run --early` on the placed database, the floorplan and scan chain check with a cut chain that must fail, and the SLVT share |
 | `make synth` | synthesis into `build/isu/synth.v` |
-| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `vt`, `gds` | the physical stages, each redone only when its inputs' content changes; `place` stitches the scan chains and builds the scan enable tree by location; `cts` builds the tree, then repairs setup at SS and hold at FF twice in turn; `groute` routes globally and repairs slew and setup at SS on the global routes, then slew and hold at FF on them in a session of its own, then setup at SS on them once more; `route` writes its database before extraction, which drops the router's minimum-area patches; `final` fills and extracts; `eco` repairs the hold misses left after routing at FF alone, with the other cells locked, routes again only the changed nets and their neighbours', and extracts, in rounds until no endpoint is within 5 ps of hold, at most three; `vt` swaps the cells of the paths still within 5 ps of setup at SS to a faster flavour of the same outline, which changes no wire, undoes any swap on a path within 1 ps of hold at FF and extracts, in rounds while swaps are kept, at most three; `gds` writes the sign-off database and `build/isu/final.gds` |
+| `make floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `vt`, `budgets`, `gds` | the physical stages, each redone only when its inputs' content changes; `place` stitches the scan chains and builds the scan enable tree by location; `cts` builds the tree, then repairs setup at SS and hold at FF twice in turn; `groute` routes globally and repairs slew and setup at SS on the global routes, then slew and hold at FF on them in a session of its own, then setup at SS on them once more; `route` writes its database before extraction, which drops the router's minimum-area patches; `final` fills and extracts; `eco` repairs the hold misses left after routing at FF alone, first by swapping the cells of the failing paths to a slower flavour and then by hold buffers placed among locked cells, routes again only the changed nets and their neighbours', and extracts, in rounds until no endpoint is within 5 ps of hold, at most three at FF and three at SS; `vt` swaps the cells of the paths still within 5 ps of setup at SS to a faster flavour of the same outline, which changes no wire, undoes any swap on a path within 1 ps of hold at FF and extracts, in rounds while swaps are kept, at most three; `budgets` reads the SDC again after the extracted parasitics, so that port budgets count from the same mean clock arrival as in sign-off, and swaps the cells of paths still within 2 ps of hold at FF to a slower flavour; `gds` writes the sign-off database and `build/isu/final.gds` |
 | `make views` | hand-off views in `build/isu/views`: GDS, LEF abstract, Liberty at SS and FF (one session each, from an SDC without port drivers), netlist without fill and taps, SPEF, SDC, scan chain description, and the sensor's LEF, Liberty and model; part of `make signoff` (integration notes, Hand-off) |
 | `make signoff` | from a clean checkout, the whole flow to GDS and the views, then `signoff run` and every project check below; fails if any of them fails; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make views-summary` | tables read from the hand-off views into `doc/handoff_views.rst` (pins by side and layer, port arcs against the budgets, scan chains) |
