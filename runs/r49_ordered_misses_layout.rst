@@ -257,6 +257,39 @@ macros, electrical, parasitics, corners and ir. Two checks fail:
   netlist against synthesis (equiv) pass on the same block. A synthesis
   that keeps equal registers apart needs a new layout.
 
+Port budget stage and its sign-off run (r49b)
+---------------------------------------------
+
+The flow reads the SDC before any parasitics, so ``at_mean_arrival`` picked
+the port budgets' reference register without wire delays. The stage
+``6_2_budgets`` (commit ``6237c90``) reads the SDC again once the
+extracted parasitics are in, at FF alone. On r49's database it read hold
+at FF -0.4 ps, as sign-off did, on the path from ``ntf_ready``, and swapped
+``hold37832``, ``hold35739`` and ``input605`` from BUFx4 SLVT to LVT: hold
++4.3 ps at FF, no endpoint below 0 (259 s).
+
+r49b is ``make signoff SIGNOFF_ARGS=--record`` in a second worktree at
+``6237c90`` on a copy of r49's build folder, so that every stage up to
+the threshold voltage ECO was up to date and only the new stage, the GDS,
+the views and sign-off ran. Its checks that had reported when this record
+was written all pass: lock, size, design, structure, bench, coverage,
+equiv, grid, mutants, gatesim, drc, lvs, electrical, parasitics, slack (45
+of 45 items), corners and crossings. Setup at SS is +5.1 ps and hold at FF
++4.3 ps in func (worst values of sign-off's timing at those corners). Its
+rtl check reads the same netlist as r49's and is expected to fail the
+same way.
+
+Probe s1: a synthesis that keeps flops apart
+--------------------------------------------
+
+In a third worktree, ``flow/synth.tcl`` got two more lines after the
+techmap step, where the bits of ``req_flit`` already get ``keep``:
+``yosys opt_clean`` and ``yosys setattr -set keep 1 t:\$_*DFF*``, so that no
+later pass merges two flops. Synthesis then gave 106,368 standard cells and
+18,337 flops (r49: 104,558 and 18,219); ``datout_flit[28]`` drives only its
+own port, and ``fill_word`` and ``fill_nv`` have a flop for every bit. The
+change is not committed to the flow: it needs a new layout.
+
 Not ended yet
 -------------
 

@@ -149,15 +149,18 @@ Open for release 1.1:
     SDC before any parasitics, so its port budgets counted from a clock
     arrival 10.1 ps later than sign-off's. The stage `6_2_budgets`
     (commit `6237c90`) reads the SDC again after the parasitics, reads the
-    same -0.4 ps and closes it with three slower flavours (+4.3 ps); its
-    sign-off run is r49b (runs/r49);
+    same -0.4 ps and closes it with three slower flavours (+4.3 ps). Its
+    sign-off run r49b, on a copy of r49's build folder, passes slack (45 of
+    45 items; func setup +5.1 ps at SS, hold +4.3 ps at FF) and every other
+    check that had reported when this was written (runs/r49);
   - rtl: synthesis merged registers that are loaded alike (the 33 ports
     `datout_flit[28]` and `[39]` to `[70]` come from one flop), and the
     check pairs registers by name, so 7,642 of 18,222 registers, 32
     outputs and 1,128 macro inputs are left unpaired or undecided. Gate
     level runs of the bench and the proof of the routed netlist against
-    synthesis pass. Keeping equal registers apart needs a new synthesis
-    and layout;
+    synthesis pass. A synthesis with every flop kept after techmap gave
+    each of those registers its own flop (probe s1 in runs/r49, 106,368
+    cells); it needs a new layout;
 - the hold ECO's route on r49 stopped twice at pins without an access
   point (DRT-1231) while each round placed hold buffers alone, the second
   time at a scan flop's SE pin (`u_stash.staging_line[370]`) that also
