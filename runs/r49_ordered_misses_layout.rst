@@ -288,7 +288,12 @@ techmap step, where the bits of ``req_flit`` already get ``keep``:
 later pass merges two flops. Synthesis then gave 106,368 standard cells and
 18,337 flops (r49: 104,558 and 18,219); ``datout_flit[28]`` drives only its
 own port, and ``fill_word`` and ``fill_nv`` have a flop for every bit. The
-change is not committed to the flow: it needs a new layout.
+change is not committed to the flow: it needs a new layout. ``signoff run
+--only rtl`` was started on the probe's floorplan database (unscanned
+flops) and stopped after 40 minutes: its first proof pass built a miter of
+188 KB against r49's 6.1 MB and wrote 7.9 MB of counterexamples, so that
+database does not stand in for a routed one, and the probe says nothing
+yet of the rtl check.
 
 Not ended yet
 -------------
