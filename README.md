@@ -201,8 +201,9 @@ Open for release 1.1:
   -7,136 ps to -104.1 ps / -208 ps with 2,071 swaps, hold at FF +1.0 ps;
   the worst path left is the snoop gate enable that commit `14ddd38`
   addresses upstream, and no block with that commit has been routed;
-- a full `signoff run` takes about 2 h 15 min at this size (r36), most of it
-  in the timing audits, one corner at a time;
+- a full `signoff run` took 2 h 13 min at this size on r36, and over four
+  hours on r49: the audit of each mode's exceptions at SS ran about 80
+  minutes in one thread, func and then shift (r49, r49b);
 - the die area goal is listed pending until a sign-off run on the 1.1
   outline (56,761.7 um2, within the locked 56,762) shows it passing;
 - the synthesized cell count, 102,218, is over the 100,000 planned in the
