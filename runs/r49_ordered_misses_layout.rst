@@ -295,9 +295,28 @@ flops) and stopped after 40 minutes: its first proof pass built a miter of
 database does not stand in for a routed one, and the probe says nothing
 yet of the rtl check.
 
-Not ended yet
--------------
+Verdict of r49's run
+--------------------
 
-When this record was written, the sign-off run's timing audit at SS was
-still running, so clocks, goals, levels, faults and record had not reported
-and the run had no verdict.
+The run ended ``SIGNOFF FAIL isu (not signed off): 24 passed; failed: rtl,
+slack, clocks, goals``, after more than four hours: the exception audits at
+SS ran about 80 minutes each in one thread, func and then shift. Beyond
+slack and rtl above:
+
+- clocks, 11 of 13 items: clock slew at TT 60.656 ps against 60 on 3 of
+  18,219 register clock pins in both modes, the worst
+  ``u_stash.addr[1704]$_DFF_P_/CLK``; port register skew passes. The three
+  pins were not looked into;
+- goals, 6 of 7 items: only the pending die-area row fails, because the
+  die area (56,762 um2 in the figures) passes; the row is removed;
+- exceptions, constrained, sdc and routing pass; levels, faults and antenna
+  are not applicable; record wrote 20 figures to ``runs/signoff.csv``
+  (setup +5.1 ps, hold -0.41 ps, 1,438,400 um of wire, 122.75 mW).
+
+The project checks after it pass: floorplan and scan chains (16 chains of
+1,138 or 1,139 flops), SLVT share 8.48% of 120,809 cells, sensor supply
+drop 0.25% VDD and 0.08% VSS. The scan port, scan shift and four-state
+checks were still running when this record was written.
+
+r49b had passed every check that had reported, slack included, and was in
+its exception audits when this record was written; it has no verdict.

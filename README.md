@@ -70,7 +70,7 @@ R5).
 | stashes, mixed, short round trips | none | 96 (95 on the RTL of `60b8432`) | same run |
 | snoop latency | 5 cycles at most | 5 | bench `+test=snoop`, same commit |
 | cells | about 100,000 planned for release 1.1 in the locked limits, 1.5 times that allowed by the size check | 104,577 after synthesis at `COALESCE_ENTRIES = 6` on the RTL of `6bca41d` (r49, 104,558 standard cells); 105,807 on the RTL of `9242cd5` (r44); 102,218 (r32) and 102,507 (r37, commit `8b817b1`) before the mends | r49, r44, r32, r37 |
-| outline | die at most 56,762 um2 (the 1.1 outline) | die 332.64 x 170.64 um (56,761.7 um2), core 328.32 x 166.32 um, derived at 54% from the frozen netlist (14,930 um2 of cells after the scan swap); the die area row stays pending until a sign-off run shows the goal passing | r38, `make floorplan` (commit `2b5f177`) |
+| outline | die at most 56,762 um2 (the 1.1 outline) | die 332.64 x 170.64 um (56,761.7 um2), core 328.32 x 166.32 um, derived at 54% from the frozen netlist (14,930 um2 of cells after the scan swap); sign-off's goals check passes the die area on r49, so it is no longer pending | r38, `make floorplan` (commit `2b5f177`), r49 |
 | starting utilization | 54% (the floorplan check allows 2 points) | 54.4% on the RTL of `6bca41d` (r49); 54.6% on the RTL of `9242cd5` (15,323 um2 of cells after the scan swap); 53.8% before the mends | r49, r44, r38, r41, `make floorplan` |
 | placed setup at SS | within about 5% of the period (-62 ps) before the full pass | +12.9 ps, TNS 0, after the placement stage's setup repair (-93.3 ps and TNS -134,893 ps before it) on the frozen RTL; the stage had no such repair in r34, which r36 continued from: -110.9 ps, TNS -147,076 ps, and +10.1 ps after the tree's repairs | r37 (commit `8b817b1`); r34 (commit `60b8432`); from r27's -398.2 through r28 to r32: -358.2, -327.4, -234.8, -227.6, -133.1 |
 | tree stages | no negative slack, no stall | r49 (RTL of `6bca41d`, r48's flow): +10.1 ps at SS after the tree's setup repair (from -32.3 ps, 1,424 endpoints) in 10 min; hold +15.0 ps at FF after the tree stages; 32 min in all. r48 (mended RTL, tag keep-outs, late gates on earlier taps): +10.2 ps at SS after the tree's setup repair (from -36.3 ps, 699 endpoints) in 12 min; hold +15.0 ps at FF after the tree stages; 34 min in all. r47 (tag keep-outs without the late gates step): repair from -79.3 ps stopped at -27.1 ps after 41 min. r44: +10.7 ps at SS after the tree's setup repair (from -41.4 ps, 673 endpoints) in 7 min; hold +23.5 ps at SS and +14.8 ps at FF after the tree stages; 25 min in all. Wide leaves are split so that each register lies within 30 um of its leaf buffer (probe e3: clock slew at TT on placement parasitics 41.0 ps worst, against 86.1 ps on 19 pins without the split). r42: +10.5 ps from -24.9 ps, 34 min | r49, r48, r47, r44 (commit `9242cd5`), e3 (commit `04b20c4`), r42 |
@@ -79,7 +79,7 @@ R5).
 | routed timing, ECO stages | no negative slack | r49: on the extracted block setup -11.6 ps at SS, hold -14.2 ps at FF; hold ECO (slower flavours first, commit `4a0c279`) in three rounds at FF and one at SS: hold +5.0 ps at FF and +35.5 ps at SS, 56 cells swapped slower, 29 buffer cells, every route at 0 violations; threshold voltage ECO at SS alone: -10.0 ps, then +5.1 ps with 263 cells swapped faster in one round, none reverted; hold +5.0 ps at FF after it. r36: hold -15.1 to -0.1 ps at FF, setup -84.2 to +7.1 ps at SS with 3,350 swaps | r49, r36 |
 | scan | 16 balanced chains | 16 chains of 1,123 or 1,124 flops (17,974 flops) on the placed database | CI on commit `ef1d161`, `check_floorplan.tcl` |
 | RTL coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | pass in CI on commit `6bca41d`: 99.9% of lines, 99.7% of branches; mutants 29 of 30 caught, 20 of 20 in control; the one survivor is listed below | `signoff run --only lock,design,bench,coverage,mutants` |
-| sign-off | SIGNOFF PASS | not signed off. `signoff run` on r49 (the RTL of `6bca41d`): slack fails on hold at FF by 0.41 ps on one port path, and rtl on registers that synthesis merged; lock, size, design, structure, bench, coverage, equiv, grid, gatesim, mutants, lvs, drc, crossings, placement, power, macros, electrical, parasitics, corners and ir pass. r36, the first pass: SIGNOFF FAIL in 2 h 13 min, with rtl, slack, clocks, electrical and record failing | r49, r36 |
+| sign-off | SIGNOFF PASS | not signed off. `signoff run` on r49 (the RTL of `6bca41d`): SIGNOFF FAIL, 24 passed; slack fails on hold at FF by 0.41 ps on one port path, rtl on registers that synthesis merged, clocks on clock slew at TT (60.656 ps against 60 on 3 of 18,219 register clock pins, the worst `u_stash.addr[1704]`), and goals only on the pending die-area row, which the die area now passes; port register skew passes. r49b (the budgets stage) passes slack; its run had not ended. r36, the first pass: SIGNOFF FAIL in 2 h 13 min | r49, r49b, r36 |
 
 The Murphi models pass with the fixes that they found in the 1.1 plan and
 with parking closed at the fill writer's pick and the snoop start held while
@@ -143,7 +143,11 @@ Open for release 1.1:
   `8633610`, 12 threads; runs/r49). It routed with no violation after ten
   passes in 100 minutes; the hold ECO took hold at FF from -14.2 to +5.0 ps
   and the threshold voltage ECO setup at SS from -10.0 to +5.1 ps. Its
-  `signoff run` fails two checks:
+  `signoff run` ends SIGNOFF FAIL with 24 checks passing (port register
+  skew among them). goals failed only because the die-area row was still
+  pending while the die area passed; the row is removed. clocks fails on
+  clock slew at TT: 60.656 ps against 60 on 3 of 18,219 register clock
+  pins, the worst `u_stash.addr[1704]` (not yet looked into). And:
   - slack: hold at FF misses by 0.41 ps (func) and 0.24 ps (shift) on one
     endpoint, `ntf_ready` to `u_regs.increment[3][0]`. The flow read the
     SDC before any parasitics, so its port budgets counted from a clock
@@ -204,8 +208,6 @@ Open for release 1.1:
 - a full `signoff run` took 2 h 13 min at this size on r36, and over four
   hours on r49: the audit of each mode's exceptions at SS ran about 80
   minutes in one thread, func and then shift (r49, r49b);
-- the die area goal is listed pending until a sign-off run on the 1.1
-  outline (56,761.7 um2, within the locked 56,762) shows it passing;
 - the synthesized cell count, 102,218, is over the 100,000 planned in the
   locked limits (the size check allows 150,000). The two state-row reads of
   each bank, the fetch entries' vector compares and the tighter mapping
