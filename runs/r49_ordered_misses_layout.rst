@@ -315,8 +315,10 @@ slack and rtl above:
 
 The project checks after it pass: floorplan and scan chains (16 chains of
 1,138 or 1,139 flops), SLVT share 8.48% of 120,809 cells, sensor supply
-drop 0.25% VDD and 0.08% VSS. The scan port, scan shift and four-state
-checks were still running when this record was written.
+drop 0.25% VDD and 0.08% VSS, and the scan port check (every path from
+``scan_en`` and ``test_mode`` met at SS and FF; worst hold 86.2 ps). The
+scan shift simulation and the four-state check were still running when
+this record was written.
 
 r49b had passed every check that had reported, slack included, and was in
 its exception audits when this record was written; it has no verdict.
